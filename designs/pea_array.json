@@ -23,7 +23,8 @@
                          "+test=reset_alone +phase_ps=1130",
                          "+test=reset_min +phase_ps=230 +seed=7",
                          "+test=reset_commit +phase_ps=370",
-                         "+test=reset_start +phase_ps=1910"]},
+                         "+test=reset_start +phase_ps=1910",
+                         "+test=arithmetic +phase_ps=750"]},
   "spec": "doc/specification.rst",
   "model": "model/pea_model.py",
   "macros": ["fakeram_256x128", "pe_tile"],

@@ -379,8 +379,10 @@ The ports reach their reset values at the fourth edge of their clock after
 the reset pin is first sampled low (two synchronizer stages, the reset tree
 register and the port register), or at the second edge in ``test_mode``. A core
 reset does not lower ``ahb_hreadyout``, and a fabric reset does not touch the
-row ports. ``ahb_hreadyout`` rises again at the fifth fabric edge after
-``rst_fabric_n`` rises. ``CORE_RESET`` follows the core reset by up to four
+row ports. ``ahb_hreadyout`` rises again at the sixth fabric edge after
+``rst_fabric_n`` is first sampled high (two synchronizer stages, the reset tree
+register, two stages that keep the crossing data until the core has released
+it, and the port register), or at the fourth edge in ``test_mode``. ``CORE_RESET`` follows the core reset by up to four
 fabric cycles (9 ns) in both directions.
 
 A core reset alone clears the sequencer (stopped, not done), the flow control,

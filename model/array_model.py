@@ -85,10 +85,10 @@ class Array:
     # Only advancing cycles are modelled, since a hold changes no result. All
     # columns load a context step into S0 together, and a word leaving column c
     # enters column c + 1 one cycle later.
-    def __init__(self, columns=COLUMNS):
+    def __init__(self, columns=COLUMNS, tile=Tile):
         self.columns = columns
         self.memory = {}
-        self.tiles = [[Tile() for _ in range(columns)] for _ in range(ROWS)]
+        self.tiles = [[tile() for _ in range(columns)] for _ in range(ROWS)]
         self.reset_core()
 
     def reset_core(self):

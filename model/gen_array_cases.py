@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from array_model import ROWS, Array, Settings, staging_index, tail_steps  # noqa: E402
-from pea_model import (ACC, ADD, CLRACC, DROP, EMIT, HOLD, LOAD, MAX, MIN, MOV, MULH, PASS,  # noqa: E402
-                       SUB, encode_context)
+from array_model import COLUMNS, ROWS, Array, Settings, staging_index, steps, tail_steps  # noqa: E402
+from pea_model import (ACC, ADD, ASR, CLRACC, DROP, EMIT, HOLD, LOAD, MAX, MIN, MOV, MULH, NOP,  # noqa: E402
+                       PASS, SUB, Tile, encode_context, round_saturate, signed, split_operation)
 
 MAGIC = 0x5045_4131
 IDLE_FIRST = 128
@@ -19,10 +20,10 @@ SWAP = encode_context(op=(MOV, MOV, 0, 0), asel=(1, 0, 0, 0))
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, tile=Tile):
         self.name = name
         self.random = random.Random(seed)
-        self.array = Array()
+        self.array = Array(tile=tile)
         self.records = []
         self.kernels = []
 
@@ -111,6 +112,21 @@ def stateful_context(rng):
                           round_en=rng.randrange(2), sat_en=rng.randrange(2))
 
 
+def emitting_context(rng):
+    # every valid word leaves the tile as its own word, so that each stage holds one to emit
+    asel = tuple(rng.randrange(4) for _ in range(4))
+    bsel = tuple(rng.randrange(2) for _ in range(4))
+    if rng.random() < 0.5:
+        return encode_context(fuse=1, op=(rng.choice([ACC, CLRACC, LOAD, HOLD]), EMIT, 0, 0), asel=asel, bsel=bsel,
+                              rf_index=rng.randrange(8), rf_we=rng.randrange(2), round_en=rng.randrange(2),
+                              sat_en=rng.randrange(2))
+    pair = rng.randrange(2)
+    op = [rng.randrange(8) for _ in range(4)]
+    op[2 * pair] = rng.randrange(1, 8)
+    return encode_context(op=tuple(op), asel=asel, bsel=bsel, rf_index=rng.randrange(8), rf_we=rng.randrange(2),
+                          round_en=rng.randrange(2), sat_en=rng.randrange(2), pair=pair)
+
+
 def walk(first, last, row_enable=ALL_ROWS, tail_first=IDLE_FIRST, repeat=0):
     # first..last once, or repeat + 1 times through an inner loop over all of it
     return Settings(outer_first=first, outer_last=last, inner_first=first, inner_last=last,
@@ -150,6 +166,183 @@ def workload():
     return case
 
 
+CORNER_HALVES = [0x8000, 0x8001, 0x7FFF, 0xFFFF, 0x0001, 0x0000, 0x4000, 0xC000, 0x2000, 0xE000, 0x6000,
+                 0xA000, 0x0003, 0xFFFD]
+STEPS = [0x4000, 0xC000, 0x2000, 0xE000, 0x6000, 0xA000, 0x8000, 0x0000]
+
+
+def rich_half(rng):
+    kind = rng.randrange(8)
+    if kind < 2:
+        return 0x8000
+    if kind < 5:
+        return rng.choice(CORNER_HALVES)
+    if kind < 6:
+        return rng.randrange(-8, 8) & 0xFFFF
+    return rng.getrandbits(16)
+
+
+def rich_word(rng):
+    # a multiple of 2^14 times an odd value, or of 2^13 times twice an odd
+    # value, is exactly halfway between two Q1.15 steps
+    kind = rng.randrange(20)
+    if kind < 4:
+        return 0x8000_8000
+    if kind < 11:
+        if rng.randrange(2):
+            halves = [rng.choice([0x4000, 0xC000]), rng.getrandbits(16) | 1]
+        else:
+            halves = [rng.choice([0x2000, 0xE000, 0x6000, 0xA000]), rng.getrandbits(16) & ~3 | 2]
+        rng.shuffle(halves)
+        return halves[0] << 16 | halves[1]
+    if kind < 13:
+        return rng.choice(STEPS) << 16 | rng.choice(STEPS)
+    return rich_half(rng) << 16 | rich_half(rng)
+
+
+class OperandCoverage(Tile):
+    # counts the rounding, overflow, -1.0 and register file cases of words
+    # whose own result leaves the tile
+    def __init__(self):
+        self.events = collections.Counter()
+        super().__init__()
+
+    def _fused(self, operands, context, passed):
+        result, writes = super()._fused(operands, context, passed)
+        if context.op[1] & 3 == EMIT:
+            self._convert(("fused", "i"), self.acc_i, context)
+            self._convert(("fused", "q"), self.acc_q, context)
+            if context.op[0] & 3 in (ACC, CLRACC):
+                for lane, (a, b) in enumerate(operands):
+                    if a == b == 0x8000:
+                        self.events[("fused", lane, "-1.0 * -1.0")] += 1
+                    if not context.bsel[lane] and b:
+                        self.events[("register", lane, context.rf_index)] += 1
+        return result, writes
+
+    def _split(self, operands, context, passed):
+        result = super()._split(operands, context, passed)
+        for lane in (2 * context.pair, 2 * context.pair + 1):
+            a, b = operands[lane]
+            operation = context.op[lane]
+            if not context.bsel[lane] and b and operation not in (NOP, MOV):
+                self.events[("register", lane, context.rf_index)] += 1
+            if operation == MULH:
+                self._convert(("split", lane), signed(a, 16) * signed(b, 16), context)
+                if a == b == 0x8000:
+                    self.events[("split", lane, "-1.0 * -1.0", "saturate" if context.sat_en else "wrap")] += 1
+            elif operation in (ADD, SUB):
+                wrapped = split_operation(operation, a, b, 0, 0)
+                if wrapped != split_operation(operation, a, b, 0, 1):
+                    direction = "low" if wrapped < 0x8000 else "high"
+                    self.events[("split", lane, "saturate" if context.sat_en else "wrap", direction)] += 1
+        return result
+
+    def _convert(self, where, value, context):
+        if value & 0x7FFF == 0x4000:
+            if context.round_en:
+                self.events[where + ("tie", "round", "odd" if value >> 15 & 1 else "even")] += 1
+            else:
+                self.events[where + ("tie", "truncate")] += 1
+        if round_saturate(value, 15, context.round_en, 0) != round_saturate(value, 15, context.round_en, 1):
+            self.events[where + ("saturate" if context.sat_en else "wrap", "high" if value > 0 else "low")] += 1
+
+
+def required_events():
+    events = []
+    for half in ("i", "q"):
+        events += [("fused", half, "tie", "round", "even"), ("fused", half, "tie", "round", "odd"),
+                   ("fused", half, "tie", "truncate")]
+        events += [("fused", half, kind, direction) for kind in ("saturate", "wrap") for direction in ("high", "low")]
+    for lane in range(4):
+        events.append(("fused", lane, "-1.0 * -1.0"))
+        events += [("split", lane, "tie", "round", "even"), ("split", lane, "tie", "round", "odd"),
+                   ("split", lane, "tie", "truncate"), ("split", lane, "-1.0 * -1.0", "saturate"),
+                   ("split", lane, "-1.0 * -1.0", "wrap")]
+        events += [("split", lane, kind, direction) for kind in ("saturate", "wrap") for direction in ("high", "low")]
+        events += [("register", lane, entry) for entry in range(8)]
+    return events
+
+
+def fused_arithmetic_context(rng, round_en, sat_en, operation, bsel, rf_index, rf_we):
+    return encode_context(fuse=1, op=(operation, EMIT, 0, 0), asel=tuple(rng.randrange(4) for _ in range(4)),
+                          bsel=bsel, rf_index=rf_index, rf_we=rf_we, round_en=round_en, sat_en=sat_en)
+
+
+def split_arithmetic_context(rng, pair, round_en, sat_en, choices, partner=True):
+    op = [rng.choice([NOP, MOV, MOV, MOV, MULH, ADD, SUB]) for _ in range(4)]
+    bsel = [int(rng.random() < 0.75) for _ in range(4)]
+    for lane, choice in zip((2 * pair, 2 * pair + 1), choices):
+        op[lane] = rng.choice(choice)
+        if partner:
+            bsel[lane] = 1
+    return encode_context(op=tuple(op), asel=tuple(rng.randrange(4) for _ in range(4)), bsel=tuple(bsel),
+                          rf_index=rng.randrange(8), rf_we=int(rng.random() < 0.6), round_en=round_en,
+                          sat_en=sat_en, pair=pair)
+
+
+def tile_arithmetic_contexts(rng):
+    # Products of one word's two halves cancel or double in the fused sums,
+    # so every sum takes one B from the register file and one from the
+    # partner half. Each lane reads and writes each register file entry in
+    # fused mode.
+    fused = [(round_en, sat_en, operation) for round_en in (0, 1) for sat_en in (0, 1)
+             for operation in (CLRACC, ACC, ACC, ACC, ACC)]
+    rng.shuffle(fused)
+    fused += [(round_en, sat_en, rng.choice([ACC, LOAD, HOLD])) for round_en in (0, 1) for sat_en in (0, 1)]
+    contexts = []
+    for index, (round_en, sat_en, operation) in enumerate(fused):
+        bsel = [(0, 1, 0, 1), (1, 0, 1, 0), rng.choice([(0, 1, 1, 0), (1, 0, 0, 1)])][index // 8]
+        rf_we = 1 if index < 16 else rng.randrange(2)
+        contexts.append(fused_arithmetic_context(rng, round_en, sat_en, operation, bsel, index % 8, rf_we))
+    for round_en in (0, 1):
+        for sat_en in (0, 1):
+            for pair in (0, 1):
+                contexts.append(split_arithmetic_context(rng, pair, round_en, sat_en, [[MULH], [MULH]]))
+                contexts.append(split_arithmetic_context(rng, pair, round_en, sat_en,
+                                                         [[ADD], [SUB]] if round_en else [[SUB], [ADD]]))
+                contexts.append(split_arithmetic_context(rng, pair, round_en, sat_en,
+                                                         [[MULH, ADD, SUB, ASR, MIN, MAX, MOV]] * 2, partner=False))
+    rng.shuffle(contexts)
+    return contexts
+
+
+def arithmetic():
+    # Column c has contexts only at the addresses equal to 2c (mod 4). Word k
+    # meets address k + 9c there, so column c computes only the words with
+    # k = c (mod 4) and every own result passes the later columns unchanged.
+    # The tail starts at address 0 and so continues the pattern.
+    case = Case("arithmetic", 25, tile=OperandCoverage)
+    period = 192
+    contexts = {(row, column): tile_arithmetic_contexts(case.random)
+                for row in range(ROWS) for column in range(COLUMNS)}
+    assert all(len(slots) == period // 4 for slots in contexts.values())
+    for address in range(period):
+        staging = [0] * 16
+        for column in range(COLUMNS):
+            if address % 4 == 2 * column % 4:
+                for row in range(ROWS):
+                    staging[staging_index(row, column)] = contexts[row, column][address // 4]
+        case.commit(0, address, staging)
+
+    settings = walk(0, period - 1, tail_first=0, repeat=20)
+    schedule = [address for address, _ in steps(settings)]
+    words = len(schedule) - tail_steps()
+    for word in range(words):
+        columns = [column for column in range(COLUMNS) if schedule[word + 9 * column] % 4 == 2 * column % 4]
+        assert columns == [word % 4], (word, columns)
+
+    case.kernel(settings, [[rich_word(case.random) for _ in range(words)] for _ in range(ROWS)])
+    missing = []
+    for row in range(ROWS):
+        for column in range(COLUMNS):
+            events = case.array.tiles[row][column].events
+            missing += ["tile (%d,%d) %s" % (row, column, " ".join(map(str, event)))
+                        for event in required_events() if events[event] < 2]
+    assert not missing, "\n".join(missing)
+    return case
+
+
 def latency():
     case = Case("latency", 13)
     case.commit_idle_region()
@@ -183,6 +376,7 @@ def holds():
         case.commit(0, address, random_staging(case.random))
     for _ in range(29):
         case.kernel(walk(32, 39, repeat=3), case.words(32))
+    case.kernel(walk(32, 39, repeat=59), case.words(480), tag=1)
     return case
 
 
@@ -265,7 +459,7 @@ def reset_alone():
     case = Case("reset_alone", 18)
     case.commit_idle_region()
     for address in range(96, 104):
-        case.commit(0, address, random_staging(case.random))
+        case.commit(0, address, [emitting_context(case.random) for _ in range(16)])
     for address in range(104, 108):
         case.commit(0, address, [stateful_context(case.random) for _ in range(16)])
 
@@ -276,6 +470,13 @@ def reset_alone():
     case.kernel(walk(96, 103, repeat=11), case.words(96))
     case.commit(2, 108, random_staging(case.random))
     case.kernel(walk(108, 108, repeat=7), case.words(8))
+
+    # words held at row_out when the core reset arrives, through the
+    # synchronizers and then in test_mode
+    for _ in range(2):
+        case.kernel(walk(IDLE_FIRST, IDLE_FIRST + 3), case.words(4))
+        case.reset_core()
+    case.kernel(walk(96, 103, repeat=3), case.words(32))
     return case
 
 
@@ -283,7 +484,7 @@ def reset_min():
     case = Case("reset_min", 19)
     case.commit_idle_region()
     for address in range(96, 104):
-        case.commit(0, address, random_staging(case.random))
+        case.commit(0, address, [emitting_context(case.random) for _ in range(16)])
     for address in range(104, 108):
         case.commit(0, address, [stateful_context(case.random) for _ in range(16)])
 
@@ -339,7 +540,7 @@ def reset_start():
 
 
 CASES = [smoke, workload, latency, holds, rows, tail, commands, reset_alone, reset_min, reset_commit,
-         reset_start]
+         reset_start, arithmetic]
 
 
 def main():

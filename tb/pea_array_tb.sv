@@ -10,9 +10,9 @@ module pea_array_tb;
   localparam int LAST_STAGES = 9;
   localparam int TAIL_STEPS = TILE_LATENCY * (COLUMNS - 1);
   localparam int MIN_RUN_CYCLES = TAIL_STEPS + 1;
-  localparam int IMAGE_WORDS = 32768;
+  localparam int IMAGE_WORDS = 65536;
   localparam int QUEUE_WORDS = 4096;
-  localparam int MAX_RECORDS = 128;
+  localparam int MAX_RECORDS = 512;
   localparam int MAX_KERNELS = 64;
   localparam int RECORD_WORDS = 18;
   localparam int KERNEL_HEADER_WORDS = 13;
@@ -188,6 +188,7 @@ module pea_array_tb;
     if (image[0] !== MAGIC) fatal({"cannot read ", path});
     record_count = image[1];
     kernel_count = image[2];
+    if (record_count > MAX_RECORDS || kernel_count > MAX_KERNELS) fatal({"too many records or kernels in ", path});
     offset = 3;
     for (int i = 0; i < record_count; i++) begin
       record_base[i] = offset;
@@ -780,6 +781,20 @@ module pea_array_tb;
     $display("FIGURE workload_end_ns %0.1f", (window_end - 0.5) * period_ns);
   endtask
 
+  // arithmetic corners at every tile instance
+
+  task automatic test_arithmetic();
+    longint release_edge;
+    load_case("arithmetic");
+    power_up(2.0 * min_reset_ns);
+    commit_group(0);
+    write_settings(0);
+    queue_kernel(0);
+    start_run(release_edge);
+    wait_done(kernel_inputs(0, 0) + 400);
+    wait_outputs(400, "arithmetic");
+  endtask
+
   // latency
 
   task automatic test_latency();
@@ -872,6 +887,7 @@ module pea_array_tb;
     write_settings(0);
 
     for (int k = 0; k < kernel_count; k++) begin
+      if (kernel_tag(k) != 0) continue;
       queue_kernel(k);
       if (k == 0) begin
         start_run(release_edge);
@@ -903,6 +919,40 @@ module pea_array_tb;
       wait_outputs(600, $sformatf("hold case %0d", k));
       ready_percent = 100;
     end
+
+    for (int k = 0; k < kernel_count; k++) if (kernel_tag(k) == 1) run_dry(k);
+  endtask
+
+  // Each row, then each pair of rows, stops sending for a while in the middle
+  // of a run. The others keep sending at random, so their input FIFOs must
+  // fill while the array waits for the dry rows.
+  localparam logic [3:0] DRY_ROWS [10] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0101, 4'b1001,
+                                          4'b0110, 4'b1010, 4'b1100};
+
+  task automatic run_dry(input int k);
+    longint release_edge;
+    write_settings(k);
+    queue_kernel(k);
+    valid_percent = 80;
+    start_run(release_edge);
+    foreach (DRY_ROWS[p]) begin
+      core_wait(4 + $urandom_range(8));
+      valid_percent = 85;
+      for (int r = 0; r < ROWS; r++) begin
+        if (send_next[r] + 32 > send_count[r])
+          fail($sformatf("dry rows %b: row %0d has too few words left", DRY_ROWS[p], r));
+        if (DRY_ROWS[p][r]) send_limit[r] = send_next[r] + (row_in_valid[r] ? 1 : 0);
+      end
+      core_wait(40 + $urandom_range(10));
+      for (int r = 0; r < ROWS; r++)
+        if (!DRY_ROWS[p][r] && row_in_ready[r] !== 1'b0)
+          fail($sformatf("dry rows %b: row %0d input FIFO not full while the array waits", DRY_ROWS[p], r));
+      for (int r = 0; r < ROWS; r++) send_limit[r] = send_count[r];
+      valid_percent = 55 + $urandom_range(40);
+    end
+    wait_done();
+    wait_outputs(600, "dry rows");
+    valid_percent = 100;
   endtask
 
   // rows
@@ -1082,6 +1132,8 @@ module pea_array_tb;
     for (int i = 0; i < 3; i++) settings[i] = image[kernel_base[0] + 2 + i];
     queue_kernel(0);
     start_run(release_edge);
+    // every context of kernel 0 emits, so every stage of every tile holds a
+    // word to emit when the reset lands
     core_wait(60);
     fork
       core_reset(20.0 * period_ns > min_reset_ns ? 20.0 * period_ns : min_reset_ns, 1);
@@ -1139,6 +1191,87 @@ module pea_array_tb;
 
     commit_group(2);
     run_kernel(3);
+
+    reset_edges(1'b0, 4);
+    reset_edges(1'b1, 5);
+    run_kernel(6);
+    test_mode = 1'b0;
+  endtask
+
+  // The ports reach their reset values at the fourth edge after the pin
+  // falls, or at the second in test_mode. Kernel k leaves words waiting at
+  // row_out so that row_out_valid has a level to lose.
+  task automatic reset_edges(input bit bypass, input int k);
+    longint release_edge;
+    real start;
+    int expected;
+    int edges;
+    string mode;
+    expected = bypass ? 2 : 4;
+    mode = bypass ? "in test_mode" : "through the synchronizers";
+    test_mode = bypass;
+
+    ready_enable = 4'h0;
+    write_settings(k);
+    queue_kernel(k, 1'b0);
+    start_run(release_edge);
+    wait_done();
+    core_wait(20);
+    if (row_out_valid !== 4'hF || row_in_ready !== 4'hF)
+      fail($sformatf("before the core reset %s: row_out_valid %b, row_in_ready %b", mode, row_out_valid,
+                     row_in_ready));
+
+    // core
+    hold_check = 1'b0;
+    start = $realtime;
+    rst_core_n = 1'b0;
+    for (int edge_number = 1; edge_number <= expected + 2; edge_number++) begin
+      @(posedge clk_core);
+      #(period_ns * 0.3);
+      for (int r = 0; r < ROWS; r++)
+        if ((row_out_valid[r] === 1'b1) != (edge_number < expected)
+            || (row_in_ready[r] === 1'b1) != (edge_number < expected))
+          fail($sformatf("core reset %s: row %0d row_out_valid %b, row_in_ready %b after edge %0d, due low at %0d",
+                         mode, r, row_out_valid[r], row_in_ready[r], edge_number, expected));
+    end
+    quiet_check = 1'b1;
+    #(min_reset_ns - ($realtime - start));
+    quiet_check = 1'b0;
+    rst_core_n = 1'b1;
+    flush_streams();
+    ready_enable = 4'hF;
+    hold_check = 1'b1;
+    wait_core_ready();
+    expect_register(STATUS, STATUS_FIELDS, 32'h0, $sformatf("STATUS after the core reset %s", mode));
+
+    // fabric
+    fabric_align();
+    if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout low before the fabric reset %s", mode));
+    start = $realtime;
+    rst_fabric_n = 1'b0;
+    fabric_resets++;
+    for (int edge_number = 1; edge_number <= expected + 1; edge_number++) begin
+      fabric_wait(1);
+      if ((ahb_hreadyout === 1'b1) != (edge_number < expected))
+        fail($sformatf("fabric reset %s: ahb_hreadyout %b after edge %0d, reset value due at edge %0d", mode,
+                       ahb_hreadyout, edge_number, expected));
+    end
+    if ($realtime - start < min_reset_ns) #(min_reset_ns - ($realtime - start));
+    fabric_align();
+    rst_fabric_n = 1'b1;
+    edges = 0;
+    do begin
+      fabric_wait(1);
+      edges++;
+    end while (ahb_hreadyout !== 1'b1 && edges < 10);
+    $display("fabric reset %s: ahb_hreadyout high again at fabric edge %0d after release", mode, edges);
+    if (edges != (bypass ? 4 : 6))
+      fail($sformatf("fabric reset %s: ahb_hreadyout rose at fabric edge %0d after release, due at edge %0d", mode,
+                     edges, bypass ? 4 : 6));
+    if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout stays low after the fabric reset %s", mode));
+    reset_shadow();
+    expect_register(STATUS, STATUS_FIELDS, 32'h0, $sformatf("STATUS after the fabric reset %s", mode));
+    expect_register(SEQ_BODY, 32'hFFFF_FFFF, 32'h0, $sformatf("SEQ_BODY after the fabric reset %s", mode));
   endtask
 
   // resets at minimum length
@@ -1204,7 +1337,8 @@ module pea_array_tb;
     check_reset_registers();
     run_kernel(5);
 
-    // core reset with array_stall high: no stale word or sum may survive
+    // core reset with array_stall high, then an idle drain in which a stale
+    // word from any tile would reach row_out: no stale word or sum may survive
     write_settings(6);
     queue_kernel(6);
     start_run(release_edge);
@@ -1212,8 +1346,10 @@ module pea_array_tb;
     array_stall = 1'b1;
     core_wait(5);
     core_reset(min_reset_ns);
+    array_stall = 1'b0;
     core_wait(10);
     wait_core_ready();
+    core_wait(60);
     write_settings(7);
     queue_kernel(7);
     start_run(release_edge);
@@ -1461,6 +1597,7 @@ module pea_array_tb;
       "reset_min": test_reset_min();
       "reset_commit": test_reset_commit();
       "reset_start": test_reset_start();
+      "arithmetic": test_arithmetic();
       default: fatal({"unknown test ", test_name});
     endcase
     core_wait(20);
