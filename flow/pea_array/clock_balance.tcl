@@ -42,8 +42,19 @@ proc ::delay_stage {name master feed loads} {
     return $output
 }
 
-set insertion [dict get $tile_insertion slow]
-set offset [::boundary_offset $tile_sta_pins $insertion slow]
+# The offset is balanced on its mean over both corners. The trunk and the
+# tile are mostly cells and the register tree has more wire, so the two
+# corners disagree by about 30 ps, and balancing the slow one alone put the
+# fast one at the edge of the window.
+proc ::mean_offset {pins insertions} {
+    set total 0.0
+    foreach corner {slow fast} {
+        set total [expr {$total + [::boundary_offset $pins [dict get $insertions $corner] $corner]}]
+    }
+    return [expr {$total / 2}]
+}
+
+set offset [::mean_offset $tile_sta_pins $tile_insertion]
 puts [format "boundary offset before balance %.1f ps" [expr {$offset * 1e12}]]
 set stage 15e-12
 set register_feed $port_net
@@ -58,7 +69,7 @@ while {abs($offset) > $stage / 2 && $added < 30} {
         set trunk_feed [::delay_stage clk_trunk_delay$added $delay_master $trunk_feed $trunk_loads]
     }
     estimate_parasitics -placement
-    set next [::boundary_offset $tile_sta_pins $insertion slow]
+    set next [::mean_offset $tile_sta_pins $tile_insertion]
     if {$added == 1} {
         set stage [expr {abs($offset - $next)}]
     }
@@ -67,6 +78,9 @@ while {abs($offset) > $stage / 2 && $added < 30} {
     if {$crossed} break
 }
 puts [format "boundary offset after %d delay buffers %.1f ps" $added [expr {$offset * 1e12}]]
+foreach corner {slow fast} {
+    puts [format "  %s %.1f ps" $corner [expr {[::boundary_offset $tile_sta_pins [dict get $tile_insertion $corner] $corner] * 1e12}]]
+}
 
 global_connect
 

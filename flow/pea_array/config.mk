@@ -56,13 +56,13 @@ export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = flow/pea_array/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/pea_array/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/pea_array/place_repair.tcl
 
 # clock tree
 export TOP_FLOW = flow/pea_array
 export TOP_SDC = $(SDC_FILE)
-export TILE_SIGNOFF_REPORT ?= build/pe_tile_signoff/report.json
+export TILE_SIGNOFF_REPORT ?= build/signoff/pe_tile/report.json
 export LAYER_PARASITICS_FILE = flow/pea_array/wire_rc.tcl
 export PRE_CTS_TCL = flow/pea_array/cts_prepare.tcl
 # The clock gates are the tree builder's macro sinks here. Its full delay
@@ -81,6 +81,8 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = flow/pea_array/global_route_margin.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# boundary offset and hold repaired on the extracted routed database, ahead of the fill
+export PRE_FILLCELL_TCL = flow/pea_array/route_eco.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/pea_array/final_layers.tcl

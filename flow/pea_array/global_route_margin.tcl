@@ -1,2 +1,8 @@
 set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 0
+
+# clock nets on M4 and above
+# The platform sets this at the floorplan only, and the setting does not last
+# into this stage. Without it, leaf nets ran up to 75 um on M2 and M3, where
+# the tree was built for M5's resistance.
+set_routing_layers -clock M4-M7

@@ -56,9 +56,18 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # domain's two-flop synchronizer. The bound of one core period keeps that wire
 # short, and hold has no meaning on an asynchronous input.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_fabric_n]
-set_false_path -hold -from [get_ports rst_fabric_n]
+if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
+    # asynchronous in functional operation
+    set_false_path -hold -from [get_ports rst_core_n]
+    set_false_path -hold -from [get_ports rst_fabric_n]
+} else {
+    # In test mode the reset ports drive their domains' resets directly, and
+    # the shift mode times their hold as inputs. The flow repairs from this
+    # file alone, so it is given that hold here.
+    set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+    set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
+}
 
 # crossings from clk_fabric to clk_core
 # These are the request of the command handshake, which enters a two-flop

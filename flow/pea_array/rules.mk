@@ -22,7 +22,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOORPLAN_SCRIPTS = flow/pea_array/pin_place.tcl flow/pea_array/macro_place.tcl \
 	flow/pea_array/tapcell.tcl flow/pea_array/pdn.tcl flow/common/scan_swap.tcl
-TOP_PLACE_SCRIPTS = flow/pea_array/scan_stitch.tcl flow/pea_array/place_repair.tcl
+TOP_PLACE_SCRIPTS = flow/pea_array/post_global_place.tcl flow/pea_array/context_regions.tcl flow/pea_array/scan_stitch.tcl flow/pea_array/place_repair.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-fill top-final top-gds \
 	top-picture top-routed-picture top-power-sources

@@ -74,11 +74,33 @@ proc place_near {inst point} {
     $inst setPlacementStatus PLACED
 }
 
-# scan flops by clock domain
+# the clock gate nearest a clock pin, or none for an ungated register
+proc clock_gate_of {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [$inst getName]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+}
+
+# scan flops by clock domain and by clock gate
 set domain {}
+set gate {}
 foreach inst [$block getInsts] {
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-        dict set domain $inst [clock_root [[$inst findITerm CLK] getNet]]
+        set clock_net [[$inst findITerm CLK] getNet]
+        dict set domain $inst [clock_root $clock_net]
+        dict set gate $inst [clock_gate_of $clock_net]
     }
 }
 
@@ -121,6 +143,22 @@ dict for {inst clock} $domain {
     dict lappend members $chain [list $inst $x $y]
 }
 
+# points {name x y ...} in a snake down one strip of about three spacings and up the next
+proc ::snake {points} {
+    set block [ord::get_db_block]
+    set xs [lsort -integer -index 1 $points]
+    set ys [lsort -integer -index 2 $points]
+    set area [expr {double(max([lindex $xs end 1] - [lindex $xs 0 1], 1)) * max([lindex $ys end 2] - [lindex $ys 0 2], 1)}]
+    set column [expr {max(int(sqrt(3.0 * $area / [llength $points])), [$block getDbUnitsPerMicron])}]
+    set keyed {}
+    foreach point $points {
+        lassign $point name x y
+        set strip [expr {($x - [lindex $xs 0 1]) / $column}]
+        lappend keyed [list $point $strip [expr {$strip % 2 ? $y : -$y}] $x]
+    }
+    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]] {lindex $entry 0}]
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain flops} $members {
     if {![llength $flops]} {
@@ -128,17 +166,32 @@ dict for {chain flops} $members {
     }
 
     # walk order
-    set xs [lsort -integer -index 1 $flops]
-    set ys [lsort -integer -index 2 $flops]
-    set area [expr {double(max([lindex $xs end 1] - [lindex $xs 0 1], 1)) * max([lindex $ys end 2] - [lindex $ys 0 2], 1)}]
-    set column [expr {max(int(sqrt(3.0 * $area / [llength $flops])), [$block getDbUnitsPerMicron])}]
-    set walk {}
+    # The chain visits each clock gate's registers in one run, so that only
+    # the hops between groups cross between branches of the tree. The groups
+    # follow the snake of their centres, and each group is walked in a snake
+    # of its own.
+    set groups {}
     foreach flop $flops {
-        lassign $flop inst x y
-        set strip [expr {($x - [lindex $xs 0 1]) / $column}]
-        lappend walk [list $inst $strip [expr {$strip % 2 ? $y : -$y}] $x]
+        dict lappend groups [dict get $gate [lindex $flop 0]] $flop
     }
-    set walk [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $walk]]]
+    set centres {}
+    dict for {name members} $groups {
+        set x_sum 0
+        set y_sum 0
+        foreach flop $members {
+            incr x_sum [lindex $flop 1]
+            incr y_sum [lindex $flop 2]
+        }
+        lappend centres [list $name [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]]
+    }
+    set walk {}
+    set rank 0
+    foreach centre [::snake $centres] {
+        foreach step [::snake [dict get $groups [lindex $centre 0]]] {
+            lappend walk [list [lindex $step 0] $rank 0 [lindex $step 1]]
+        }
+        incr rank
+    }
 
     # The hop to scan_out has less of the cycle than the hop from scan_in, so
     # the walk ends at whichever of its ends lies nearer the scan_out pin.

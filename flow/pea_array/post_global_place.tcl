@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW)/context_regions.tcl
+source $::env(TOP_FLOW)/scan_stitch.tcl
