@@ -8,6 +8,14 @@ CI_OUT = build/ci
 
 all: ci
 
+# file dates follow content, so a fresh checkout reruns only the stages whose inputs changed
+ifndef CONTENT_DATES
+export CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py 2>&1)
+ifeq ($(filter content_dates:,$(firstword $(CONTENT_DATES))),)
+$(error $(CONTENT_DATES))
+endif
+endif
+
 -include flow/pe_tile/rules.mk
 -include flow/pea_array/rules.mk
 -include scripts/rules.mk
@@ -75,7 +83,7 @@ signoff-tile:
 
 signoff-top: signoff-tile
 	$(MAKE) --no-print-directory top-place
-	$(MAKE) --no-print-directory top-cts top-global-route top-route top-final top-gds
+	$(MAKE) --no-print-directory top-cts top-global-route top-route top-fill top-final top-gds
 	$(SIGNOFF) signoff/pea_array.toml -j $(JOBS)
 	$(MAKE) --no-print-directory scan-sim reset-check cell-mix OWN_LEVEL=pea_array
 

@@ -429,7 +429,9 @@ Floorplan
 ---------
 
 The tile is square, with its side set by 62% utilization of the placed
-standard cells, taps included, after scan, clock tree and repair. Context,
+standard cells, taps included, after scan, clock tree and repair. That gives a
+die of 64.80 x 64.80 um (4,199 um2), on which the signed-off tile (run
+pe_tile-06) has a utilization of 62.2%. Context,
 stall, clock, reset and scan control enter on the north edge. The operand and
 result streams and the scan chains enter on the west edge and leave on the
 east edge at matched positions. The PEs sit in a row from west to east in the
@@ -441,7 +443,20 @@ The top places the tiles in a 4x4 grid with 10 um channels. The north strip
 holds the four SRAMs, one above each column with its pins facing that column's
 distribution registers, and the control block between columns 1 and 2, under
 the AHB pins. The row input FIFOs sit in the west margin beside their rows and
-the output FIFOs in the east margin. The outline is 1.2:1. The top routes on M1
+the output FIFOs in the east margin. The outline is 1.2:1.
+
+The tile grid is 289.15 um square, four tiles at a pitch of 74.78 um (the
+channel is 9.98 um, 10 um rounded down to the M4 and M5 track pitch). The
+height adds a south margin of one channel and the north strip of 99.98 um
+(the channel to row 0, the 84 um SRAMs and a 3 um halo above and below them),
+which gives 399.33 um on the row grid. The width is 1.2 times that, 479.20 um,
+and leaves west and east margins of 95.0 um for the row FIFOs. The top's die is
+therefore 479.196 x 399.330 um (0.1914 mm2).
+
+Each column's SRAM output registers are placed in a 12 um strip beside the
+SRAM's pin edge, and its distribution registers in the strip between the SRAM
+and row 0, each group with its clock gate, so that each gated clock tree stays
+local. The top routes on M1
 to M7 and uses M8 and M9 for the power mesh.
 
 Clocking
