@@ -45,3 +45,46 @@ Register           Worst placed path through its fanout  Slack at placement
 At the top, the stall, ``ctx_valid`` and tile reset registers each drive all 16
 tiles from one register. The top's placed timing (run pea_array-04, +80.6 ps at
 SS) did not call for a clone either.
+
+Clocking the top
+----------------
+
+The top's core clock has three parts. The designed trunk feeds the 16 tile
+clock pins, the flow's tree feeds the top's own registers and clock gates, and
+the SRAM clock pins join that tree after it is built. The tile pins must lead
+the top's registers by the tile's insertion delay (199 ps at SS and 114 ps at
+FF), and the corners disagree on how much: the trunk and the tile are mostly
+cells, while the register tree spans the die and has more wire.
+
+Three measures bring the two sides together in run pea_array-08:
+
+- Each column's SRAM output registers and distribution registers are placed
+  in regions beside their SRAM, each with its clock gate
+  (``flow/pea_array/context_regions.tcl``). Spread over three channels in run
+  pea_array-07, these groups gave 182 ps of clock slew at TT.
+- The top's scan chains visit each clock gate's registers in one run, so that
+  few scan hops cross between branches of the tree. The tree stage then
+  needed 3,673 hold buffers, against 10,167 in run pea_array-05.
+- The trunk is balanced at the tree stage on the mean offset over both
+  corners, and again on the extracted routed database. There the register
+  side of the tree is slowed one level at a time from the clock port by RVT
+  swaps, which need no new wires (``flow/pea_array/route_eco.tcl``). RVT slows
+  the SS corner more than the FF corner, which is the direction in which the
+  extracted offsets differ.
+
+========================================  ===========  ===========
+Boundary offset, run pea_array-08         SS           FF
+========================================  ===========  ===========
+Tree stage, placement estimate            +16.9 ps     -19.4 ps
+Routed, extracted                         +64.6 ps     +22.4 ps
+After six levels of RVT swaps             +0.1 ps      -1.2 ps
+========================================  ===========  ===========
+
+The register tree arrives about 50 ps earlier at SS on the extracted wires
+than the placement estimate gives, which is why the tree stage alone cannot
+hold the 30 ps window.
+
+Taps that fed late port registers from higher in their branch were tried at
+the tree stage and dropped. Fed directly, their long wires loaded the branches
+above them and hold repair could not finish (-73.5 ps at FF). Fed through a
+small buffer, they came out up to 64 ps late at SS.

@@ -1,22 +1,13 @@
-# repair of the routed top
+# repair of the routed top by threshold-voltage swaps
 # The trunk was balanced against the register tree on placement estimates,
-# which put the register tree 70 ps late at SS against the extracted wires.
-# Here the boundary offset and hold are measured on the extracted routed
-# database, delay buffers are added on whichever side is early, the SRAM clock
-# pins get buffers, timing is repaired, and only the changed nets are routed
-# again before the fill.
+# which put the register tree about 65 ps early at SS against the extracted
+# wires. Here the boundary offset and hold are measured on the extracted
+# routed database and mended by swapping cells for their RVT twins, which
+# share the LVT and SLVT footprints and pins, so no wire is touched. An
+# incremental route after new buffers rerouted every net on this database.
 set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
-set eco_report $::env(REPORTS_DIR)/5_2_eco.txt
-
-proc ::eco_extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
+set eco_report [open $::env(REPORTS_DIR)/5_2_eco.txt w]
 
 proc ::eco_summary {title} {
     set lines [list $title]
@@ -29,12 +20,16 @@ proc ::eco_summary {title} {
 
 # extracted timing of the routed database
 source $::env(PLATFORM_DIR)/setRC.tcl
-::eco_extract $eco_spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $eco_spef
+}
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-set report [open $eco_report w]
-puts $report [::eco_summary "routed"]
+puts $eco_report [::eco_summary "routed"]
 
 # tile boundary offset, as clock_balance.tcl measures it
 source /opt/signoff/sdc.tcl
@@ -52,155 +47,162 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc ::corner_offset {pins insertion corner} {
-    lassign [::clock_arrival::measure clk_core] name registers means
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core $corner]}]
-    }
-    return [expr {$total / [llength $pins] + $insertion - [dict get $means $corner]}]
-}
-
 proc ::offsets {pins insertions} {
+    lassign [::clock_arrival::measure clk_core] name registers means
     set result {}
     foreach corner {slow fast} {
-        dict set result $corner [::corner_offset $pins [dict get $insertions $corner] $corner]
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core $corner]}]
+        }
+        dict set result $corner [expr {$total / [llength $pins] + [dict get $insertions $corner] - [dict get $means $corner]}]
     }
+    dict set result mean [expr {([dict get $result slow] + [dict get $result fast]) / 2}]
     return $result
 }
 
-# delay buffers on the early side
-# The register tree hangs off the clock port beside the trunk root, so a
-# buffer ahead of one side delays that side alone. A buffer goes beside the
-# first load it drives, and the detailed placer finds it a site.
+proc ::offset_text {offsets} {
+    format "%+.1f ps slow, %+.1f ps fast, mean %+.1f ps" [expr {[dict get $offsets slow] * 1e12}] \
+        [expr {[dict get $offsets fast] * 1e12}] [expr {[dict get $offsets mean] * 1e12}]
+}
+
+proc ::rvt_twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} twin]} {
+        return ""
+    }
+    set cells [get_lib_cells -quiet */$twin]
+    if {![llength $cells]} {
+        return ""
+    }
+    return [lindex $cells 0]
+}
+
+proc ::swap_to_rvt {insts} {
+    set swapped 0
+    foreach inst $insts {
+        set twin [::rvt_twin $inst]
+        if {$twin eq ""} continue
+        replace_cell [get_cells [$inst getName]] $twin
+        incr swapped
+    }
+    return $swapped
+}
+
+# register side of the core clock tree, by depth from the clock port
+# The trunk to the tiles is left as built. Every other buffer and inverter
+# in the core tree, through the clock gates, is a candidate.
 set port_net [$block findNet clk_core]
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set changed_nets [list $port_net]
-
-proc ::eco_delay {name master feed loads} {
-    set block [ord::get_db_block]
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
+set depth_of {}
+set frontier [list $port_net]
+set depth 0
+while {[llength $frontier]} {
+    incr depth
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match clk_trunk_* [$inst getName]] || ![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+            if {[dict exists $depth_of [$inst getName]]} continue
+            dict set depth_of [$inst getName] $depth
+            set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            if {$output ne "NULL"} {
+                lappend next $output
+            }
+        }
     }
-    [$inst findITerm A] connect $feed
-    [$inst findITerm Y] connect $output
-    return $output
+    set frontier $next
 }
 
+# The register side is made later one level at a time from the port until
+# the offset's mean over both corners changes sign, and the better of the
+# last two levels is kept.
+set ::eco_masters {}
+dict for {name at} $depth_of {
+    dict set ::eco_masters $name [[[$block findInst $name] getMaster] getName]
+}
 set offsets [::offsets $tile_pins $tile_insertion]
-set mean [expr {([dict get $offsets slow] + [dict get $offsets fast]) / 2}]
-puts $report [format "boundary offset %+.1f ps slow, %+.1f ps fast, mean %+.1f ps" \
-    [expr {[dict get $offsets slow] * 1e12}] [expr {[dict get $offsets fast] * 1e12}] [expr {$mean * 1e12}]]
-
-# unchanged cells keep their sites, and only the nets of new or resized cells are routed again
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-# A BUFx4f stage adds about 16 ps, averaged over the two corners.
-set stages [expr {min(int(round(abs($mean) / 16e-12)), 6)}]
-set side [expr {$mean < 0 ? "trunk" : "register"}]
-set loads {}
-foreach iterm [$port_net getITerms] {
-    set trunk [string match clk_trunk_* [[$iterm getInst] getName]]
-    if {$trunk == ($mean < 0) && [$iterm isInputSignal]} {
-        lappend loads $iterm
-    }
-}
-for {set stage 1} {$stage <= $stages} {incr stage} {
-    lappend changed_nets [::eco_delay clk_${side}_eco$stage $delay_master $port_net $loads]
-    set loads [list [[$block findInst clk_${side}_eco$stage] findITerm A]]
-}
-foreach inst [$block getInsts] {
-    if {[string match clk_${side}_eco* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        [[$inst findITerm Y] getNet] setDoNotTouch 1
-    }
-}
-puts $report "$stages delay buffers ahead of the $side side"
-
-# SRAM clock pins
-# Each SRAM clock pin hangs on a leaf about 50 um away, and with the pin's load
-# on that wire its slew was 171 ps at SS. A buffer beside the leaf's driver
-# now drives the wire to the pin.
-set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set pin [$inst findITerm clk]
-    set leaf [$pin getNet]
-    set column [lindex [regexp -all -inline {\d+} [$inst getName]] 0]
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-    set buffer [odb::dbInst_create $block $sram_master clk_sram$column]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clk_sram${column}_net]
-    $output setSigType CLOCK
-    $pin disconnect
-    $pin connect $output
-    [$buffer findITerm A] connect $leaf
-    [$buffer findITerm Y] connect $output
-    $buffer setDoNotTouch 1
-    $output setDoNotTouch 1
-    lappend changed_nets $leaf $output
-}
-
-# setup where missed, then hold, at the extracted parasitics
-if {[sta::worst_slack -corner slow -max] < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-}
-repair_timing -hold -hold_margin 0 -max_buffer_percent 20
-puts $report [::eco_summary "after repair, before routing"]
-
-# legalize the new and resized cells alone
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+puts $eco_report "boundary offset [::offset_text $offsets]"
+set levels 0
+if {[dict get $offsets mean] > 8e-12} {
+    set best [list [list [expr {abs([dict get $offsets mean])}] 0]]
+    for {set level 1} {$level <= $depth} {incr level} {
+        set insts {}
+        dict for {name at} $depth_of {
+            if {$at == $level} {
+                set inst [$block findInst $name]
+                if {![$inst isDoNotTouch]} {
+                    lappend insts $inst
+                }
+            }
         }
-    } else {
-        lappend moved $inst
+        set swapped [::swap_to_rvt $insts]
+        set offsets [::offsets $tile_pins $tile_insertion]
+        puts $eco_report "  level $level: $swapped cells to RVT, [::offset_text $offsets]"
+        lappend best [list [expr {abs([dict get $offsets mean])}] $level]
+        set levels $level
+        if {[dict get $offsets mean] <= 0} break
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-global_connect
-
-foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend changed_nets $net
+    set keep [lindex [lsort -real -index 0 $best] 0 1]
+    # a level past the best one goes back to its own flavour
+    for {set level [expr {$keep + 1}]} {$level <= $levels} {incr level} {
+        dict for {name at} $depth_of {
+            if {$at != $level} continue
+            set inst [$block findInst $name]
+            if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+                set original [dict get $::eco_masters $name]
+                replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+            }
         }
     }
+    set offsets [::offsets $tile_pins $tile_insertion]
+    puts $eco_report "kept levels 1 to $keep: [::offset_text $offsets]"
 }
-set rerouted 0
-foreach net [lsort -unique $changed_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+
+# hold by RVT swaps of the buffers on each violating path
+for {set round 1} {$round <= 8} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 0]
+    if {![llength $ends]} break
+    set insts {}
+    foreach end $ends {
+        set buffers 0
+        foreach pin [[$end path] pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [::rvt_twin $inst] ne ""} {
+                dict set insts [$inst getName] $inst
+                incr buffers
+            }
+        }
+        # a hop with no buffer left gets a slower launching register
+        # (the path's pins run from the endpoint back to the clock port)
+        if {!$buffers} {
+            set capture [sta::sta_to_db_inst [[[$end path] pin] instance]]
+            foreach pin [lrange [[$end path] pins] 1 end] {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst ne "NULL" && $inst ne $capture && [[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+                    dict set insts [$inst getName] $inst
+                    break
+                }
+            }
+        }
+    }
+    set swapped [::swap_to_rvt [dict values $insts]]
+    puts $eco_report [format "hold round %d: %d endpoints below zero at FF, %d buffers to RVT, worst now %.1f ps" \
+        $round [llength $ends] $swapped [sta::worst_slack -corner fast -min]]
+    if {!$swapped} {
+        foreach end $ends {
+            set pins [[$end path] pins]
+            puts $eco_report [format "  left: %s to %s" [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
+        }
+        break
     }
 }
-puts $report "[llength $moved] new or resized cells, $rerouted nets routed again"
-close $report
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-puts [exec cat $eco_report]
+puts $eco_report [::eco_summary "after the swaps"]
+close $eco_report
+puts [exec cat $::env(REPORTS_DIR)/5_2_eco.txt]
