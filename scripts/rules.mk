@@ -53,3 +53,25 @@ stage-slack:
 
 cell-mix:
 	$(OWN_ENV) $(PYTHON) scripts/cell_mix.py --db $(MIX_DB) $(MIX_OPTIONS)
+
+# flat timing of the top with the tile's netlist, so these two have no tile variant
+FLAT_RESULTS = build/pea_array/results/asap7/pea_array/base
+FLAT_TOP_NETLIST ?= $(FLAT_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(FLAT_RESULTS)/6_final.spef
+FLAT_TILE_NETLIST ?= $(OWN_TILE)/6_final.v
+FLAT_TILE_SPEF ?= $(OWN_TILE)/6_final.spef
+FLAT_FUNC_SDC ?= flow/pea_array/pea_array_func.sdc
+FLAT_SHIFT_SDC ?= flow/pea_array/pea_array_shift.sdc
+FLAT_OUT ?= build/own_checks/pea_array
+FLAT_INPUTS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --tile-netlist $(FLAT_TILE_NETLIST) \
+	--tile-spef $(FLAT_TILE_SPEF) --func-sdc $(FLAT_FUNC_SDC) --config flow/pea_array/config.mk
+
+.PHONY: flat-timing boundary-skew
+
+flat-timing:
+	$(OWN_ENV) $(PYTHON) scripts/flat_timing.py --check timing $(FLAT_INPUTS) --shift-sdc $(FLAT_SHIFT_SDC) \
+		--out $(FLAT_OUT)/flat_timing
+
+boundary-skew:
+	$(OWN_ENV) $(PYTHON) scripts/flat_timing.py --check skew $(FLAT_INPUTS) --skew-limit 30 \
+		--out $(FLAT_OUT)/boundary_skew
