@@ -77,15 +77,18 @@ rows C1 to C6 from the second.
      - serious
      - The tile's stream and scan inputs carry a -40 ps minimum input delay, so the
        tile pads its own S0 inputs. The 30 ps skew is shared 10, 10 and 10 ps.
-     - Flat timing run, hold at FF on every tile-boundary path (not run yet; the
-       tile's own hold at FF is +6.8 ps with the padded inputs, run pe_tile-06)
+     - ``make flat-timing``, hold at FF on every path through a tile pin, in both
+       modes: +4.2 ps over 3,832 endpoints on run pea_array-08 with pe_tile-06
+       (+10.7 ps on run pea_array-07)
    * - R9
      - The IR-drop split gave the tile five times what it uses and the top less than
        it needs.
      - serious
      - 0.5% for the tile and 2.5% for the top, with bumps given to sign-off as the
        strap segments under each pad.
-     - ``signoff`` ir at both levels (tile 0.25% in run pe_tile-06; top not run yet)
+     - ``signoff`` ir at both levels (tile 0.25% in run pe_tile-06; top 2.56% on VDD
+       and under the limit on VSS in run pea_array-08, so the top's share is
+       missed by 0.06 point)
    * - L1
      - Split multiply-high in four PEs needs four rounders.
      - lesser

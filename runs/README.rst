@@ -125,3 +125,39 @@ Records of the runs that decided something are beside this file.
      - 0 router markers
      - 4163.6 (own cells)
      - extracted, read per corner; trunk spread 19.7 ps SS, tile pins 50 ps late at SS; sign-off not reached
+   * - pea_array-08
+     - placed
+     - +63.3 (with 50 ps in hand)
+     - 0
+     - not judged
+     - not routed
+     - not run
+     - 3110.9 (own cells)
+     - context register regions beside each SRAM, chains grouped by clock gate
+   * - pea_array-08
+     - clock tree
+     - +11.7 (estimated)
+     - 0
+     - +9.9 (estimated)
+     - not routed
+     - not run
+     - 3817.6 (own cells)
+     - 3,673 hold buffers; 7 trunk delay buffers, offset +16.9 ps SS, -19.4 ps FF
+   * - pea_array-08
+     - global route
+     - -3.7
+     - -10.2
+     - 0 after 31 hold buffers
+     - 0 (3.66% usage)
+     - not run
+     - 3824.8 (own cells)
+     - clock nets on M4 to M7
+   * - pea_array-08
+     - routed, swap ECO, filled, GDS
+     - +19.0 (ECO's own extraction); -2.4 in the flow's final report
+     - -2.7 (final report)
+     - 0.0 (ECO); +0.3 (final report)
+     - 0
+     - 0 router markers; sign-off deck in the run below
+     - 3824.8 (own cells)
+     - boundary offset +0.1 ps SS, -1.2 ps FF after RVT swaps on six levels of the register tree; record ``pea_array-08-context-regions.rst``

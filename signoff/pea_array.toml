@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 tile_views = "build/pe_tile/views"
+top_work = "build/pea_array"
 
 [files]
-synth = "build/pea_array/results/asap7/pea_array/base/1_2_yosys.v"
-odb = "build/pea_array/results/asap7/pea_array/base/6_final.odb"
-gds = "build/pea_array/results/asap7/pea_array/base/6_final.gds"
+synth = "$top_work/results/asap7/pea_array/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/pea_array/base/6_final.odb"
+gds = "$top_work/results/asap7/pea_array/base/6_final.gds"
 
 [[mode]]
 name = "func"

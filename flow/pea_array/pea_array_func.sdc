@@ -55,17 +55,21 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # Each reset port is asynchronous and reaches only the first stage of its
 # domain's two-flop synchronizer. The bound of one core period keeps that wire
 # short, and hold has no meaning on an asynchronous input.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_fabric_n]
 if {![info exists ::env(SDC_SCAN_FREE)] || !$::env(SDC_SCAN_FREE)} {
-    # asynchronous in functional operation
+    # asynchronous ports into the synchronizers' first stages
+    set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
     set_false_path -hold -from [get_ports rst_core_n]
+    set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_fabric_n]
     set_false_path -hold -from [get_ports rst_fabric_n]
 } else {
     # In test mode the reset ports drive their domains' resets directly, and
-    # the shift mode times their hold as inputs. The flow repairs from this
-    # file alone, so it is given that hold here.
+    # the shift mode times them as inputs. The flow repairs from this file
+    # alone, so it is given those budgets here. With the bound above in
+    # place as well, the hold of the ports went unrepaired, and run
+    # pea_array-08 kept -64 ps on rst_core_n in shift mode at FF.
+    set_input_delay {*}$core_outside -max 450 [get_ports rst_core_n]
     set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+    set_input_delay {*}$fabric_outside -max 1000 [get_ports rst_fabric_n]
     set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
 }
 
