@@ -158,6 +158,6 @@ Records of the runs that decided something are beside this file.
      - -2.7 (final report)
      - 0.0 (ECO); +0.3 (final report)
      - 0
-     - 0 router markers; sign-off deck in the run below
+     - 0 router markers; sign-off deck 16,150 markers in 4 rules and 5 missing stubs (``pea_array-signoff-08.txt``)
      - 3824.8 (own cells)
      - boundary offset +0.1 ps SS, -1.2 ps FF after RVT swaps on six levels of the register tree; record ``pea_array-08-context-regions.rst``

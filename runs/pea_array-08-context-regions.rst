@@ -76,3 +76,37 @@ swaps cells for their RVT twins only, which keep every pin and wire::
 
 The SRAM clock pins could not get their buffers without new wires, so their
 slew stands as routed.
+
+Sign-off
+--------
+
+The whole sign-off run on this database (``pea_array-signoff-08.txt``) ends in
+SIGNOFF FAIL. Func-mode timing passes (setup +8.4 ps at SS, hold +0.3 ps at
+FF), and so do the clock-slew limit, power, grid and IR drop on VSS (7.1% in
+run 07). The routing check found 24,389 minimum-area and corner-spacing
+markers and noted that no wire had a patch::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage had run ``extract_parasitics`` on the routed database itself.
+The final DEF of this run has no patch, against 37,346 in the fill of the same
+routed database without the ECO. ``route_eco.tcl`` now extracts in a session
+of its own; a fill stage run with it from the same routed database keeps all
+37,346 patches and makes the same swaps. That database has not been through
+sign-off.
+
+====================================  ==========================================
+Open item                             Figure
+====================================  ==========================================
+Hold in shift mode                    -111.8 ps at SS, ``rst_core_n`` to the first
+                                      synchronizer stage
+Signal slew                           35 pins over 320 ps at SS, worst 368 ps
+Port registers against the mean       77.9 ps at SS against 50 ps (row 3 output FIFO)
+Static IR drop at the bumps           VDD 2.56% against 2.5%
+Routing, DRC, LVS                     from the lost patches (see above)
+====================================  ==========================================
+
+The own checks on this run: scan shift passes on all 19 chains, flat timing
+passes in func mode (hold across tile boundaries +4.2 ps at FF) and fails in
+shift mode on the reset ports (-64.3 ps at FF), and the boundary skew check
+fails at 96.7 ps at SS.

@@ -19,10 +19,20 @@ proc ::eco_summary {title} {
 }
 
 # extracted timing of the routed database
+# extract_parasitics drops the router's patches from the database it runs on
+# (run pea_array-08 reached the GDS with none of its 37,000, and sign-off's
+# routing and DRC checks found the minimum areas and via enclosures they had
+# mended), so the extraction runs in a session of its own.
+set extraction [open $::env(RESULTS_DIR)/5_2_eco_extract.tcl w]
+puts $extraction [join [list \
+    "read_db $::env(RESULTS_DIR)/5_2_route.odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $eco_spef"] \n]
+close $extraction
+exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $::env(RESULTS_DIR)/5_2_eco_extract.tcl \
+    > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_spef
 foreach corner {slow fast} {
     read_spef -corner $corner $eco_spef
 }

@@ -17,10 +17,11 @@ It is implemented on ASAP7 with OpenROAD-flow-scripts.
 The tile `pe_tile` gives SIGNOFF PASS on its routed run 06, and `make
 signoff-tile` rebuilt it from a clean checkout to the same netlist and the same
 verdict. The array `pea_array` is routed and has had a whole sign-off run in
-both modes (run 08), which leaves items open: shift-mode hold on the reset
-ports, signal slew on 35 pins, DRC markers and five router stubs that the GDS
-lacks, the clock-slew and port-skew limits and static IR drop at the bumps
-(see Status). The design as a whole is **not signed off**.
+both modes (run 08), which ends in SIGNOFF FAIL with these items open:
+shift-mode hold on the reset ports, signal slew on 35 pins, the port-register
+skew, static IR drop at the bumps, and routing, DRC and LVS markers that come
+from router patches the ECO stage lost (see Status). The design as a whole is
+**not signed off**.
 
 ## Targets and measured results
 
@@ -35,11 +36,12 @@ lacks, the clock-slew and port-skew limits and static IR drop at the bumps
 | Tile latency, every instance, both modes | <= 9 cycles | 9 | `pea_array_tb:latency`, `pe_tile_tb` |
 | Context latency, every instance | <= 6 cycles | 4 | `pea_array_tb:latency` |
 | Complex MACs per tile per cycle | >= 1.0 | 1.000 (tile and array) | `pe_tile_tb:workload`, `pea_array_tb:workload` |
-| Tile utilization | 62% | 62.2% | pe_tile-06 sign-off |
+| Tile utilization | 62% | 62.2% | pe_tile-06 sign-off, `make cell-mix` |
+| Tile stage slack, S0 to S8 | >= 0 | worst +58.5 ps (S0) | `make stage-slack` on pe_tile-06 |
 | SLVT share | <= 32% of cells | tile 0.5%, array 0.43% | pe_tile-06, `make cell-mix` on pea_array-08 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.25%; array SIGNOFF_IR | pe_tile-06, pea_array-08 sign-off |
-| Clock-pin slew at TT | <= 60 ps | tile 26.0 ps; array SIGNOFF_CLOCKSLEW | pe_tile-06, pea_array-08 sign-off |
-| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 17.3 ps; array SIGNOFF_PORTSKEW | pe_tile-06, pea_array-08 sign-off |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.25%; array 2.56% on VDD (missed), VSS within | pe_tile-06, pea_array-08 sign-off |
+| Clock-pin slew at TT | <= 60 ps | tile 26.0 ps; array 57.9 ps | pe_tile-06, pea_array-08 sign-off |
+| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 17.3 ps; array 77.9 ps at SS (missed) | pe_tile-06, pea_array-08 sign-off |
 | Scan shift, every chain | each chain shifts out after its length | tile 4 chains, 2,404 flops; array 19 chains, 43,916 flops | `make scan-sim` on pe_tile-06 and pea_array-08 |
 | Control outputs known after reset | 0 unknown | tile 0 of 4; array 0 of 12 | `make reset-check` |
 | Tile cells | about 24,000 planned | 16,500 at synthesis, 17,399 routed | pe_tile-06 |
@@ -102,13 +104,17 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   its own checks passing (`runs/pe_tile-signoff-clean.txt`).
 - `pea_array`: run 08 (`runs/pea_array-08-context-regions.rst`) is routed with
   0 router markers and has had a whole sign-off run in both modes
-  (`runs/pea_array-signoff-08.txt`). Function, equivalence, crossings,
-  placement, grid, macros, power, constraints and func-mode timing pass (setup
-  +8.4 ps at SS, hold +0.3 ps at FF), and the clock-slew limit is met. Open, each
-  with its figure in `signoff/pending`: shift-mode hold on the reset ports
-  (-111.8 ps at SS), slew on 35 signal pins, the port-register skew (77.9 ps
-  against 50 ps), VDD drop at the bumps (2.56% against 2.5%), DRC markers in
-  the control block and five router stubs that the GDS lacks.
+  (`runs/pea_array-signoff-08.txt`, SIGNOFF FAIL). Function, coverage,
+  mutants, gate-level simulation, equivalence, crossings, placement, grid,
+  macros, power, constraints, the clock-slew limit and func-mode timing pass
+  (setup +8.4 ps at SS, hold +0.3 ps at FF). Open, each with its figure in
+  `signoff/pending`: shift-mode hold on the reset ports (-111.8 ps at SS), slew
+  on 35 signal pins, the port-register skew (77.9 ps against 50 ps), VDD drop
+  at the bumps (2.56% against 2.5%), and routing, DRC and LVS markers (minimum
+  area, corner spacing, via enclosure, five stubs). The last three come from
+  the ECO stage, whose extraction dropped all 37,346 of the router's patches
+  from the database; the stage now extracts in a session of its own and its
+  fill keeps every patch, but that database has not been through sign-off.
 - The top of run 08 was built stage by stage in the development build from the
   committed scripts of commit `e98ab01`, with the synthesis and floorplan of
   run 07 (unchanged scripts). `make signoff` has not rebuilt the top from a
@@ -118,4 +124,4 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   the reset check, the SLVT share (0.43%) and func-mode flat timing pass. Flat
   timing fails in shift mode on the reset ports (-64.3 ps at FF), and the
   boundary skew check fails (96.7 ps at SS).
-- CI (`.ci/run`) passed on a clean clone in CI_MINUTES minutes.
+- CI (`.ci/run`) passed on a clean clone of commit `ebfb10c` with an empty HOME in 15 minutes.
