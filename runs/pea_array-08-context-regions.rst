@@ -93,7 +93,10 @@ The final DEF of this run has no patch, against 37,346 in the fill of the same
 routed database without the ECO. ``route_eco.tcl`` now extracts in a session
 of its own; a fill stage run with it from the same routed database keeps all
 37,346 patches and makes the same swaps. That database has not been through
-sign-off.
+sign-off. Its ECO report reads setup -238.4 ps at SS, on ``rst_fabric_n``:
+the stage read the routed database's SDC, written before the flow SDC gave
+the reset ports input budgets, and then the new SDC, so the old bound and the
+new budget both applied to that port.
 
 ====================================  ==========================================
 Open item                             Figure
