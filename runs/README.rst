@@ -161,3 +161,12 @@ Records of the runs that decided something are beside this file.
      - 0 router markers; sign-off deck 16,150 markers in 4 rules and 5 missing stubs (``pea_array-signoff-08.txt``)
      - 3824.8 (own cells)
      - boundary offset +0.1 ps SS, -1.2 ps FF after RVT swaps on six levels of the register tree; record ``pea_array-08-context-regions.rst``
+   * - pea_array-08f
+     - run 08's routed database through the corrected ECO stage, GDS
+     - -2.4 (final report, mixed SDC)
+     - not recorded
+     - +0.3 (final report)
+     - 0
+     - 37,346 router patches kept; sign-off LVS passes, routing check and DRC not finished
+     - 3824.8 (own cells)
+     - same swaps as run 08; record ``pea_array-08-context-regions.rst``

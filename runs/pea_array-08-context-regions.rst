@@ -113,3 +113,13 @@ The own checks on this run: scan shift passes on all 19 chains, flat timing
 passes in func mode (hold across tile boundaries +4.2 ps at FF) and fails in
 shift mode on the reset ports (-64.3 ps at FF), and the boundary skew check
 fails at 96.7 ps at SS.
+
+Run 08f is run 08's routed database through the corrected ECO stage, with the
+fill, final report and GDS after it. Its final DEF has 37,346 patches. Sign-off
+run with ``--only routing,lvs`` on it::
+
+    FAIL  lvs          7 of 8 items passed, 1120 s
+            fail pending/*: nothing fails under the pending row pea_array:lvs: remove the row
+
+so LVS passes there and its pending row is removed. The routing check had not
+finished when the session closed, and the DRC deck was not run on it.

@@ -113,8 +113,11 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   at the bumps (2.56% against 2.5%), and routing, DRC and LVS markers (minimum
   area, corner spacing, via enclosure, five stubs). The last three come from
   the ECO stage, whose extraction dropped all 37,346 of the router's patches
-  from the database; the stage now extracts in a session of its own and its
-  fill keeps every patch, but that database has not been through sign-off.
+  from the database. The stage now extracts in a session of its own. Run 08's
+  routed database through the corrected stage (run pea_array-08f) keeps every
+  patch, and sign-off's LVS passes on it (`signoff run --only routing,lvs`);
+  its routing check had not finished and its DRC was not run when the session
+  closed.
 - The top of run 08 was built stage by stage in the development build from the
   committed scripts of commit `e98ab01`, with the synthesis and floorplan of
   run 07 (unchanged scripts). `make signoff` has not rebuilt the top from a
