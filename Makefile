@@ -75,19 +75,40 @@ floorplan-check: ci-tile
 ci: cases-check mutants early floorplan-check
 
 # every level from its sources to GDS, then the sign-off command and the own checks
+# A level's checks all run, failing or not, and the target fails at the end if any failed.
+# The top is built on the tile's views and reads the tile's sign-off report (clock latency),
+# so it starts once the tile's sign-off run has written that report, pass or fail.
 signoff-tile:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-views
-	$(SIGNOFF) signoff/pe_tile.toml -j $(JOBS)
-	$(MAKE) --no-print-directory scan-sim reset-check stage-slack cell-mix
+	status=0; \
+	$(SIGNOFF) signoff/pe_tile.toml -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k scan-sim reset-check stage-slack cell-mix || status=1; \
+	exit $$status
 
-signoff-top: signoff-tile
+TOP_CHECKS = top-signoff-run top-own-checks
+.PHONY: top-build $(TOP_CHECKS)
+
+top-build:
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-cts top-global-route top-route top-fill top-final top-gds
-	$(SIGNOFF) signoff/pea_array.toml -j $(JOBS)
-	$(MAKE) --no-print-directory scan-sim reset-check cell-mix OWN_LEVEL=pea_array
 
-signoff: signoff-top
+top-signoff-run:
+	$(SIGNOFF) signoff/pea_array.toml -j $(JOBS)
+
+# the top's scan simulation takes the better part of an hour, so the own checks run beside the sign-off run
+top-own-checks:
+	$(MAKE) --no-print-directory -k scan-sim reset-check cell-mix flat-timing boundary-skew OWN_LEVEL=pea_array
+
+signoff-top: top-build
+	$(MAKE) --no-print-directory -k -j 2 $(TOP_CHECKS)
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	test -f build/signoff/pe_tile/report.json || exit 1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	exit $$status
 
 # hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 VIEWS_OUT = build/handoff
