@@ -74,6 +74,12 @@ export POST_CTS_TCL = flow/pea_array/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
+# Slew repair with a quarter in hand: in run pea_array-08 the extracted slew at
+# SS ran up to 15% over the limit (368 ps against 320) on nets that repair had
+# passed with the estimate, the 250 um context_data nets from the north strip
+# and a 95-load select in the row 2 output FIFO among them.
+export SLEW_MARGIN = 25
+
 # routing
 # Repair at global route is held to the violations themselves. With the 10 ps
 # hold margin of the tree stage it spent over a minute on each hundred of the

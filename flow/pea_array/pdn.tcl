@@ -50,14 +50,21 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# The core grid's straps stop at each macro's halo. At the rows' own halo of
+# 1.08 um the M5 straps ended short of the last rail under each tile and SRAM
+# edge, which then had no via along the macro's width: in run pea_array-08 that
+# rail, fed from the channel ends 65 um apart, gave the worst drop on VDD
+# (2.56%). At 0.5 um the straps reach that rail and still end 1 um from the macro.
+set macro_strap_halo [list 0.5 0.5 0.5 0.5]
+
 # tiles: their M5 supply straps meet the die-wide M6 straps
 define_pdn_grid -name tile -macro -cells pe_tile -voltage_domains CORE \
-    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+    -halo $macro_strap_halo
 add_pdn_connect -grid tile -layers {M5 M6}
 
 # context SRAMs: M5 straps across their M4 supply pins
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
-    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+    -halo $macro_strap_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
