@@ -1,4 +1,5 @@
 source $::env(TOP_FLOW)/clock_trunk.tcl
+source $::env(TOP_FLOW)/port_leaves.tcl
 source $::env(TOP_FLOW)/clock_balance.tcl
 
 # port budgets follow the built tree, so the SDC is read again before timing repair
