@@ -11,9 +11,9 @@ source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set port_leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set port_leaf_step [ord::microns_to_dbu 70.0]
-set port_leaf_late 20e-12
+set ::port_leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::port_leaf_step [ord::microns_to_dbu 70.0]
+set ::port_leaf_threshold 20e-12
 
 proc ::port_leaf_registers {} {
     set found {}
@@ -125,7 +125,7 @@ set port_leaf_count 0
 set port_leaf_added {}
 dict for {leaf_net times} $arrivals {
     set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-    if {$late < $port_leaf_late} continue
+    if {$late < $::port_leaf_threshold} continue
     set net [$block findNet $leaf_net]
     set leaf [[$net getFirstOutput] getInst]
     set old_net [[$leaf findITerm A] getNet]
