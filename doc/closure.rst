@@ -85,6 +85,19 @@ than the placement estimate gives, which is why the tree stage alone cannot
 hold the 30 ps window.
 
 Taps that fed late port registers from higher in their branch were tried at
-the tree stage and dropped. Fed directly, their long wires loaded the branches
-above them and hold repair could not finish (-73.5 ps at FF). Fed through a
-small buffer, they came out up to 64 ps late at SS.
+the tree stage of run pea_array-08 and dropped. Fed directly, their long wires
+loaded the branches above them and hold repair could not finish (-73.5 ps at
+FF). Fed through a small buffer, they came out up to 64 ps late at SS.
+
+From run pea_array-09 the tree stage refeeds such leaves through chains of
+full-size buffers (``flow/pea_array/port_leaves.tcl``). After the trunk is
+built, each leaf whose port registers arrive more than 20 ps after the mean
+register arrival at SS is tried on the output of each buffer above it, up to
+five levels, through a straight chain of BUFx16f at most 70 um apart, and the
+feed that brings its port registers nearest the mean is kept. The chains carry
+only their leaf, so the branches above see one more buffer input. In run
+pea_array-09, 16 of the 36 port-register leaves were refed and the worst port
+register came to 27.7 ps from the mean (placement estimate, SS); the latest
+leaf's port registers had been 59.3 ps late on average. Hold repair at the
+tree stage then finished. The choice is made at SS alone, and the FF corner is only seen at
+sign-off.

@@ -167,6 +167,6 @@ Records of the runs that decided something are beside this file.
      - not recorded
      - +0.3 (final report)
      - 0
-     - 37,346 router patches kept; sign-off LVS passes, routing check and DRC not finished
+     - 37,346 router patches kept; sign-off LVS, routing check and DRC deck pass (``pea_array-signoff-08f.txt``)
      - 3824.8 (own cells)
      - same swaps as run 08; record ``pea_array-08-context-regions.rst``
