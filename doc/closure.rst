@@ -84,6 +84,13 @@ The register tree arrives about 50 ps earlier at SS on the extracted wires
 than the placement estimate gives, which is why the tree stage alone cannot
 hold the 30 ps window.
 
+In run pea_array-09 the routed offset was +10.7 ps at SS and -23.2 ps at FF.
+Its mean over both corners (-6.3 ps) lay within half a swap step, so no level
+was swapped, and the tile pins were left 23.2 ps ahead of the register mean at
+FF. Sign-off, reading the tile's Liberty views, then missed hold by 2.2 ps on
+five tile-to-FIFO paths, and the flat check by 8.9 ps on 462 tile-boundary
+endpoints.
+
 Taps that fed late port registers from higher in their branch were tried at
 the tree stage of run pea_array-08 and dropped. Fed directly, their long wires
 loaded the branches above them and hold repair could not finish (-73.5 ps at

@@ -78,17 +78,19 @@ rows C1 to C6 from the second.
      - The tile's stream and scan inputs carry a -40 ps minimum input delay, so the
        tile pads its own S0 inputs. The 30 ps skew is shared 10, 10 and 10 ps.
      - ``make flat-timing``, hold at FF on every path through a tile pin, in both
-       modes: +4.2 ps over 3,832 endpoints on run pea_array-08 with pe_tile-06
-       (+10.7 ps on run pea_array-07)
+       modes: -8.9 ps on 462 of 3,832 endpoints on run pea_array-09, missed,
+       with the tile pins 23.2 ps ahead of the register mean at FF (+4.2 ps on
+       run pea_array-08, +10.7 ps on run pea_array-07)
    * - R9
      - The IR-drop split gave the tile five times what it uses and the top less than
        it needs.
      - serious
      - 0.5% for the tile and 2.5% for the top, with bumps given to sign-off as the
        strap segments under each pad.
-     - ``signoff`` ir at both levels (tile 0.25% in run pe_tile-06; top 2.56% on VDD
-       and under the limit on VSS in run pea_array-08, so the top's share is
-       missed by 0.06 point)
+     - ``signoff`` ir at both levels (tile 0.25% in runs pe_tile-06 and 09; top
+       1.15% on VDD and 1.27% on VSS in run pea_array-09, after the straps were
+       brought to the last rail under each macro edge; 2.56% on VDD in run
+       pea_array-08)
    * - L1
      - Split multiply-high in four PEs needs four rounders.
      - lesser

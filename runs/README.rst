@@ -170,3 +170,39 @@ Records of the runs that decided something are beside this file.
      - 37,346 router patches kept; sign-off LVS, routing check and DRC deck pass (``pea_array-signoff-08f.txt``)
      - 3824.8 (own cells)
      - same swaps as run 08; record ``pea_array-08-context-regions.rst``
+   * - pea_array-09
+     - placed (``make signoff``, clean clone)
+     - +66.5
+     - 0
+     - not judged
+     - not routed
+     - not run
+     - 3585.2 (flow's standard-cell area, taps included)
+     - synthesis identical to run 08; 1,467 slew buffers with 25% in hand; straps 0.5 um from each macro
+   * - pea_array-09
+     - clock tree
+     - +14.3 (estimated)
+     - 0
+     - -6.5 (estimated, after legalising)
+     - not routed
+     - not run
+     - 4018.1 (flow's standard-cell area, taps included)
+     - 2,629 hold buffers; 16 of 36 port-register leaves refed, worst port register 27.7 ps from the mean (estimate, SS); 7 trunk delay buffers
+   * - pea_array-09
+     - global route
+     - +2.0
+     - 0
+     - -0.2 after 227 hold buffers
+     - 0
+     - not run
+     - 4258.9 (flow's standard-cell area, taps included)
+     - reset ports timed as in shift mode
+   * - pea_array-09
+     - routed, swap ECO, filled, GDS, whole sign-off
+     - +10.4 (final report); +20.7 (sign-off)
+     - 0
+     - -2.2 (final report and sign-off, 5 endpoints)
+     - 0
+     - 0 router markers; sign-off DRC deck, routing check and LVS pass
+     - 3833.4 (own cells)
+     - boundary offset +10.7 ps SS, -23.2 ps FF, no tree swap; SIGNOFF FAIL on hold -2.2 ps and one slew pin; record ``pea_array-09-clean-rebuild.rst``

@@ -67,3 +67,78 @@ tree level. Its hold rounds at FF (``5_2_eco.txt``)::
 so five capture registers of the row 3 output FIFO (``g_entry[*].entry[2]``)
 were left 2.2 ps short of hold at FF in the flow's extracted view, with no
 buffer left on their paths to swap.
+
+Final report of the flow (``6_top_summary.txt``)::
+
+    slow setup wns 10.4 ps, tns 0.0 ps, hold 13.1 ps
+    fast setup wns 245.6 ps, tns 0.0 ps, hold -2.2 ps
+    own cell area 3833.4 um2, macros 72802.6 um2, utilization 40.85%
+
+Sign-off
+--------
+
+The top's sign-off run (``pea_array-signoff-09.txt``, 96 minutes at 8 cores
+beside the own checks) ends in SIGNOFF FAIL with 22 checks passing. Against
+run 08:
+
+====================================  ====================  ====================
+Item                                  Run 08                Run 09
+====================================  ====================  ====================
+Setup at SS, func                     +8.4 ps               +20.7 ps
+Hold at FF, func                      +0.3 ps               -2.2 ps (5 endpoints)
+Hold, shift                           -111.8 ps at SS       -2.2 ps at FF (the
+                                      (reset ports)         same 5 endpoints)
+Signal slew                           35 pins, 368 ps       1 pin, 322.9 ps
+Clock-pin slew at TT                  57.9 ps               58.2 ps
+Port registers from the mean (SS)     77.9 ps               46.1 ps (35.9 TT,
+                                                            34.1 FF)
+Static IR drop at the bumps           VDD 2.56%             VDD 1.15%, VSS 1.27%
+Routing check, DRC deck, LVS          fail (lost patches)   pass
+====================================  ====================  ====================
+
+The DRC, IR, clocks and routing checks fail only on their pending rows, which
+were written from run 08 and which nothing fails under any more::
+
+    FAIL  clocks       16 of 17 items passed, 5006 s
+            fail pending/*: nothing fails under the pending row pea_array:clocks: remove the row
+
+Two items stay open:
+
+- hold at FF in both modes, -2.2 ps on five registers of the row 3 output
+  FIFO (``g_entry[*].entry[2]``) fed from ``g_column3.u_tile_r3_c3/res_out_data[2]``
+  through one RVT hold buffer, the same figure as the flow's final report;
+- signal slew at SS on ``_18197_/Y``, 322.9 ps against 320: the inverter
+  drives ``context_data[235]`` 226 um down from the north strip.
+
+The mutant draw leaves the same control survivor as run 08 (a tile's
+``s2_emit`` reset, 19 of 20 control mutants caught).
+
+Own checks
+----------
+
+Run beside the sign-off run by ``make signoff``:
+
+- scan shift: 19 chains and 43,916 flops, each out after exactly its length;
+- reset check: 12 control outputs known after 4 resets;
+- cell mix: SLVT 0.43% of 22,426 cells;
+- flat timing fails: func setup +12.8 ps at SS, func hold -16.1 ps at FF on
+  596 endpoints (tile outputs into the top's registers and input ports into
+  the port registers), tile-boundary hold -8.9 ps at FF on 462 of 3,832,
+  shift setup +434.1 ps and shift hold -8.9 ps. It also reports one driver
+  without parasitics, ``wire4828/Y``: the tree's repair buffer whose only load
+  was the leaf that ``port_leaves.tcl`` refed, left driving an empty net;
+- boundary skew fails: 48.7 ps at SS (769 of 4,248 pairs over 30 ps) and
+  62.2 ps at FF (997 over), against 96.7 and 77.8 ps in run 08; it reports the
+  same driver.
+
+The tile pins lead the register mean by 23.2 ps at FF after the routed
+database's offset (+10.7 ps SS, -23.2 ps FF) was judged on the mean of both
+corners, and the flat view of the tile adds its own margin on top, which is
+where most of the flat hold misses come from. Sign-off, reading the tile's
+Liberty views, finds only the five FIFO endpoints.
+
+Next steps that these figures call for: a delay cell on the five FIFO inputs
+with incremental routing of those nets, a buffer on the long context_data
+nets, the port-leaf refeed judged at both corners and with the emptied
+buffer removed, and the boundary offset balanced so that FF is not left at
+-23 ps.
