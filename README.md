@@ -114,7 +114,7 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   exceptions, setup in both modes and the clock checks pass. Open, with their
   figures in `signoff/pending`: hold at FF -2.2 ps in both modes on five row 3
   output FIFO registers fed from tile r3_c3, and slew on one signal pin (322.9
-  ps against 320). The DRC deck, IR drop and clock checks fail only on pending
+  ps against 320). The DRC deck, routing, IR drop and clock checks fail only on pending
   rows of run 08 that nothing fails under any more: the reset-port hold, the
   port-register skew, the VDD drop, and the DRC and routing markers of run 08
   are gone.
