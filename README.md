@@ -132,5 +132,6 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   09; the ECO stage can swap cells only, so the last hold misses need a delay
   cell with incremental routing; the top's mutant draw leaves one control
   survivor (a tile's `s2_emit` reset) judged unobservable, not proved.
-- CI (`.ci/run`) passed on a clean clone of commit `5404189` with an empty
-  HOME in 19 minutes, beside the route of run 09.
+- CI (`.ci/run`) passed on a clean clone of commit `98a7e15` with an empty
+  HOME in 14 minutes (and on `5404189` in 19 minutes, beside the route of run
+  09).
