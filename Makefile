@@ -1,6 +1,8 @@
 PYTHON ?= python3
 JOBS ?= 8
 SIGNOFF = signoff run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
 .PHONY: all model cases cases-check bench mutants ci-tile ci-views ci-top-synth early floorplan-check ci \
@@ -19,6 +21,8 @@ endif
 -include flow/pe_tile/rules.mk
 -include flow/pea_array/rules.mk
 -include scripts/rules.mk
+-include scripts/correlation.mk
+-include flow/handoff/rules.mk
 
 # reference model and generated vectors
 model:
@@ -82,7 +86,7 @@ signoff-tile:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-views
 	status=0; \
-	$(SIGNOFF) signoff/pe_tile.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) signoff/pe_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim reset-check stage-slack cell-mix || status=1; \
 	exit $$status
 
@@ -94,7 +98,7 @@ top-build:
 	$(MAKE) --no-print-directory top-cts top-global-route top-route top-fill top-final top-gds
 
 top-signoff-run:
-	$(SIGNOFF) signoff/pea_array.toml -j $(JOBS)
+	$(SIGNOFF) signoff/pea_array.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # the top's scan simulation takes the better part of an hour, so the own checks run beside the sign-off run
 top-own-checks:
@@ -109,20 +113,6 @@ signoff:
 	test -f build/signoff/pe_tile/report.json || exit 1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	exit $$status
-
-# hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-VIEWS_OUT = build/handoff
-views: signoff-tile
-	mkdir -p $(VIEWS_OUT)
-	cp build/pe_tile/results/asap7/pe_tile/base/6_final.gds $(VIEWS_OUT)/pe_tile.gds
-	cp build/pe_tile/results/asap7/pe_tile/base/6_final.v $(VIEWS_OUT)/pe_tile.v
-	cp build/pe_tile/results/asap7/pe_tile/base/6_final.spef $(VIEWS_OUT)/pe_tile.spef
-	cp build/pe_tile/views/pe_tile.lef build/pe_tile/views/pe_tile_*.lib $(VIEWS_OUT)/
-	cp flow/pe_tile/pe_tile_func.sdc flow/pe_tile/pe_tile_shift.sdc $(VIEWS_OUT)/
-	cp build/pea_array/results/asap7/pea_array/base/6_final.gds $(VIEWS_OUT)/pea_array.gds
-	cp build/pea_array/results/asap7/pea_array/base/6_final.v $(VIEWS_OUT)/pea_array.v
-	cp build/pea_array/results/asap7/pea_array/base/6_final.spef $(VIEWS_OUT)/pea_array.spef
-	cp flow/pea_array/pea_array_func.sdc flow/pea_array/pea_array_shift.sdc $(VIEWS_OUT)/
 
 clean-ci:
 	rm -rf $(CI_OUT)

@@ -1,64 +1,342 @@
 Integration notes
 =================
 
-Bridle-PEA is delivered as one hardened top, ``pea_array``, which contains 16
-placements of one hardened tile, ``pe_tile``. The SoC places four copies of the
-top. This page lists what the integrator needs beyond :doc:`interface`.
+``pea_array`` is delivered as one hardened block that contains 16 placements of
+the hardened tile ``pe_tile``. The chip places four copies of it. Ports,
+registers and their behaviour are specified in :doc:`interface`, and this page
+gives what is needed to place and connect the block. Unless a table names
+another source, figures come from run pea_array-09 (the routed top, its
+sign-off run and its own checks) and from the tile's sign-off run in the same
+build, whose netlist is identical to that of run pe_tile-06.
 
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout.
+``make views`` writes the hand-off views of both levels from the routed
+databases of a finished build into ``build/handoff/pe_tile/`` and
+``build/handoff/pea_array/``. It never runs the flow, and it stops with the name
+of the missing file when a routed database, netlist, SPEF, GDS or sign-off
+report is absent. ``VIEWS_BUILD`` and ``VIEWS_OUT`` point it at another build
+and output folder.
 
-==================  =====================================================
-View                Source
-==================  =====================================================
-GDS                 the routed database of each level, streamed by the flow
-LEF abstract        written from the routed database of each level
-Liberty             one file for each corner (slow, typical, fast), each
-                    written in its own session without a driving cell
-Netlist             the final netlist of each level
-SPEF                extracted from the final layout of each level
-SDC                 ``flow/pea_array/pea_array_func.sdc`` and ``pea_array_shift.sdc``
-==================  =====================================================
+==============  ===============================  ==============================================
+View            File                             Source
+==============  ===============================  ==============================================
+GDS             ``LEVEL.gds``                    the flow's ``6_final.gds``
+LEF abstract    ``LEVEL.lef``                    ``write_abstract_lef -bloat_occupied_layers``
+                                                 on the routed database
+Liberty         ``LEVEL_slow.lib``,              ``write_timing_model``, one corner a session
+                ``LEVEL_typical.lib``,
+                ``LEVEL_fast.lib``
+Netlist         ``LEVEL.v``                      the flow's ``6_final.v``
+SPEF            ``LEVEL.spef``                   the flow's ``6_final.spef``
+SDC             ``LEVEL_func.sdc``,              the mode constraints of ``flow/LEVEL/``, with
+                ``LEVEL_shift.sdc``              the port budgets of Port timing
+Summary         ``summary.txt``                  clock insertion delay and workload power
+==============  ===============================  ==============================================
 
-Clocks and resets
------------------
+The signal pins of the abstracts lie on the edges of the outline, and every
+routing layer that the level uses is obstructed over the whole outline (M1 to
+M5 in the tile, M1 to M9 in the top). The supply pins are the tile's M5 straps
+and the top's M8 and M9 straps. The flow extracts one RC corner, since ASAP7
+has one set of extraction rules, so one SPEF serves all three corners.
 
-``clk_core`` (1.000 ns) and ``clk_fabric`` (2.500 ns) are asynchronous to each
-other. Every crossing between them is inside the top, through two-flop
-synchronizers, and is bounded by ``set_max_delay -ignore_clock_latency`` in the
-SDC. The resets are asynchronous at the ports and synchronized inside. Each
-must be held low for at least 8 ``clk_core`` cycles and 4 ``clk_fabric`` cycles.
+Each Liberty view is written in a session of its own, with no driving cell on
+the inputs, from the ``func`` constraints with ``scan_en`` and ``test_mode``
+left free, so the shift and reset-bypass arcs are present too. The top's views
+are written on the tile's views of the same corner. ``write_timing_model`` sets
+the SDC's derates aside, so the views carry no on-chip variation, and the chip
+must apply its own. The summary lists the insertion delay from each clock port
+to the registers, and copies the power at the workload activity from the
+sign-off reports of both levels.
 
-Port timing
------------
+``make views`` then compares every port arc of the top's three views with flat
+timing of the same port, with the tile's routed netlist and SPEF in each tile.
+Both sides are timed under the conditions that the views are written in: ideal
+clock ports, no driving cell, no derates or uncertainty, and 10 fF on the
+outputs. Where a view gives more setup or hold slack than flat timing by over
+1 ps, the view is optimistic and the target fails. The 1 ps covers the rounding
+of the Liberty values and the interpolation of the clock-to-output tables at
+10 fF. On run pea_array-09 the check fails:
 
-Budgets count from the mean clock arrival at the registers next to the pins.
+==========  ==============  =============  ======================
+Corner      Setup, worst    Hold, worst    Hold checks over 1 ps
+            view excess     view excess
+==========  ==============  =============  ======================
+slow        0.0 ps          61.0 ps        205 of 402
+typical     0.0 ps          42.5 ps        205 of 402
+fast        0.0 ps          33.5 ps        205 of 402
+==========  ==============  =============  ======================
 
-=====================================  ============  ============
-Ports                                  Input         Output
-=====================================  ============  ============
-``row_in_*``, ``row_out_ready``,       450 ps        400 ps
-``array_stall``
-``ahb_*``                              1.0 ns        1.0 ns
-every port in ``shift``                4.0 ns        4.0 ns
-=====================================  ============  ============
+The setup arcs equal flat timing. Hold is optimistic at every output, because
+``write_timing_model`` gives each clock-to-output arc its latest arrival, which
+the chip's hold check then takes as the earliest. The scan inputs into the
+tiles are up to 10 ps optimistic for hold as well, because the tile's views were
+written with an ideal slew at their clock pin. Until the views carry separate
+early arcs, hold at the top's outputs and scan inputs must not be taken from
+them. Flat timing with the SDC's derates gives up to 151 ps less setup slack and
+94 ps less hold slack at a port than the views do at the slow corner.
 
-Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 10 fF.
+Outline and pins
+----------------
+
+The die is 479.196 x 399.330 um (191,357 um2, 1.2:1) with the core inset by
+2.16 um on every side. The outline is fixed. No block was placed against
+another array in any run, so abutment is unchecked and a channel should be
+left between copies.
+
+Pins lie on three edges. The south edge has none. Positions are measured from
+the die's lower left corner and are written for every port by
+``flow/pea_array/floorplan.py`` into the floorplan of each build (run
+pea_array-09: ``floorplan/floorplan.tcl``). Each row's stream pins lie beside
+its row of tiles, the inputs level with the upper half of the row and the
+outputs with the lower half, so the west and east pins of one row are not at
+matched heights.
+
+========  =====  ============================================  =========================================
+Edge      Layer  Ports                                         Position
+========  =====  ============================================  =========================================
+North     M5     ``ahb_*`` (84 pins), ``clk_core``,            x 194.22 to 268.38 um, 0.72 um pitch,
+                 ``clk_fabric``, ``rst_core_n``,               between SRAM 1 and SRAM 2, above the
+                 ``rst_fabric_n``, ``array_stall``,            control block
+                 ``scan_en``, ``test_mode``,
+                 ``scan_in`` and ``scan_out`` bits 16 to 18
+West      M4     ``row_in_data``, ``row_in_valid``,            row 0 y 267.23 to 297.28 um, row 1 192.44
+                 ``row_in_ready`` of each row                  to 222.49, row 2 117.66 to 147.71, row 3
+                                                               42.88 to 72.92; 0.936 um pitch
+West      M4     ``scan_in`` bits 0 to 15                      bits 4r to 4r+3 beside row r, at the tile
+                                                               chain pins (row 0 y 243.47 to 290.12)
+East      M4     ``row_out_data``, ``row_out_valid``,          row 0 y 236.41 to 266.46 um, row 1 161.63
+                 ``row_out_ready`` of each row                 to 191.68, row 2 86.84 to 116.89, row 3
+                                                               12.06 to 42.11; 0.936 um pitch
+East      M4     ``scan_out`` bits 0 to 15                     at the same heights as ``scan_in``
+========  =====  ============================================  =========================================
+
+The north pins run from west to east as ``scan_out[16]``, ``scan_in[16]``,
+``test_mode``, ``scan_en``, ``ahb_hwdata``, ``ahb_haddr``, ``ahb_hsize``,
+``ahb_htrans``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_hsel``,
+``scan_out[18]``, ``scan_in[18]``, ``rst_fabric_n``, ``clk_fabric`` (x 237.42
+um), ``clk_core`` (x 239.58 um), ``rst_core_n``, ``array_stall``,
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, ``scan_in[17]`` and
+``scan_out[17]``. Every signal pin is 0.024 um wide and 0.240 um deep.
+
+Layers
+------
+
+==========  ==============================================================  =======================
+Layer       Use inside the block                                            Chip routing over it
+==========  ==============================================================  =======================
+M1, M2      cell rails; signals from M2                                     blocked
+M3, M4      signals; M4 carries the west and east pins and the SRAM         blocked
+            supply pins
+M5          signals, north pins, supply straps at 5.4 um pitch, the         blocked
+            tile's own straps and supply pins
+M6, M7      signals, supply straps at 5.4 um (M6) and 10.8 um (M7) pitch     blocked
+M8, M9      supply mesh only: straps 1.6 um wide at 10 um pitch for each    supply connection only
+            rail, VDD and VSS 5 um apart; M9 vertical, M8 horizontal
+==========  ==============================================================  =======================
+
+Run pea_array-09 routed 416,018 um of signal wire, none of it on M8 or M9.
+Chip signals are not expected to cross the block. Between the M8 and M9
+straps there are gaps of 3.4 um, but no routing over the block was checked.
+
+Power pins and bumps
+--------------------
+
+The supply pins are the M9 straps of the mesh. The block is designed for flip-chip
+bumps directly above it: 72 VDD and 72 VSS pads, 16 um wide, on a 50 um grid
+for each rail, with the VSS grid offset by 25 um in both directions and the
+pair centred on the die. The first VDD pad is centred at (27.12, 12.16) um and
+the first VSS pad at (52.12, 37.16) um. The M9 and M8 straps of each rail run
+5 um either side of that rail's pads, and the static IR-drop analysis takes the
+four strap crossings under each pad as ideal sources (288 points for each
+rail). A chip bump map with another pitch or offset does not match these
+figures, and the drop must then be analysed again.
+
+Static IR drop
+--------------
+
+The 3% limit on each rail is shared out as 0.5% inside the tile and 2.5% at the
+top, since the drops add. The figures are static, with ideal supplies at the
+sources above, against a 0.70 V supply. They rest on the typical-only SRAM
+view and are estimates.
+
+=========  ======  ===============  ======  =====================================
+Level      Rail    Drop             Share   Source
+=========  ======  ===============  ======  =====================================
+pe_tile    VDD     0.23% (1.63 mV)  0.5%    tile sign-off, run 09 build
+pe_tile    VSS     0.25% (1.78 mV)  0.5%    tile sign-off, run 09 build
+pea_array  VDD     1.15% (8.03 mV)  2.5%    run pea_array-09 sign-off
+pea_array  VSS     1.27% (8.89 mV)  2.5%    run pea_array-09 sign-off
+=========  ======  ===============  ======  =====================================
+
+Together the two levels use 1.38% on VDD and 1.52% on VSS. That leaves 1.62%
+(11.3 mV) on VDD and 1.48% (10.4 mV) on VSS for the bumps, the package and the
+chip's grid above the block.
 
 Power
 -----
 
-The top's supply is fed through the M9 mesh at the SoC's bump pitch, which is
-given to the IR-drop analysis as the strap segments under each pad. The drop
-budget is 2.5% at the top and 0.5% inside each tile. Each context SRAM is counted
-at 3 mW at 1.0 GHz.
+The power of one array at the sustained workload is taken from run
+pea_array-09 sign-off: TT corner, ``func`` mode, the array testbench's
+``workload`` test, with activity from a simulation without cell delays, so
+glitch power is left out.
 
-Test
+=========================================================  ==========
+Part                                                       Power (mW)
+=========================================================  ==========
+16 tiles at 11.49 mW each, from the tile's own workload    183.91
+run
+the top's own cells (clock network 5.54 mW of it)          9.39
+four context SRAMs at the 3 mW assumed at 1.0 GHz          12.00
+four context SRAMs as the kit's typical Liberty view       11.35
+gives them (2.84 mW each)
+total reported by sign-off                                 216.65
+=========================================================  ==========
+
+The sign-off total counts each SRAM twice, once at the 3 mW of the assumption
+and once as its Liberty view. With the 3 mW alone one array takes 205.3 mW, and
+four arrays take 821 mW. The SRAM figures are estimates, because the kit's SRAM
+model is a typical-only abstract.
+
+Clocks
+------
+
+``clk_core`` and ``clk_fabric`` are asynchronous to each other. Every crossing
+between them is inside the block, through two-flop synchronizers or data held
+stable by a handshake, and is bounded by a 1.0 ns ``set_max_delay
+-ignore_clock_latency`` with hold not checked. The chip needs no relation
+between the two clocks.
+
+Insertion delay is the mean clock arrival at the port registers (the registers
+next to the pins), measured from the clock pin by sign-off on run pea_array-09.
+The chip's clock tree should deliver its own interface registers at the same
+time, because the port budgets below count from that arrival.
+
+==============  ========  ===========  ===========  =====================  ==================
+Clock           Period    Setup        Hold         Insertion delay        Port registers
+                          uncertainty  uncertainty  SS / TT / FF (ps)      from the mean (SS)
+==============  ========  ===========  ===========  =====================  ==================
+``clk_core``    1.000 ns  30 ps        8 ps         541.9 / 422.4 / 356.7  46.1 ps
+``clk_fabric``  2.500 ns  75 ps        8 ps         149.7 / 116.2 / 97.9   23.5 ps
+==============  ========  ===========  ===========  =====================  ==================
+
+The worst clock-pin slew in the block is 58.2 ps at TT. Inside each tile the
+core clock adds its own insertion delay of 199.2 ps at SS, 144.7 ps at TT and
+113.5 ps at FF (tile sign-off, run 09 build). The top's trunk drives the tile
+clock pins early by that amount. In the ``shift`` mode both clocks run at
+10.000 ns.
+
+Port budgets
+------------
+
+Every input is driven in the analysis by ``BUFx4_ASAP7_75t_R`` and every output
+loads 10 fF. Every top output is driven by a register next to its pin, and
+every input reaches a register next to its pin through at most a small decode
+(see :doc:`interface`, section Top ports).
+
+=======================================  ==============  ===========  ============
+Ports                                    Clock           Input (max)  Output (max)
+=======================================  ==============  ===========  ============
+``row_in_*``, ``row_out_ready``,         ``clk_core``    450 ps       400 ps
+``row_in_ready``, ``row_out_*``
+``array_stall``                          ``clk_core``    450 ps
+``ahb_*``                                ``clk_fabric``  1.0 ns       1.0 ns
+``scan_in``, ``scan_out`` bits 0 to 17   ``clk_core``    450 ps       400 ps
+``scan_in``, ``scan_out`` bit 18         ``clk_fabric``  450 ps       400 ps
+every port in ``shift``                  both            4.0 ns       4.0 ns
+=======================================  ==============  ===========  ============
+
+Minimum delays are 0 on every port. Scan ports in ``func`` carry the row
+budgets only so that no port is left unconstrained. ``rst_core_n`` and
+``rst_fabric_n`` are asynchronous in ``func``, each bounded at 1.0 ns to the
+first stage of its synchronizer and not checked for hold.
+
+In run pea_array-09 the ports keep little in hand. The worst setup path of the
+block starts at a port (``row_out_ready[1]`` to a row 1 output register, +20.7
+ps at SS), and the worst hold paths from inputs are +1.9 ps on ``ahb_haddr[9]``
+and +3.3 ps on ``row_in_data[24]`` at FF. ``array_stall`` reaches its register
+with +235.0 ps at SS. The port registers lie within 46.1 ps of the mean clock
+arrival at SS, against a limit of 50 ps.
+
+Reset sequence
+--------------
+
+Each clock domain has its own active-low reset port, synchronized inside the
+block and then used as a synchronous reset. The two resets can be asserted and
+released in any order, and either can be asserted alone.
+
+#. Assert ``rst_core_n`` and ``rst_fabric_n`` low with both clocks running.
+   Each must stay low for at least 8 ``clk_core`` cycles and at least 4
+   ``clk_fabric`` cycles (10 ns at the nominal clocks).
+#. The ports reach their reset values at the fourth edge of their own clock
+   after the reset is first sampled low, or at the second edge with
+   ``test_mode`` at 1.
+#. After release, ``row_in_ready`` and ``ahb_hreadyout`` rise only once the
+   logic behind them has left reset. ``ahb_hreadyout`` rises at the sixth
+   fabric edge after ``rst_fabric_n`` is first sampled high (the fourth in
+   ``test_mode``). A transfer may be offered from the first cycle after release.
+
+The full rules, including a core reset during a command, are in
+:doc:`specification`, section Resets, and :doc:`interface`, section Reset
+timing.
+
+Register map
+------------
+
+The AHB-Lite slave decodes a 12-bit byte address, so the chip's decoder gives
+each array a 4 KB region with its own ``ahb_hsel``. Registers, commands and the
+outcome of colliding requests are specified in :doc:`interface`, sections
+AHB-Lite register map, Commands, and Collisions and ordering. The ``ID``
+register tells the four arrays apart only by position on the bus, since its
+contents are the same in every copy.
+
+Scan
 ----
 
-In ``func`` mode ``scan_en`` and ``test_mode`` must be 0. In ``shift`` mode both
-are 1 and both clocks run at 10.000 ns. ``test_mode`` bypasses the reset
-synchronizers so that the resets are controllable from the ports. The chains
-are listed in :doc:`interface`.
+Every flip-flop is scanned. The block has 19 chains with 43,916 flops. In
+``shift`` mode ``scan_en`` and ``test_mode`` are both 1, and both clocks run at
+10.000 ns (100 MHz). ``test_mode`` also bypasses the reset synchronizers, so
+that the resets are controlled from the ports. In ``func`` both are 0.
+
+===============  =====================================  ==========  ==============
+``scan_in`` bit  Chain                                  Flops       Clock
+===============  =====================================  ==========  ==============
+4r + k           chain k of tiles (r, 0) to (r, 3),     2,404 each  ``clk_core``
+(0 to 15)        601 flops in each tile
+16               top's core registers, first chain      2,391       ``clk_core``
+17               top's core registers, second chain     2,391       ``clk_core``
+18               top's fabric registers                 670         ``clk_fabric``
+===============  =====================================  ==========  ==============
+
+``scan_out`` has the same bit numbering. Every chain shifted out after exactly
+its length in the scan shift simulation of run pea_array-09 (``make
+scan-sim``). No chain ends on a synchronizer's first stage. Only the ``func``
+and ``shift`` modes are constrained, so a capture mode at speed has no timing.
+
+Not closed
+----------
+
+The block is not signed off. Run pea_array-09 ends in SIGNOFF FAIL, and these
+items are open:
+
+* Hold at FF in both modes misses by 2.2 ps on five registers of the row 3
+  output FIFO, fed from tile (3, 3) (``res_out_data[2]``).
+* Signal slew at SS is 322.9 ps against 320 ps on one pin (``_18197_/Y``, a
+  226 um ``context_data`` net from the north strip).
+* Flat timing with the tile netlist misses hold at FF by 16.1 ps on 596
+  endpoints in ``func`` (tile outputs into the top's registers, and input
+  ports into port registers) and by 8.9 ps on 462 of 3,832 endpoints across the
+  tile boundaries. One clock buffer (``wire4828``) has no load and so no
+  parasitics.
+* Register pairs across tile boundaries are skewed by up to 48.7 ps at SS and
+  62.2 ps at FF against 30 ps (769 and 997 of 4,248 pairs over).
+* The 128 ``ctx_data`` nets of tile row 3 are driven from the north strip
+  without a repeater. Their transition at the tile pins reaches 1,041.7 ps at
+  SS (35 pins over 320 ps), which neither sign-off's slew check nor the tile's
+  Liberty view covers, since the view gives those pins no transition limit and
+  constant setup and hold constraints. Timed flat, the worst such path keeps
+  +32.2 ps of setup at SS.
+* The power figure counts the SRAMs twice, as described under Power.
+* IR drop, power and every path through a context SRAM rest on the kit's
+  typical-only SRAM model and are estimates.

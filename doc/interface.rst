@@ -98,18 +98,120 @@ Port                   Dir    Width   Edge            Function
 Every tile port is registered on the tile side. West and east pins of a stream
 or chain sit at the same position along the edge, so that the pins of
 neighbouring tiles face each other across the channel. All tile ports are
-timed on ``clk_core``. The tile's budgets are:
+timed on ``clk_core``, and their budgets count from the mean clock arrival at
+the tile's registers:
 
-=======================================  ===========  ===========
-Ports                                    Max          Min
-=======================================  ===========  ===========
-stream inputs and ``scan_in``            600 ps in    -40 ps in
-``ctx_*``, ``stall``, ``rst_core_n``     600 ps in    0 ps in
-stream outputs and ``scan_out``          300 ps out   0 ps out
-=======================================  ===========  ===========
+============================================  ===========  ===========
+Ports                                         Max          Min
+============================================  ===========  ===========
+``op_in_*``, ``res_in_*``                     400 ps in    -30 ps in
+``scan_in``                                   600 ps in    -30 ps in
+``ctx_*``, ``stall``                          600 ps in    -30 ps in
+``rst_core_n``                                650 ps in    -30 ps in
+``op_out_*``, ``res_out_*``, ``scan_out``     650 ps out   0 ps out
+============================================  ===========  ===========
 
-The negative minimum input delay on the stream and scan inputs makes the tile
-pad its own S0 inputs for hold, so that the channels need no delay cells.
+In the ``shift`` mode every input has 4.0 ns and -30 ps, and every output
+4.0 ns and 0 ps.
+
+Tile budgets
+~~~~~~~~~~~~
+
+A path across the tile boundary has one period less the setup uncertainty,
+1,000 - 30 = 970 ps, from the mean clock arrival at its launching registers to
+the mean at its capturing registers. The setup uncertainty is 30 ps in both
+levels. A maximum input delay X leaves the tile 970 - X ps from the pin to its
+registers, and a maximum output delay Y leaves it 970 - Y ps from its registers
+to the pin. Each crossing also carries 30 ps for the clocks of the two sides.
+This is the window in which the tile's clock (pins plus insertion) must stand
+against the top's register mean, and the limit on the skew between registers
+across a tile boundary.
+
+The measured column gives the latest arrival at SS. The tile's own paths are
+from the tile's sign-off in run pea_array-09 (its netlist is that of run
+pe_tile-06) and are the budget less the port's setup slack. The paths outside
+the tile are from the routed top of run pea_array-09, timed with its extracted
+parasitics and the tile's Liberty view. They are the arrival at the tile pin
+less the top's register mean (541.9 ps at SS). For a top register, the figure
+is its setup slack moved to the same reference, so it includes the wire, the
+register's setup time and the register's clock against the mean.
+
+Tile to tile, streams (``op_out_*`` to ``op_in_*``, ``res_out_*`` to ``res_in_*``):
+
+==========================================  ========  ==============================
+Part                                        Budget    Run pea_array-09, SS
+==========================================  ========  ==============================
+launching tile, register to pin (970 - Y)   320 ps    134.0 ps (``res_out_data``)
+channel, pin to pin                         50 ps     0.7 ps
+clocks of neighbouring tiles                30 ps     1.7 ps
+capturing tile, pin to register (970 - X)   570 ps    258.6 ps (``op_in_data``)
+total                                       970 ps
+==========================================  ========  ==============================
+
+Tile to tile, chains (``scan_out`` to ``scan_in``):
+
+==========================================  ========  ==============================
+Part                                        Budget    Run pea_array-09, SS
+==========================================  ========  ==============================
+launching tile, register to pin             320 ps    109.6 ps
+channel, pin to pin                         250 ps    0.7 ps
+clocks of neighbouring tiles                30 ps     1.7 ps
+capturing tile, pin to register             370 ps    233.8 ps
+total                                       970 ps
+==========================================  ========  ==============================
+
+Top register to tile. The top's part is X - 30 ps, and the tile's 970 - X ps:
+
+==============================================  ========  ========  ========  ========
+Path                                            Top       Run 09    Tile      Run 09
+==============================================  ========  ========  ========  ========
+row input buffer to column 0 streams            370 ps    284.1 ps  570 ps    258.6 ps
+context column register to ``ctx_data``         570 ps    537.8 ps  370 ps    289.9 ps
+``context_valid`` to ``ctx_valid``              570 ps    451.8 ps  370 ps    311.5 ps
+``tile_stall`` to ``stall``                     570 ps    441.4 ps  370 ps    238.5 ps
+``rst_n`` to ``rst_core_n``                     620 ps    603.2 ps  320 ps    227.5 ps
+top ``scan_in`` port to column 0 ``scan_in``    570 ps    556.4 ps  370 ps    233.8 ps
+==============================================  ========  ========  ========  ========
+
+The top's ``scan_in`` ports carry their own budget of 450 ps in the
+``func`` mode, and the 556.4 ps include it. ``rst_core_n`` reaches all sixteen
+tiles from one register, which is why it has 50 ps more than the context.
+
+Tile to top register, column 3 into the row output FIFOs. The tile's part is
+970 - Y = 320 ps (run pea_array-09: 134.0 ps), and the top's is Y - 30 = 620 ps:
+
+====================================================  ========  ==================
+Path                                                  Top       Run 09, SS
+====================================================  ========  ==================
+``res_out_data`` to an output FIFO entry              620 ps    230.0 ps
+``res_out_valid`` to the FIFO entry's clock gate      620 ps    462.5 ps
+``scan_out`` to the top ``scan_out`` port             620 ps    461.3 ps
+====================================================  ========  ==================
+
+The ``scan_out`` path includes the top port's own 400 ps.
+
+The minimum input delay of -30 ps is the same clock window seen at FF, where
+hold is checked. Data launched by the top or by a neighbouring tile can reach
+a tile whose clock lags the launching registers by up to 30 ps. In run
+pea_array-09 the offset of the tile pins plus insertion against the top's
+register mean was 23.2 ps at FF (the tile ahead) and +10.7 ps at SS, and flat
+timing read the tile's internal hold 4 to 6 ps worse inside the top than
+alone. An offset of that size the other way, with those 6 ps added, is
+29.2 ps, which the window still covers. The tile pads its own inputs for hold
+against -30 ps, so that the channels and the top's drivers need no delay
+cells. The top meets its side when no data reaches a tile pin before the top's
+register mean. At FF in run pea_array-09 the earliest arrivals from that mean
+were 6.7 ps on the column 0 streams, 23.2 ps on ``ctx_data``, 61.2 ps on
+``ctx_valid``, 65.0 ps on ``stall`` and 110.2 ps on ``rst_core_n``. Between
+tiles, the launching tile holds its outputs to its own register mean by the
+minimum output delay of 0 ps, the channel adds 0.2 ps and neighbouring tiles
+stood 1.6 ps apart. Note that the top's ``scan_in`` ports, with their
+minimum input delay of 0 ps, reached column 0 at -1.4 ps, which is 1.4 ps
+outside the window if a tile ever lags by the full 30 ps.
+
+The minimum output delay of 0 ps leaves the hold of the row output FIFOs to
+the top. A tile that leads the top by up to 30 ps at FF shortens their hold
+paths by that amount, and the top pads them.
 
 AHB-Lite register map
 ---------------------

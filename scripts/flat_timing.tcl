@@ -56,8 +56,30 @@ if {[llength $unannotated]} {
 }
 
 # constraints with the tree built, so that the SDC propagates every clock
+# The port budgets count from the mean arrival at the top's own registers, as
+# in sign-off, which reads the tile and the SRAM as views. Flat, the mean would
+# also take the 38,000 registers inside the tiles and move 20 ps earlier at FF
+# (run pea_array-09), so the registers inside a tile and the SRAM clock pins
+# are hidden from the mean while the SDC is read.
+rename ::sta::all_registers ::sta::all_registers_with_blocks
+proc ::sta::all_registers {args} {
+  set found {}
+  foreach object [all_registers_with_blocks {*}$args] {
+    if {[llength [split [get_full_name $object] /]] > 2} {
+      continue
+    }
+    set instance [expr {"-clock_pins" in $args ? [$object instance] : $object}]
+    if {[string match fakeram_* [get_name [$instance cell]]]} {
+      continue
+    }
+    lappend found $object
+  }
+  return $found
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+rename ::sta::all_registers {}
+rename ::sta::all_registers_with_blocks ::sta::all_registers
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} {
     lappend failures "clock [get_name $clock] is not propagated"

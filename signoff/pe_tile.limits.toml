@@ -30,3 +30,7 @@ min = 1.0
 [[goal]]
 figure = "bench_tile_latency_cycles"    # FIGURE tile_latency_cycles: input pins to output pins, worst of both modes
 max = 9
+
+[[goal]]
+figure = "die_area_um2"                 # outline fixed at RTL freeze: 64.80 x 64.80 um square (4,199.04 um2) from 62% utilization
+max = 4200

@@ -1,10 +1,13 @@
 include = "signoff/pe_tile.limits.toml"
 design = "designs/pe_tile.json"
 
+[vars]
+tile_work = "build/pe_tile"
+
 [files]
-synth = "build/pe_tile/results/asap7/pe_tile/base/1_2_yosys.v"
-odb = "build/pe_tile/results/asap7/pe_tile/base/6_final.odb"
-gds = "build/pe_tile/results/asap7/pe_tile/base/6_final.gds"
+synth = "$tile_work/results/asap7/pe_tile/base/1_2_yosys.v"
+odb = "$tile_work/results/asap7/pe_tile/base/6_final.odb"
+gds = "$tile_work/results/asap7/pe_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,31 +20,36 @@ sdc = ["flow/pe_tile/pe_tile_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.3]
+input_ns = [-0.03, 0.4]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# stream and scan inputs pad their own S0 for hold across the channel
-[[timing.port]]
-name = "op_in_*"
-modes = ["func"]
-input_ns = [-0.04, 0.6]
-
-[[timing.port]]
-name = "res_in_*"
-modes = ["func"]
-input_ns = [-0.04, 0.6]
-
+# chains, context and stall arrive later than the streams, and the reset later still
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.04, 0.6]
+input_ns = [-0.03, 0.6]
+
+[[timing.port]]
+name = "ctx_*"
+modes = ["func"]
+input_ns = [-0.03, 0.6]
+
+[[timing.port]]
+name = "stall"
+modes = ["func"]
+input_ns = [-0.03, 0.6]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [-0.03, 0.65]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.04, 4.0]
+input_ns = [-0.03, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5

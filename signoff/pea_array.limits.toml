@@ -86,3 +86,7 @@ max = 9
 [[goal]]
 figure = "bench_context_latency_cycles" # FIGURE context_latency_cycles: worst over every tile instance
 max = 6
+
+[[goal]]
+figure = "die_area_um2"                 # outline fixed at RTL freeze: 479.196 x 399.330 um (191,357 um2), 1.2:1
+max = 191400

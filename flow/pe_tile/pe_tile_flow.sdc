@@ -5,7 +5,4 @@ source flow/pe_tile/pe_tile_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 0 $scan_controls
-set_input_delay {*}$outside -min -40 $scan_controls
-
-# shift mode allows -40 ps on every input, so the flow pads the control inputs too
-set_input_delay {*}$outside -min -40 $control_inputs
+set_input_delay {*}$outside -min -30 $scan_controls

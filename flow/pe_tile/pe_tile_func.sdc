@@ -25,18 +25,30 @@ set_max_transition 250 [current_design]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# stream and scan inputs
-# the minimum delay is negative so that the tile pads its own S0 inputs for hold across the channel
-set stream_inputs [get_ports {op_in_* res_in_* scan_in*}]
-set_input_delay {*}$outside -max 600 $stream_inputs
-set_input_delay {*}$outside -min -40 $stream_inputs
+# stream inputs
+# the minimum is the 30 ps window on the tile clock against the array's register mean, so the tile pads its own S0 inputs
+set stream_inputs [get_ports {op_in_* res_in_*}]
+set_input_delay {*}$outside -max 400 $stream_inputs
+set_input_delay {*}$outside -min -30 $stream_inputs
 
-# context, stall and reset
-set control_inputs [get_ports {ctx_* stall rst_core_n}]
+# scan inputs
+# column 0 takes its chains from the array's scan_in ports, which carry their own 450 ps in the array's functional mode
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -max 600 $scan_inputs
+set_input_delay {*}$outside -min -30 $scan_inputs
+
+# context and stall
+set control_inputs [get_ports {ctx_* stall}]
 set_input_delay {*}$outside -max 600 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min -30 $control_inputs
+
+# reset
+# one register of the array drives rst_core_n of all sixteen tiles, so it gets 50 ps more than the context
+set reset_input [get_ports rst_core_n]
+set_input_delay {*}$outside -max 650 $reset_input
+set_input_delay {*}$outside -min -30 $reset_input
 
 # stream and scan outputs
 set stream_outputs [get_ports {op_out_* res_out_* scan_out*}]
-set_output_delay {*}$outside -max 300 $stream_outputs
+set_output_delay {*}$outside -max 650 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs

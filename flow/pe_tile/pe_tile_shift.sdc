@@ -28,7 +28,7 @@ set outside [at_mean_arrival clk_core]
 # every input, chains and streams alike
 set shift_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $shift_inputs
-set_input_delay {*}$outside -min -40 $shift_inputs
+set_input_delay {*}$outside -min -30 $shift_inputs
 
 # every output
 set shift_outputs [all_outputs]

@@ -21,6 +21,10 @@ read_sdc $out/pe_tile_views_$corner.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# the clock edge that the array's trunk delivers at the tile pins, as routed in run pea_array-09 at SS and FF, with TT between them
+set clock_transition [dict get {slow 48 typical 42 fast 37} $corner]
+set_input_transition $clock_transition [get_ports clk_core]
+
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # ci writes views from global placement, where no SPEF exists yet
 if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {

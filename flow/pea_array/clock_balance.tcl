@@ -42,10 +42,8 @@ proc ::delay_stage {name master feed loads} {
     return $output
 }
 
-# The offset is balanced on its mean over both corners. The trunk and the
-# tile are mostly cells and the register tree has more wire, so the two
-# corners disagree by about 30 ps, and balancing the slow one alone put the
-# fast one at the edge of the window.
+# The offset is balanced on its mean over both corners, and both corners are
+# reported. The SLVT trunk keeps the two within a few picoseconds of each other.
 proc ::mean_offset {pins insertions} {
     set total 0.0
     foreach corner {slow fast} {

@@ -1,8 +1,13 @@
 set block [ord::get_db_block]
 set port_net [$block findNet clk_core]
-set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# The trunk and its delay stages are SLVT. With LVT they slowed by a larger
+# share from FF to SS than the register tree did, so that a balance on the
+# mean of both corners left the tile pins 18 ps late at SS and 18 ps early at
+# FF (run pea_array-09, tree stage). The same trunk in SLVT, measured on that
+# database, put the two corners within 5 ps of each other.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 
 proc ::clock_buffer {name master x y input} {
     set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 export PLATFORM = asap7
 export DESIGN_NAME = pea_array
 export DESIGN_NICKNAME = pea_array
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # design
 DESIGN_JSON ?= designs/pea_array.json
@@ -89,6 +89,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # boundary offset and hold repaired on the extracted routed database, ahead of the fill
 export PRE_FILLCELL_TCL = flow/pea_array/route_eco.tcl
+# delay cells and slew buffers in that stage, with a new detailed route of the die
+export ECO_DELAY_CELLS ?= 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/pea_array/final_layers.tcl

@@ -1,5 +1,8 @@
+# Hold keeps 5 ps in hand against the routed extraction, which in run
+# pea_array-09 took up to 8 ps from paths that global route had just passed.
 set ::env(SETUP_SLACK_MARGIN) 0
-set ::env(HOLD_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 5
+source $::env(TOP_FLOW)/hold_margin.tcl
 
 # clock nets on M4 and above
 # The platform sets this at the floorplan only, and the setting does not last

@@ -5,7 +5,8 @@
 # corner arrived 78 ps after the mean at SS behind two of them. Each leaf whose
 # port registers arrive late is tried on the output of each buffer above it, up
 # to five levels, through a straight chain of new buffers at most 70 um apart,
-# and the feed that brings its port registers nearest the mean is kept.
+# and the feed that brings its port registers nearest the mean at both SS and
+# FF is kept. A buffer that a refed leaf leaves without a load is removed.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -33,7 +34,7 @@ proc ::port_leaf_arrivals {registers} {
     lassign [::clock_arrival::measure clk_core] name pins means
     set by_name {}
     dict for {pin corners} $pins {
-        dict set by_name [sta::get_full_name $pin] [dict get $corners slow]
+        dict set by_name [sta::get_full_name $pin] $corners
     }
     set arrivals {}
     dict for {name inst} $registers {
@@ -43,13 +44,41 @@ proc ::port_leaf_arrivals {registers} {
         if {![dict exists $by_name $key]} continue
         dict lappend arrivals [[$clock_pin getNet] getName] [dict get $by_name $key]
     }
-    return [list [dict get $means slow] $arrivals]
+    return [list $means $arrivals]
+}
+
+# a leaf's offset from the register mean at whichever corner is further out
+proc ::port_leaf_offset {means times} {
+    set result 0.0
+    foreach corner {slow fast} {
+        set total 0.0
+        foreach time $times {
+            set total [expr {$total + [dict get $time $corner]}]
+        }
+        set offset [expr {$total / [llength $times] - [dict get $means $corner]}]
+        if {abs($offset) > abs($result)} {
+            set result $offset
+        }
+    }
+    return $result
 }
 
 proc ::port_leaf_late {leaf_net registers} {
-    lassign [::port_leaf_arrivals $registers] mean arrivals
-    set times [dict get $arrivals $leaf_net]
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    lassign [::port_leaf_arrivals $registers] means arrivals
+    return [::port_leaf_offset $means [dict get $arrivals $leaf_net]]
+}
+
+# a clock buffer left without a load goes, and so on up the tree
+proc ::port_leaf_prune {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set input [[$inst findITerm A] getNet]
+        puts "  removed [$inst getName], left without a load"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
 }
 
 # the buffers above a leaf buffer, nearest first, to the register tree's root
@@ -119,12 +148,13 @@ proc ::port_leaf_undo {leaf old_net added} {
 
 set port_registers [::port_leaf_registers]
 estimate_parasitics -placement
-lassign [::port_leaf_arrivals $port_registers] mean arrivals
-puts [format "port registers %d on %d leaves, register mean %.1f ps" [dict size $port_registers] [dict size $arrivals] [expr {$mean * 1e12}]]
+lassign [::port_leaf_arrivals $port_registers] means arrivals
+puts [format "port registers %d on %d leaves, register mean %.1f ps SS, %.1f ps FF" [dict size $port_registers] [dict size $arrivals] \
+    [expr {[dict get $means slow] * 1e12}] [expr {[dict get $means fast] * 1e12}]]
 set port_leaf_count 0
 set port_leaf_added {}
 dict for {leaf_net times} $arrivals {
-    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    set late [::port_leaf_offset $means $times]
     if {$late < $::port_leaf_threshold} continue
     set net [$block findNet $leaf_net]
     set leaf [[$net getFirstOutput] getInst]
@@ -149,17 +179,22 @@ dict for {leaf_net times} $arrivals {
     if {[lindex $best 1] > 0} {
         set source [lindex [::port_leaf_ancestors $leaf] [expr {[lindex $best 1] - 1}]]
         lappend port_leaf_added {*}[::port_leaf_feed $leaf $source $port_leaf_count]
+        ::port_leaf_prune $old_net
         incr port_leaf_count
     }
     puts [format "port leaf %s: %+.1f ps late, %+.1f ps after" $leaf_net [expr {$late * 1e12}] [expr {[lindex $best 0] * 1e12}]]
 }
 estimate_parasitics -placement
-lassign [::port_leaf_arrivals $port_registers] mean arrivals
-set worst 0
-dict for {leaf_net times} $arrivals {
-    foreach t $times { set worst [expr {max($worst, abs($t - $mean))}] }
+lassign [::port_leaf_arrivals $port_registers] means arrivals
+foreach corner {slow fast} {
+    set worst 0
+    dict for {leaf_net times} $arrivals {
+        foreach time $times {
+            set worst [expr {max($worst, abs([dict get $time $corner] - [dict get $means $corner]))}]
+        }
+    }
+    puts [format "port leaves refed: %d, worst port register %.1f ps from the mean at %s" $port_leaf_count [expr {$worst * 1e12}] $corner]
 }
-puts [format "port leaves refed: %d, worst port register %.1f ps from the mean" $port_leaf_count [expr {$worst * 1e12}]]
 global_connect
 # the new buffers stay as built through repair, like the trunk
 foreach inst $port_leaf_added {

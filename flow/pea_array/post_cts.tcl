@@ -4,6 +4,7 @@ source $::env(TOP_FLOW)/clock_balance.tcl
 
 # port budgets follow the built tree, so the SDC is read again before timing repair
 source $::env(TOP_SDC)
+source $::env(TOP_FLOW)/hold_margin.tcl
 estimate_parasitics -placement
 set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock_trunk.txt
 source $::env(TOP_FLOW)/clock_report.tcl

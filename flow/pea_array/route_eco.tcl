@@ -39,6 +39,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW)/hold_margin.tcl
 puts $eco_report [::eco_summary "routed"]
 
 # tile boundary offset, as clock_balance.tcl measures it
@@ -214,5 +215,107 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 
 puts $eco_report [::eco_summary "after the swaps"]
+
+# delay cells and slew buffers, rerouted incrementally
+# What the swaps leave is mended with new cells: repair_design on the
+# extracted slews, then an RVT buffer ahead of each capture pin still short
+# of hold at FF. Only new and resized cells are legalised, and only the nets
+# on their pins lose their wires before the incremental route.
+# The detailed router then works over the whole die: on run pea_array-09
+# it stopped 14 minutes in with DRT-1231 on a pin whose net was not touched.
+# The stage therefore runs only where ECO_DELAY_CELLS is 1, and the flow
+# keeps hold margin at the tree and at global route instead.
+if {$::env(ECO_DELAY_CELLS)} {
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+
+    set cells_before [llength [$block getInsts]]
+    repair_design -slew_margin 0
+    puts $eco_report "slew repair on the extracted nets: [expr {[llength [$block getInsts]] - $cells_before}] buffers"
+
+    set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+    set hold_margin 3e-12
+    set inserted 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max $hold_margin]
+        if {![llength $ends]} break
+        # a new search frees the path ends of the last one, so the pins are taken first
+        set pins [lmap end $ends {[$end path] pin}]
+        set loads {}
+        foreach pin $pins {
+            set setup [find_timing_paths -path_delay max -corner slow -to $pin]
+            if {[llength $setup] && [[lindex $setup 0] slack] < 40e-12} {
+                puts $eco_report [format "  no delay cell at %s: setup %.1f ps at SS" [get_full_name $pin] [expr {[[lindex $setup 0] slack] * 1e12}]]
+                continue
+            }
+            dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        if {![dict size $loads]} break
+        dict for {net pins} $loads {
+            incr inserted
+            set first [sta::sta_to_db_pin [lindex $pins 0]]
+            lassign [$first getAvgXY] found x y
+            insert_buffer -buffer_cell $hold_cell -load_pins $pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+        }
+        puts $eco_report [format "delay round %d: %d endpoints within %.0f ps of hold at FF, %d delay cells so far, worst now %.1f ps" \
+            $round [llength $ends] [expr {$hold_margin * 1e12}] $inserted [expr {[sta::worst_slack -corner fast -min] * 1e12}]]
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend touched $inst
+        }
+    }
+    puts $eco_report "new or resized cells: [llength $touched]"
+
+    if {[llength $touched]} {
+        set locked {}
+        set touched_names {}
+        foreach inst $touched {
+            dict set touched_names [$inst getName] 1
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched_names [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+
+        set rerouted 0
+        foreach inst $touched {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr rerouted
+                }
+            }
+        }
+        global_connect
+        global_route -end_incremental
+        set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+        append_env_var route_args dbProcessNode -db_process_node 1
+        append_env_var route_args OR_SEED -or_seed 1
+        append_env_var route_args OR_K -or_k 1
+        append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+        append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+        detailed_route {*}$route_args
+        puts $eco_report "incremental route of $rerouted nets"
+    }
+}
 close $eco_report
 puts [exec cat $::env(REPORTS_DIR)/5_2_eco.txt]

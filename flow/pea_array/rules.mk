@@ -16,9 +16,10 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 # left out, since placed after routing they can break spacing to the wires.
 TOP_FILL = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
+# twelve threads from run pea_array-10 on: detailed routing took 83 minutes at eight
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/pea_array/config.mk WORK_HOME=$(TOP_WORK) \
-	TILE_VIEWS=$(TOP_TILE_VIEWS) NUM_CORES=8 FILL_CELLS="$(TOP_FILL)"
+	TILE_VIEWS=$(TOP_TILE_VIEWS) NUM_CORES=12 FILL_CELLS="$(TOP_FILL)"
 
 TOP_FLOORPLAN_SCRIPTS = flow/pea_array/pin_place.tcl flow/pea_array/macro_place.tcl \
 	flow/pea_array/tapcell.tcl flow/pea_array/pdn.tcl flow/common/scan_swap.tcl
