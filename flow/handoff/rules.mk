@@ -1,0 +1,97 @@
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+VIEWS_BUILD ?= build
+VIEWS_OUT ?= build/handoff
+VIEWS_THREADS ?= 2
+VIEWS_CORNERS = slow typical fast
+
+VIEWS_TILE_RESULTS = $(VIEWS_BUILD)/pe_tile/results/asap7/pe_tile/base
+VIEWS_TOP_RESULTS = $(VIEWS_BUILD)/pea_array/results/asap7/pea_array/base
+VIEWS_SIGNOFF = $(VIEWS_BUILD)/signoff
+VIEWS_TILE = $(VIEWS_OUT)/pe_tile
+VIEWS_TOP = $(VIEWS_OUT)/pea_array
+VIEWS_INPUTS = $(foreach result,odb v spef gds,$(VIEWS_TILE_RESULTS)/6_final.$(result) $(VIEWS_TOP_RESULTS)/6_final.$(result)) \
+	$(VIEWS_SIGNOFF)/pe_tile/report.json $(VIEWS_SIGNOFF)/pea_array/report.json
+VIEWS_OPENROAD = env FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit
+
+VIEWS_TILE_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE)/pe_tile_$(corner).lib)
+VIEWS_TOP_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/pea_array_$(corner).lib)
+VIEWS_COPIES = $(foreach level,pe_tile pea_array,$(foreach kind,gds v spef,$(VIEWS_OUT)/$(level)/$(level).$(kind)) \
+	$(foreach mode,func shift,$(VIEWS_OUT)/$(level)/$(level)_$(mode).sdc))
+VIEWS_STAMP = $(PYTHON) flow/handoff/stamp.py
+
+# the kit's Liberty warnings fill a screen, so each session writes its log and shows the end only on failure
+views_session = $(VIEWS_OPENROAD) $(1) > $(2) 2>&1 || { grep -v STA-1212 $(2) | tail -n 20; echo "views: $(1) failed, see $(2)"; exit 1; }
+
+.PHONY: views views-inputs views-compare
+
+# the routed databases are inputs here, never rebuilt
+views: views-inputs
+	$(MAKE) --no-print-directory $(VIEWS_COPIES) $(VIEWS_TILE)/pe_tile.lef $(VIEWS_TILE_LIBS) \
+		$(VIEWS_TOP)/pea_array.lef $(VIEWS_TOP_LIBS)
+	$(MAKE) --no-print-directory $(VIEWS_OUT)/summary.txt
+	$(MAKE) --no-print-directory views-compare
+
+views-inputs:
+	@missing=0; \
+	for input in $(VIEWS_INPUTS); do \
+		test -f $$input || { echo "views: $$input is missing (VIEWS_BUILD=$(VIEWS_BUILD))"; missing=1; }; \
+	done; \
+	test $$missing = 0 || { echo "views: the routed build is incomplete, run make signoff first"; exit 1; }
+
+# netlists, parasitics, layouts and constraints as the flow wrote them
+$(VIEWS_OUT)/%.gds: | views-inputs
+	mkdir -p $(@D)
+	cp $(VIEWS_BUILD)/$(*D)/results/asap7/$(*F)/base/6_final.gds $@
+
+$(VIEWS_OUT)/%.v: | views-inputs
+	mkdir -p $(@D)
+	cp $(VIEWS_BUILD)/$(*D)/results/asap7/$(*F)/base/6_final.v $@
+
+$(VIEWS_OUT)/%.spef: | views-inputs
+	mkdir -p $(@D)
+	cp $(VIEWS_BUILD)/$(*D)/results/asap7/$(*F)/base/6_final.spef $@
+
+$(VIEWS_TILE)/pe_tile_%.sdc: flow/pe_tile/pe_tile_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_TOP)/pea_array_%.sdc: flow/pea_array/pea_array_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# tile views by the tile's own script, so they equal the ones that the top was built on
+$(VIEWS_TILE)/pe_tile_%.lib: $(VIEWS_TILE_RESULTS)/6_final.odb $(VIEWS_TILE_RESULTS)/6_final.spef \
+		flow/pe_tile/write_views.tcl flow/pe_tile/pe_tile_func.sdc flow/handoff/tile_clocks.tcl flow/handoff/stamp.py
+	mkdir -p $(@D)
+	TILE_DB=$(VIEWS_TILE_RESULTS)/6_final.odb TILE_SPEF=$(VIEWS_TILE_RESULTS)/6_final.spef TILE_CORNER=$* \
+		TILE_OUT=$(@D) $(call views_session,flow/pe_tile/write_views.tcl,$(@D)/pe_tile_$*.log)
+	VIEWS_DB=$(VIEWS_TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TILE_RESULTS)/6_final.spef VIEWS_CORNER=$* \
+		VIEWS_DIR=$(@D) $(call views_session,flow/handoff/tile_clocks.tcl,$(@D)/pe_tile_clocks_$*.log)
+	$(VIEWS_STAMP) $@ $(if $(filter slow,$*),$(@D)/pe_tile.lef)
+
+$(VIEWS_TILE)/pe_tile.lef: $(VIEWS_TILE)/pe_tile_slow.lib
+
+# the top's views on the tile's views of the same corner
+$(VIEWS_TOP)/pea_array_%.lib: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_RESULTS)/6_final.spef \
+		$(VIEWS_TILE)/pe_tile_%.lib flow/pea_array/pea_array_func.sdc flow/handoff/write_views.tcl \
+		flow/handoff/clock_insertion.tcl flow/handoff/stamp.py
+	mkdir -p $(@D)
+	SDC_SCAN_FREE=1 VIEWS_DB=$(VIEWS_TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TOP_RESULTS)/6_final.spef \
+		VIEWS_SDC=flow/pea_array/pea_array_func.sdc VIEWS_TILE_LIB=$(VIEWS_TILE)/pe_tile_$*.lib VIEWS_CORNER=$* \
+		VIEWS_DIR=$(@D) $(call views_session,flow/handoff/write_views.tcl,$(@D)/pea_array_$*.log)
+	$(VIEWS_STAMP) $@ $(if $(filter slow,$*),$(@D)/pea_array.lef)
+
+$(VIEWS_TOP)/pea_array.lef: $(VIEWS_TOP)/pea_array_slow.lib
+
+# port arcs of the array's views against flat timing, at every corner
+views-compare:
+	$(PYTHON) flow/handoff/compare_views.py --liberty $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_TOP)/pea_array_$(corner).lib) \
+		--top-netlist $(VIEWS_TOP_RESULTS)/6_final.v --top-spef $(VIEWS_TOP_RESULTS)/6_final.spef \
+		--tile-netlist $(VIEWS_TILE_RESULTS)/6_final.v --tile-spef $(VIEWS_TILE_RESULTS)/6_final.spef \
+		--threads $(VIEWS_THREADS) --out $(VIEWS_OUT)/compare
+
+# clock insertion and workload power of both levels
+$(VIEWS_OUT)/summary.txt: $(VIEWS_TILE_LIBS) $(VIEWS_TOP_LIBS) $(VIEWS_SIGNOFF)/pe_tile/report.json \
+		$(VIEWS_SIGNOFF)/pea_array/report.json flow/handoff/summary.py
+	$(PYTHON) flow/handoff/summary.py --views $(VIEWS_OUT) --signoff $(VIEWS_SIGNOFF) --out $@
