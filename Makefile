@@ -23,6 +23,7 @@ endif
 -include scripts/rules.mk
 -include scripts/correlation.mk
 -include flow/handoff/rules.mk
+-include tests/formal/rules.mk
 
 # reference model and generated vectors
 model:
@@ -76,7 +77,7 @@ floorplan-check: ci-tile
 		--config flow/pe_tile/config.mk --floorplan $(CI_TILE)/floorplan/floorplan.json \
 		--chains $(CI_TILE)/results/asap7/pe_tile/base/scan_chains.txt
 
-ci: cases-check mutants early floorplan-check
+ci: cases-check mutants early floorplan-check mutant-proof
 
 # every level from its sources to GDS, then the sign-off command and the own checks
 # A level's checks all run, failing or not, and the target fails at the end if any failed.

@@ -67,3 +67,39 @@ reason = "test_mode bypasses the reset synchronizers at the array, and the tile 
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+name = "scan_hop_swapped"
+build = "python3 tests/faults/scan_reorder.py build/pe_tile/results/asap7/pe_tile/base/6_final.v build/pe_tile/results/asap7/pe_tile/base/scan_chains.txt 1 300"
+command = "make scan-sim"
+says = "chain 1: flop 300 is s2_res_data[18]"
+needs = ["build/pe_tile/results/asap7/pe_tile/base/6_final.v"]
+
+[[fault]]
+name = "result_valid_without_reset"
+patch = "tests/faults/tile_valid_reset.patch"
+command = "make reset-check"
+says = "control outputs unknown at the end of a minimum-length reset"
+
+[[fault]]
+name = "stage_two_overloaded"
+build = "python3 tests/faults/spef_load.py build/pe_tile/results/asap7/pe_tile/base/6_final.spef 'g_lane[0].u_lane.s1_b[3]/QN' 60"
+command = "make stage-slack"
+says = "S2 has negative slack"
+needs = ["build/pe_tile/results/asap7/pe_tile/base/6_final.odb", "build/pe_tile/results/asap7/pe_tile/base/6_final.spef"]
+
+[[fault]]
+name = "lvt_cells_made_slvt"
+build = "openroad -python -no_splash -exit tests/faults/slvt_swap.py build/pe_tile/results/asap7/pe_tile/base/6_final.odb"
+command = "make cell-mix"
+says = "SLVT share"
+needs = ["build/pe_tile/results/asap7/pe_tile/base/6_final.odb"]
+
+# the check runs on the development build's placement, because floorplan-check itself first rebuilds the tile
+# through global placement under build/ci
+[[fault]]
+name = "tile_routed_on_m6"
+patch = "tests/faults/tile_route_m6.patch"
+command = "make -o ci-tile floorplan-check CI_TILE=build/pe_tile"
+says = "setting MAX_ROUTING_LAYER is M6 (wanted M5)"
+needs = ["build/pe_tile/results/asap7/pe_tile/base/3_3_place_gp.odb"]

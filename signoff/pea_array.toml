@@ -233,3 +233,22 @@ sources.VSS = [
     ["M9", 447.120, 332.160], ["M9", 447.120, 342.160], ["M9", 457.120, 332.160], ["M9", 457.120, 342.160],
     ["M9", 447.120, 382.160], ["M9", 447.120, 392.160], ["M9", 457.120, 382.160], ["M9", 457.120, 392.160],
 ]
+
+# both flat checks read the routed top and take a quarter of an hour or more, so they run with --release only
+[[fault]]
+name = "tile_context_pin_load"
+build = "python3 tests/faults/spef_load.py build/pe_tile/results/asap7/pe_tile/base/6_final.spef 'ctx_data[18]' 100"
+command = "make flat-timing"
+says = "setup slack in func at SS is"
+release = true
+needs = ["build/pea_array/results/asap7/pea_array/base/6_final.v", "build/pea_array/results/asap7/pea_array/base/6_final.spef",
+         "build/pe_tile/results/asap7/pe_tile/base/6_final.v", "build/pe_tile/results/asap7/pe_tile/base/6_final.spef"]
+
+[[fault]]
+name = "tile_clock_pin_load"
+build = "python3 tests/faults/spef_load.py build/pe_tile/results/asap7/pe_tile/base/6_final.spef clk_core 100"
+command = "make boundary-skew"
+says = "register pairs across a tile boundary are skewed by more than 30 ps"
+release = true
+needs = ["build/pea_array/results/asap7/pea_array/base/6_final.v", "build/pea_array/results/asap7/pea_array/base/6_final.spef",
+         "build/pe_tile/results/asap7/pe_tile/base/6_final.v", "build/pe_tile/results/asap7/pe_tile/base/6_final.spef"]

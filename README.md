@@ -75,7 +75,7 @@ Verilator, Icarus Verilog and KLayout, and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against their generator, `signoff run --only lock,design,bench,mutants` on both levels, the tile through global placement with its constraint checks, `signoff run --early` on both levels and the floorplan check |
+| `make ci` | the test command: vectors against their generator, `signoff run --only lock,design,bench,mutants` on both levels, the tile through global placement with its constraint checks, `signoff run --early` on both levels, the floorplan check and the proof of the surviving tile mutant (`make mutant-proof`) |
 | `make signoff` | both levels from the sources to GDS, the sign-off command on each and the own checks (several hours; not part of CI) |
 | `make signoff-tile` | the tile alone, from the sources to its sign-off and own checks |
 | `make model` | the model's self-test and the vectors |
