@@ -116,7 +116,8 @@ def run_session(options, libraries, mode, corner, analysis):
     missing = [name for name in expected_figures(mode, corner, analysis) if name not in figures]
     if missing:
         problems.append(f"no figure {', '.join(missing)}")
-    elif not problems:
+    else:
+        # slack and skew are judged even where the session reported another problem, so that one never hides the other
         problems += judge(mode, corner, analysis, figures, options.skew_limit)
     return problems
 
