@@ -26,7 +26,7 @@ TOP_FLOORPLAN_SCRIPTS = flow/pea_array/pin_place.tcl flow/pea_array/macro_place.
 TOP_PLACE_SCRIPTS = flow/pea_array/post_global_place.tcl flow/pea_array/context_regions.tcl flow/pea_array/scan_stitch.tcl flow/pea_array/place_repair.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-fill top-final top-gds \
-	top-picture top-routed-picture top-power-sources
+	top-picture top-routed-picture top-power-sources top-tile-offsets
 
 $(TOP_WORK)/floorplan/floorplan.tcl: flow/pea_array/floorplan.py $(TOP_TILE_VIEWS)/pe_tile.lef
 	$(PYTHON_EXE) flow/pea_array/floorplan.py --tile-lef $(TOP_TILE_VIEWS)/pe_tile.lef \
@@ -88,3 +88,17 @@ top-routed-picture: $(TOP_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/gds_picture.py --gds $< \
 		--lyp $(TOP_PLATFORM)/KLayout/asap7.lyp --out runs/pictures/pea_array-routed.png \
 		--pixels 640 --layers M2 M3 M4 M5 M6 M7
+
+# offset of each tile clock pin plus the tile's insertion against the top's register mean, one corner a session
+TOP_OFFSETS = $(TOP_WORK)/reports/asap7/pea_array/base
+TOP_TILE_REPORT ?= build/signoff/pe_tile/report.json
+top-tile-offsets: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+	for corner in slow typical fast; do \
+		OFFSET_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+		OFFSET_DB=$(TOP_RESULTS)/6_final.odb OFFSET_SPEF=$(TOP_RESULTS)/6_final.spef \
+		OFFSET_SDC=flow/pea_array/pea_array_func.sdc TILE_SIGNOFF_REPORT=$(TOP_TILE_REPORT) \
+		OFFSET_REPORT=$(TOP_OFFSETS)/6_tile_offsets_$$corner.txt \
+		openroad -no_splash -no_init -threads 2 -exit flow/pea_array/tile_offsets.tcl > $(TOP_OFFSETS)/6_tile_offsets_$$corner.log 2>&1 \
+		|| { tail -5 $(TOP_OFFSETS)/6_tile_offsets_$$corner.log; exit 1; }; \
+		cat $(TOP_OFFSETS)/6_tile_offsets_$$corner.txt; \
+	done
