@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Compare the port arcs of the array's Liberty views with flat timing of the same ports, one corner a session."""
+"""Compare the port arcs of the array's Liberty views with flat timing of the same ports, one corner a session.
+
+With a hold view, the view side reads the late view with read_liberty -max and the hold view with -min."""
 
 import argparse
 import math
@@ -37,9 +39,10 @@ def parse_slack(text):
     return float(text)
 
 
-def run_session(options, side, corner, liberty):
+def run_session(options, side, corner, liberty, hold_liberty):
     stem = f"{side}_{corner}"
     environment = dict(os.environ, COMPARE_SIDE=side, COMPARE_CORNER=corner, COMPARE_LIBERTY=str(liberty),
+                       COMPARE_HOLD_LIBERTY=str(hold_liberty or ""),
                        COMPARE_HARNESS=str(options.out / "pea_array_harness.v"),
                        COMPARE_TOP_NETLIST=options.top_netlist, COMPARE_TOP_SPEF=options.top_spef,
                        COMPARE_TILE_NETLIST=options.tile_netlist, COMPARE_TILE_SPEF=options.tile_spef)
@@ -153,6 +156,8 @@ def compare(corner, flat, view, tolerance, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--hold-liberty", nargs="+", default=[], metavar="CORNER=FILE",
+                        help="hold view of the corner, read with -min")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--tile-netlist", required=True)
@@ -164,14 +169,20 @@ def main():
     options = parser.parse_args()
 
     views = {}
-    for entry in options.liberty:
-        corner, _, path = entry.partition("=")
-        if corner not in CORNERS or not path:
-            print(f"FAIL view comparison: {entry} is not CORNER=FILE with a corner of {', '.join(CORNERS)}")
-            return 1
-        views[corner] = Path(path)
+    hold_views = {}
+    for entries, found in ((options.liberty, views), (options.hold_liberty, hold_views)):
+        for entry in entries:
+            corner, _, path = entry.partition("=")
+            if corner not in CORNERS or not path:
+                print(f"FAIL view comparison: {entry} is not CORNER=FILE with a corner of {', '.join(CORNERS)}")
+                return 1
+            found[corner] = Path(path)
+    unmatched = sorted(set(hold_views) - set(views))
+    if unmatched:
+        print(f"FAIL view comparison: hold views at {', '.join(unmatched)} have no late view")
+        return 1
     inputs = [options.top_netlist, options.top_spef, options.tile_netlist, options.tile_spef, SCRIPT,
-              *views.values()]
+              *views.values(), *hold_views.values()]
     missing = [str(path) for path in inputs if not Path(path).is_file()]
     if missing:
         for path in missing:
@@ -184,9 +195,9 @@ def main():
 
     failures = []
     for corner in (corner for corner in CORNERS if corner in views):
-        view, problems = run_session(options, "view", corner, views[corner])
+        view, problems = run_session(options, "view", corner, views[corner], hold_views.get(corner))
         failures += problems
-        flat, problems = run_session(options, "flat", corner, views[corner])
+        flat, problems = run_session(options, "flat", corner, views[corner], None)
         failures += problems
         if view is not None and flat is not None and not problems:
             failures += compare(corner, flat, view, options.tolerance, options.out / f"compare_{corner}.txt")

@@ -4,7 +4,12 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 
 # the array as its Liberty view inside a harness, or flat with the tile's netlist in every tile
 if {$side eq "view"} {
-  read_liberty $::env(COMPARE_LIBERTY)
+  if {$::env(COMPARE_HOLD_LIBERTY) ne ""} {
+    read_liberty -max $::env(COMPARE_LIBERTY)
+    read_liberty -min $::env(COMPARE_HOLD_LIBERTY)
+  } else {
+    read_liberty $::env(COMPARE_LIBERTY)
+  }
   read_verilog $::env(COMPARE_HARNESS)
   link_design pea_array_harness
 } else {

@@ -16,6 +16,10 @@ VIEWS_OPENROAD = env FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -thread
 
 VIEWS_TILE_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE)/pe_tile_$(corner).lib)
 VIEWS_TOP_LIBS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/pea_array_$(corner).lib)
+VIEWS_TILE_MIN_LIBS = $(VIEWS_TILE_LIBS:.lib=_min.lib)
+VIEWS_TOP_MIN_LIBS = $(VIEWS_TOP_LIBS:.lib=_min.lib)
+VIEWS_TILE_MODELS = $(VIEWS_TILE_LIBS:.lib=_model.lib)
+VIEWS_TOP_MODELS = $(VIEWS_TOP_LIBS:.lib=_model.lib)
 VIEWS_COPIES = $(foreach level,pe_tile pea_array,$(foreach kind,gds v spef,$(VIEWS_OUT)/$(level)/$(level).$(kind)) \
 	$(foreach mode,func shift,$(VIEWS_OUT)/$(level)/$(level)_$(mode).sdc))
 VIEWS_STAMP = $(PYTHON) flow/handoff/stamp.py
@@ -27,8 +31,8 @@ views_session = $(VIEWS_OPENROAD) $(1) > $(2) 2>&1 || { grep -v STA-1212 $(2) | 
 
 # the routed databases are inputs here, never rebuilt
 views: views-inputs
-	$(MAKE) --no-print-directory $(VIEWS_COPIES) $(VIEWS_TILE)/pe_tile.lef $(VIEWS_TILE_LIBS) \
-		$(VIEWS_TOP)/pea_array.lef $(VIEWS_TOP_LIBS)
+	$(MAKE) --no-print-directory $(VIEWS_COPIES) $(VIEWS_TILE)/pe_tile.lef $(VIEWS_TILE_LIBS) $(VIEWS_TILE_MIN_LIBS) \
+		$(VIEWS_TOP)/pea_array.lef $(VIEWS_TOP_LIBS) $(VIEWS_TOP_MIN_LIBS)
 	$(MAKE) --no-print-directory $(VIEWS_OUT)/summary.txt
 	$(MAKE) --no-print-directory views-compare
 
@@ -60,33 +64,46 @@ $(VIEWS_TOP)/pea_array_%.sdc: flow/pea_array/pea_array_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# tile views by the tile's own script, so they equal the ones that the top was built on
-$(VIEWS_TILE)/pe_tile_%.lib: $(VIEWS_TILE_RESULTS)/6_final.odb $(VIEWS_TILE_RESULTS)/6_final.spef \
-		flow/pe_tile/write_views.tcl flow/pe_tile/pe_tile_func.sdc flow/handoff/tile_clocks.tcl flow/handoff/stamp.py
+# tile model over the range of clock edges that the array's trunk delivers
+# The hand-off's tile views differ from the flow's, which take one clock edge and have no hold view.
+$(VIEWS_TILE_MODELS): $(VIEWS_TILE)/pe_tile_%_model.lib: $(VIEWS_TILE_RESULTS)/6_final.odb \
+		$(VIEWS_TILE_RESULTS)/6_final.spef flow/handoff/tile_views.tcl flow/handoff/port_arrivals.tcl \
+		flow/pe_tile/pe_tile_func.sdc flow/handoff/tile_clocks.tcl flow/handoff/stamp.py
 	mkdir -p $(@D)
-	TILE_DB=$(VIEWS_TILE_RESULTS)/6_final.odb TILE_SPEF=$(VIEWS_TILE_RESULTS)/6_final.spef TILE_CORNER=$* \
-		TILE_OUT=$(@D) $(call views_session,flow/pe_tile/write_views.tcl,$(@D)/pe_tile_$*.log)
+	VIEWS_DB=$(VIEWS_TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TILE_RESULTS)/6_final.spef VIEWS_CORNER=$* \
+		VIEWS_DIR=$(@D) $(call views_session,flow/handoff/tile_views.tcl,$(@D)/pe_tile_$*.log)
 	VIEWS_DB=$(VIEWS_TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TILE_RESULTS)/6_final.spef VIEWS_CORNER=$* \
 		VIEWS_DIR=$(@D) $(call views_session,flow/handoff/tile_clocks.tcl,$(@D)/pe_tile_clocks_$*.log)
 	$(VIEWS_STAMP) $@ $(if $(filter slow,$*),$(@D)/pe_tile.lef)
 
-$(VIEWS_TILE)/pe_tile.lef: $(VIEWS_TILE)/pe_tile_slow.lib
+$(VIEWS_TILE)/pe_tile.lef: $(VIEWS_TILE)/pe_tile_slow_model.lib
 
-# the top's views on the tile's views of the same corner
-$(VIEWS_TOP)/pea_array_%.lib: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TOP_RESULTS)/6_final.spef \
-		$(VIEWS_TILE)/pe_tile_%.lib flow/pea_array/pea_array_func.sdc flow/handoff/write_views.tcl \
+# the top's model on the tile's late and hold views of the same corner
+$(VIEWS_TOP_MODELS): $(VIEWS_TOP)/pea_array_%_model.lib: $(VIEWS_TOP_RESULTS)/6_final.odb \
+		$(VIEWS_TOP_RESULTS)/6_final.spef $(VIEWS_TILE)/pe_tile_%.lib $(VIEWS_TILE)/pe_tile_%_min.lib \
+		flow/pea_array/pea_array_func.sdc flow/handoff/write_views.tcl flow/handoff/port_arrivals.tcl \
 		flow/handoff/clock_insertion.tcl flow/handoff/stamp.py
 	mkdir -p $(@D)
 	SDC_SCAN_FREE=1 VIEWS_DB=$(VIEWS_TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_TOP_RESULTS)/6_final.spef \
-		VIEWS_SDC=flow/pea_array/pea_array_func.sdc VIEWS_TILE_LIB=$(VIEWS_TILE)/pe_tile_$*.lib VIEWS_CORNER=$* \
+		VIEWS_SDC=flow/pea_array/pea_array_func.sdc VIEWS_TILE_LIB=$(VIEWS_TILE)/pe_tile_$*.lib \
+		VIEWS_TILE_MIN_LIB=$(VIEWS_TILE)/pe_tile_$*_min.lib VIEWS_CORNER=$* \
 		VIEWS_DIR=$(@D) $(call views_session,flow/handoff/write_views.tcl,$(@D)/pea_array_$*.log)
 	$(VIEWS_STAMP) $@ $(if $(filter slow,$*),$(@D)/pea_array.lef)
 
-$(VIEWS_TOP)/pea_array.lef: $(VIEWS_TOP)/pea_array_slow.lib
+$(VIEWS_TOP)/pea_array.lef: $(VIEWS_TOP)/pea_array_slow_model.lib
+
+# late views for setup, and hold views read with read_liberty -min beside them
+# Both take their clock-to-output tables from the arrivals that the model's session measured at each load.
+$(VIEWS_TILE_LIBS) $(VIEWS_TOP_LIBS): %.lib: %_model.lib flow/handoff/port_arcs.py
+	$(PYTHON) flow/handoff/port_arcs.py --model $< --arrivals $*_arrivals.txt --bound late --out $@
+
+$(VIEWS_TILE_MIN_LIBS) $(VIEWS_TOP_MIN_LIBS): %_min.lib: %_model.lib flow/handoff/port_arcs.py
+	$(PYTHON) flow/handoff/port_arcs.py --model $< --arrivals $*_arrivals.txt --bound early --out $@
 
 # port arcs of the array's views against flat timing, at every corner
 views-compare:
 	$(PYTHON) flow/handoff/compare_views.py --liberty $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_TOP)/pea_array_$(corner).lib) \
+		--hold-liberty $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_TOP)/pea_array_$(corner)_min.lib) \
 		--top-netlist $(VIEWS_TOP_RESULTS)/6_final.v --top-spef $(VIEWS_TOP_RESULTS)/6_final.spef \
 		--tile-netlist $(VIEWS_TILE_RESULTS)/6_final.v --tile-spef $(VIEWS_TILE_RESULTS)/6_final.spef \
 		--threads $(VIEWS_THREADS) --out $(VIEWS_OUT)/compare

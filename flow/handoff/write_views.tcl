@@ -2,13 +2,14 @@ set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
 set process [dict get {slow SS typical TT fast FF} $corner]
 
-# kit cells, context SRAM and the tile's view of the same corner
+# kit cells, context SRAM and the tile's late and hold views of the same corner
 # one corner a session: with several loaded, every view takes the slow clock-to-output
 set tile_corners [list $corner]
 source flow/pe_tile/libraries.tcl
 read_liberty [lindex [glob $libraries/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*] 0]
 read_liberty $libraries/fakeram_256x128.lib
-read_liberty $::env(VIEWS_TILE_LIB)
+read_liberty -max $::env(VIEWS_TILE_LIB)
+read_liberty -min $::env(VIEWS_TILE_MIN_LIB)
 read_db $::env(VIEWS_DB)
 
 set tiles [get_cells -quiet -filter "ref_name == pe_tile" *]
@@ -52,7 +53,58 @@ set tile_pins [get_pins -of_objects $tiles -filter "name == clk_core"]
 puts $table [insertion_row pea_array $corner clk_core tile_pins $tile_pins]
 close $table
 
-write_timing_model -library_name pea_array_$corner -cell_name pea_array $out/pea_array_$corner.lib
+# edges at every tile pin within the bounds that the tile's views were written for
+set tile_slews_sdc [file dirname $::env(VIEWS_TILE_LIB)]/pe_tile_slews_$corner.sdc
+set source [open $tile_slews_sdc]
+set tile_slews [read $source]
+close $source
+if {![regexp -line {^set_input_transition -min (\S+) \[get_ports clk_core\]$} $tile_slews -> fastest]
+    || ![regexp -line {^set_input_transition -max (\S+) \[get_ports clk_core\]$} $tile_slews -> slowest]} {
+  error "no clock transition range in $tile_slews_sdc"
+}
+set bounds {}
+set pattern {^set_input_transition -max (\S+) \[get_ports (\S+)\]$}
+foreach {line slew ports} [regexp -all -line -inline $pattern $tile_slews] {
+  if {$ports ne "clk_core"} {
+    lappend bounds $ports $slew
+  }
+}
+set outside 0
+foreach pin $tile_pins {
+  set edges [list [get_property $pin slew_min_rise] [get_property $pin slew_min_fall] \
+    [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  set low [tcl::mathfunc::min {*}$edges]
+  set high [tcl::mathfunc::max {*}$edges]
+  puts [format "tile clock %s %.1f to %.1f ps" [get_full_name $pin] $low $high]
+  if {$low < $fastest || $high > $slowest} {
+    incr outside
+  }
+}
+foreach pin [get_pins -of_objects $tiles -filter "direction == input"] {
+  set name [get_property $pin name]
+  if {$name eq "clk_core"} {
+    continue
+  }
+  set bound ""
+  foreach {ports slew} $bounds {
+    if {[string match $ports $name]} {
+      set bound $slew
+      break
+    }
+  }
+  set high [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  if {$bound eq "" || $high > $bound} {
+    puts [format "tile input %s %.1f ps, bound %s" [get_full_name $pin] $high [expr {$bound eq "" ? "none" : $bound}]]
+    incr outside
+  }
+}
+if {$outside} {
+  error "$outside tile pins have edges outside the bounds that the tile's views were written for"
+}
+
+write_timing_model -library_name pea_array_$corner -cell_name pea_array $out/pea_array_${corner}_model.lib
+source flow/handoff/port_arrivals.tcl
+write_port_arrivals $out/pea_array_${corner}_model.lib $::env(VIEWS_SPEF) $out/pea_array_${corner}_arrivals.txt
 
 # abstract with the M8 straps as supply pins too
 # pdngen made pins of the M9 straps alone, so the M8 straps of each rail become a second pin here, in this
