@@ -89,6 +89,51 @@ proc ::rvt_twin {inst} {
     return [lindex $cells 0]
 }
 
+proc ::slvt_twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} {
+        return ""
+    }
+    set cells [get_lib_cells -quiet */$twin]
+    if {![llength $cells]} {
+        return ""
+    }
+    return [lindex $cells 0]
+}
+
+# the leaf buffer of a register's clock and the port-leaf chain above it
+proc ::capture_clock_buffers {register} {
+    set found {}
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        if {[llength $found] && ![string match port_leaf_* [$inst getName]]} break
+        lappend found $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $found
+}
+
+# returns each swapped instance with its former master
+proc ::swap_to_slvt {insts} {
+    set swapped {}
+    foreach inst $insts {
+        set twin [::slvt_twin $inst]
+        if {$twin eq ""} continue
+        lappend swapped [list $inst [[$inst getMaster] getName]]
+        ::replace_held $inst $twin
+    }
+    return $swapped
+}
+
+proc ::replace_held {inst cell} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] $cell
+    $inst setDoNotTouch $held
+}
+
 proc ::swap_to_rvt {insts} {
     set swapped 0
     foreach inst $insts {
@@ -189,20 +234,45 @@ for {set round 1} {$round <= 8} {incr round} {
                 incr buffers
             }
         }
-        # a hop with no buffer left gets a slower launching register
+        # a hop with no buffer left gets a slower launching register, and once
+        # that is RVT an earlier capture clock from SLVT on its leaf and port-leaf chain
         # (the path's pins run from the endpoint back to the clock port)
         if {!$buffers} {
             set capture [sta::sta_to_db_inst [[[$end path] pin] instance]]
+            set launch ""
             foreach pin [lrange [[$end path] pins] 1 end] {
                 set inst [sta::sta_to_db_inst [$pin instance]]
                 if {$inst ne "NULL" && $inst ne $capture && [[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
-                    dict set insts [$inst getName] $inst
+                    set launch $inst
                     break
+                }
+            }
+            if {$launch ne "" && [::rvt_twin $launch] ne "" && ![string match *_R [[$launch getMaster] getName]]} {
+                dict set insts [$launch getName] $launch
+            } elseif {[$capture findITerm CLK] ne "NULL"} {
+                foreach buffer [::capture_clock_buffers $capture] {
+                    if {[::slvt_twin $buffer] ne ""} {
+                        dict set clock_insts [$buffer getName] $buffer
+                    }
                 }
             }
         }
     }
     set swapped [::swap_to_rvt [dict values $insts]]
+    if {[info exists clock_insts]} {
+        set clock_swapped [::swap_to_slvt [dict values $clock_insts]]
+        unset clock_insts
+        if {[sta::worst_slack -corner slow -max] < 0} {
+            foreach pair $clock_swapped {
+                lassign $pair inst master
+                ::replace_held $inst [lindex [get_lib_cells */$master] 0]
+            }
+            puts $eco_report "  [llength $clock_swapped] capture clock buffers to SLVT would break setup at SS, put back"
+        } else {
+            puts $eco_report "  [llength $clock_swapped] capture clock buffers to SLVT"
+            incr swapped [llength $clock_swapped]
+        }
+    }
     puts $eco_report [format "hold round %d: %d endpoints below zero at FF, %d buffers to RVT, worst now %.1f ps" \
         $round [llength $ends] $swapped [sta::worst_slack -corner fast -min]]
     if {!$swapped} {
