@@ -218,8 +218,9 @@ if {[dict get $offsets mean] > 8e-12} {
 }
 
 # hold by RVT swaps of the buffers on each violating path
+# Paths within 1 ps of hold count as violating, since run 10's swaps stopped at +0.1 ps.
 for {set round 1} {$round <= 8} {incr round} {
-    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 0]
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 1e-12]
     if {![llength $ends]} break
     set insts {}
     foreach end $ends {
@@ -273,7 +274,7 @@ for {set round 1} {$round <= 8} {incr round} {
             incr swapped [llength $clock_swapped]
         }
     }
-    puts $eco_report [format "hold round %d: %d endpoints below zero at FF, %d buffers to RVT, worst now %.1f ps" \
+    puts $eco_report [format "hold round %d: %d endpoints within 1 ps of hold at FF, %d buffers to RVT, worst now %.1f ps" \
         $round [llength $ends] $swapped [sta::worst_slack -corner fast -min]]
     if {!$swapped} {
         foreach end $ends {

@@ -1,4 +1,4 @@
-# tile clock pins against the top's register mean, one corner a session
+# tile clock pins against the top's register mean, and the edges at the tile inputs, one corner a session
 set corner $::env(OFFSET_CORNER)
 set name [dict get {slow SS typical TT fast FF} $corner]
 set libraries $::env(PLATFORM_DIR)/lib/NLDM
@@ -43,5 +43,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts $output [format "  offsets from %+.1f to %+.1f ps, mean %+.1f ps" [expr {[tcl::mathfunc::min {*}$offsets] * 1e12}] \
     [expr {[tcl::mathfunc::max {*}$offsets] * 1e12}] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets] * 1e12}]]
+
+# input edges at the tile pins, against the 250 ps that the tile's own constraints allow
+set worst {0 ""}
+set over 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "pe_tile"} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > 250} {
+            incr over
+        }
+        if {$slew > [lindex $worst 0]} {
+            set worst [list $slew [get_full_name $pin]]
+        }
+    }
+}
+puts $output [format "  tile input edges: worst %.1f ps at %s, %d pins over 250 ps" {*}$worst $over]
 close $output
 puts [exec cat $::env(OFFSET_REPORT)]
