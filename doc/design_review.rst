@@ -6,7 +6,8 @@ again later by reading the plan alone. Each row gives a case that failed on the
 plan as it then stood, the fix now in :doc:`specification`, and the test or run
 that covers it. Bench runs are named ``BENCH:RUN`` (for example
 ``pea_array_tb:holds``). Rows R1 to R9 and L1 to L7 come from the first review,
-rows C1 to C6 from the second.
+rows C1 to C6 from the second, and rows D1 to D7 from the sign-off findings of
+run pea_array-09.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +174,58 @@ rows C1 to C6 from the second.
      - The bound is 255 full-scale terms.
      - ``pe_tile_tb:bound`` and the model's self-test (255 terms against an
        unbounded sum)
+   * - D1
+     - The routed tile pins plus insertion stood +10.7 ps from the top's register
+       mean at SS and -23.2 ps at FF (run pea_array-09). The LVT trunk and its
+       delay stages slowed from FF to SS by a larger share than the register tree.
+     - serious
+     - SLVT trunk and delay stages, balanced on both corners. Port leaves judged
+       at SS and FF, emptied buffers removed. Routed offsets are now +15.5 ps at SS
+       and -1.6 ps at FF, but the trunk's rows spread by 24 ps and boundary skew
+       stays over 30 ps (open).
+     - ``make top-tile-offsets`` and ``make boundary-skew`` on runs pea_array-10
+       and 10b
+   * - D2
+     - Flat timing failed input ports into port registers (-16.1 ps at FF) and read
+       tile outputs into top registers 9.3 ps worse than sign-off's views.
+     - serious
+     - The flat check takes the port budgets from the top's own registers, as
+       sign-off does. The top's repair keeps 10 ps more hold at registers fed from
+       tile outputs. The correlation table is in :doc:`closure`.
+     - ``make timing-correlation``, ``make flat-timing`` on run pea_array-10b
+       (pass, no tile-boundary endpoint failing)
+   * - D3
+     - The tile's budgets of 600 ps in and 300 ps out let one crossing take more
+       than one period.
+     - moderate
+     - Budgets of 400 ps in (streams) and 650 ps out add up to the period less the
+       uncertainty for every crossing kind, as derived in :doc:`interface`.
+     - tile sign-off in run pea_array-10 (SIGNOFF PASS)
+   * - D4
+     - Hold at FF missed by 2.2 ps on five row 3 FIFO registers after routing, with
+       no buffer left to swap.
+     - serious
+     - Hold repair at global route keeps 5 ps in hand. Where a path has nothing
+       left to slow, the routed ECO stage makes the capture register's clock leaf
+       SLVT. Its delay-cell round with incremental routing is off, because its
+       detailed route covers the die.
+     - sign-off slack on run pea_array-10b (+0.076 ps; run 10 missed by 1.7 ps)
+   * - D5
+     - One inverter drove the 226 um ``context_data[235]`` net (322.9 ps at SS), and
+       the row 3 context nets reached 1,041.7 ps at the tile pins, which no check saw.
+     - serious
+     - ``repair_design -max_wire_length 150`` after placement.
+     - sign-off electrical on runs pea_array-10 and 10b, ``make top-tile-offsets``
+       (worst tile input edge 267.7 ps at SS)
+   * - D6
+     - A tile's ``s2_emit`` reset mutant survives the top's control draw.
+     - minor
+     - Equivalence at the tile's ports under the specified reset, proved by
+       induction.
+     - ``make mutant-proof``
+   * - D7
+     - No single ``make signoff`` from an empty build had passed both levels.
+     - serious
+     - One ``make signoff`` in a clean clone beside the checkout.
+     - run pea_array-10 (tile SIGNOFF PASS; the top's sign-off run was ended by
+       the out-of-memory killer and has no verdict), run pea_array-10b

@@ -25,9 +25,11 @@ View            File                             Source
 GDS             ``LEVEL.gds``                    the flow's ``6_final.gds``
 LEF abstract    ``LEVEL.lef``                    ``write_abstract_lef -bloat_occupied_layers``
                                                  on the routed database
-Liberty         ``LEVEL_slow.lib``,              ``write_timing_model``, one corner a session
-                ``LEVEL_typical.lib``,
-                ``LEVEL_fast.lib``
+Liberty         ``LEVEL_slow.lib``,              ``write_timing_model``, one corner a session,
+                ``LEVEL_typical.lib``,           with the clock-to-output tables measured at
+                ``LEVEL_fast.lib``               each load (late)
+Liberty, hold   ``LEVEL_CORNER_min.lib``         the same session, early clock-to-output and
+                                                 hold arcs, read with ``read_liberty -min``
 Netlist         ``LEVEL.v``                      the flow's ``6_final.v``
 SPEF            ``LEVEL.spef``                   the flow's ``6_final.spef``
 SDC             ``LEVEL_func.sdc``,              the mode constraints of ``flow/LEVEL/``, with
@@ -57,25 +59,30 @@ clock ports, no driving cell, no derates or uncertainty, and 10 fF on the
 outputs. Where a view gives more setup or hold slack than flat timing by over
 1 ps, the view is optimistic and the target fails. The 1 ps covers the rounding
 of the Liberty values and the interpolation of the clock-to-output tables at
-10 fF. On run pea_array-09 the check fails:
+10 fF. ``write_timing_model`` writes every clock-to-output arc at its latest
+arrival, so a single view per corner is optimistic for hold by up to 61.0 ps
+at SS, 42.5 ps at TT and 33.5 ps at FF on run pea_array-09 (205 of 402 hold
+checks). Each corner therefore has a late view for setup and a ``_min`` view
+for hold, both with the clock-to-output tables replaced by the arrivals
+measured in the writing session at each load. The tile is written with the
+range of clock and data edges that the trunk delivers at its pins, and the
+top's session stops if a tile pin lies outside that range. On run
+pea_array-09's build the comparison then passes at all three corners:
 
 ==========  ==============  =============  ======================
 Corner      Setup, worst    Hold, worst    Hold checks over 1 ps
             view excess     view excess
 ==========  ==============  =============  ======================
-slow        0.0 ps          61.0 ps        205 of 402
-typical     0.0 ps          42.5 ps        205 of 402
-fast        0.0 ps          33.5 ps        205 of 402
+slow        +0.2 ps         +0.2 ps        0 of 402
+typical     +0.1 ps         +0.1 ps        0 of 402
+fast        +0.1 ps         +0.1 ps        0 of 402
 ==========  ==============  =============  ======================
 
-The setup arcs equal flat timing. Hold is optimistic at every output, because
-``write_timing_model`` gives each clock-to-output arc its latest arrival, which
-the chip's hold check then takes as the earliest. The scan inputs into the
-tiles are up to 10 ps optimistic for hold as well, because the tile's views were
-written with an ideal slew at their clock pin. Until the views carry separate
-early arcs, hold at the top's outputs and scan inputs must not be taken from
-them. Flat timing with the SDC's derates gives up to 151 ps less setup slack and
-94 ps less hold slack at a port than the views do at the slow corner.
+The views are pessimistic by up to 18.0 ps for setup and 16.6 ps for hold, at
+``scan_out`` at SS, because of the edge range. A reader that takes one Liberty
+file per corner, such as the top's own flow and its sign-off run, still times
+hold at the tile outputs on the late arcs (about 7 ps optimistic), which the
+top's flow covers with its hold margin at the tile boundary.
 
 Outline and pins
 ----------------

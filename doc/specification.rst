@@ -472,6 +472,15 @@ flow's tree. ``clk_fabric`` has its own small tree in the control block. Clock
 gates are ICG cells behind the ``clock_gate`` wrapper, with their test enable on
 ``scan_en``.
 
+The trunk and its delay buffers are SLVT, so that the trunk slows from FF to SS
+by about the same share as the top's register tree, and the offset of the tile
+pins holds at both corners. The top's hold repair keeps 10 ps more than the
+clock's 8 ps uncertainty on every register fed from a tile output. The tile's
+Liberty views read those paths up to 9.3 ps better at FF than flat timing of
+the tile inside the top (run pea_array-09), because ``write_timing_model``
+carries no derate in its arcs and writes the late clock-to-output in the fast
+view.
+
 Power
 -----
 

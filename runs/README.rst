@@ -206,3 +206,84 @@ Records of the runs that decided something are beside this file.
      - 0 router markers; sign-off DRC deck, routing check and LVS pass
      - 3833.4 (own cells)
      - boundary offset +10.7 ps SS, -23.2 ps FF, no tree swap; SIGNOFF FAIL on hold -2.2 ps and one slew pin; record ``pea_array-09-clean-rebuild.rst``
+   * - pea_array-10a
+     - placed, from run 09's resized placement
+     - +62.7
+     - 0
+     - not judged
+     - not routed
+     - not run
+     - 3585.2 (flow's metric, read before the placement hook)
+     - trial of the run 10 flow: ``repair_design -max_wire_length 150`` found 137 long wires and 60 slew violations, 333 buffers in 167 nets
+   * - pea_array-10a
+     - clock tree
+     - +14.4 (estimated)
+     - 0
+     - -6.6 (estimated, after legalising)
+     - not routed
+     - not run
+     - 4066.5
+     - SLVT trunk with 10 SLVT delay stages, offset -0.5 ps SS and -11.2 ps FF (run 09: +18.2 and -18.2); port leaves judged at both corners, 16 refed, one emptied buffer removed; 2,530 hold buffers
+   * - pea_array-10a
+     - global route
+     - +0.8
+     - 0
+     - +5.0 after 307 hold buffers (5 ps margin)
+     - 0
+     - not run
+     - 4298.5
+     - hold margin of 10 ps on the 2,152 registers fed from tile outputs left 5 endpoints below zero on this database
+   * - pea_array-10e
+     - run 09's routed database through the ECO stage with delay cells
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - stopped
+     - not recorded
+     - four new or resized cells legalised, then the detailed router worked over the whole die and stopped 14 minutes in with DRT-1231 on a pin the ECO had not touched; the delay-cell round is off in the flow since
+   * - pea_array-10
+     - placed (``make signoff`` from an empty build, clean clone, commit ``e5bc092``)
+     - +57.5 (placement report)
+     - 0
+     - -17.4 (estimated, before the tree)
+     - not routed
+     - not run
+     - 3207.0 (own cells, taps apart)
+     - tile rebuilt on its new budgets (setup +90.0 ps, SIGNOFF PASS); 1,465 slew buffers, then 321 in 162 long nets
+   * - pea_array-10
+     - clock tree
+     - +22.7 (estimated)
+     - 0
+     - -3.2 (estimated, after legalising)
+     - not routed
+     - not run
+     - 4066.5 (flow's metric)
+     - SLVT trunk, 10 SLVT delay stages, offset +1.8 ps SS and -9.6 ps FF; 26 port leaves refed, two emptied buffers removed; 4,416 hold buffers with the 10 ps tile-output margin
+   * - pea_array-10
+     - global route
+     - not recorded
+     - 0
+     - +5.2 after 253 hold buffers (5 ps margin)
+     - 0
+     - not run
+     - 4438.3 (flow's metric)
+     - overflow 0
+   * - pea_array-10
+     - routed, swap ECO, filled, GDS, sign-off and own checks
+     - +22.8 (final report)
+     - 0
+     - -1.7 (final report and sign-off, 3 endpoints)
+     - 0
+     - 0 router markers in 60.5 min at 12 threads; sign-off DRC and LVS pass
+     - 4012.8 (own cells)
+     - routed offset +15.5 ps SS, -1.6 ps FF; sign-off ended by the out-of-memory killer before IR and routing, slack the only failure reported; flat timing -1.7 ps on 3 top-only endpoints, none across a tile boundary; record ``pea_array-10-signoff-run.rst``
+   * - pea_array-10b
+     - run 10's routed database through the ECO stage of commit ``1883a4e``, GDS
+     - +8.5 (final report); +23.1 (sign-off)
+     - 0
+     - +0.1 (final report); +0.076 (sign-off)
+     - 0
+     - see the record
+     - 4012.8 (own cells)
+     - three capture clock buffers to SLVT ended the hold misses; sign-off slack, electrical and clocks pass; ``make flat-timing`` passes

@@ -10,44 +10,43 @@ It is implemented on ASAP7 with OpenROAD-flow-scripts.
 
 ![pe_tile routed, M2 to M5](runs/pictures/pe_tile-routed.png)
 
-![pea_array placed, run 09](runs/pictures/pea_array-09-placed.png)
+![pea_array routed, run 10, M2 to M7](runs/pictures/pea_array-routed.png)
 
-![pea_array routed, run 09, M2 to M7](runs/pictures/pea_array-routed.png)
-
-The tile `pe_tile` gives SIGNOFF PASS, and `make signoff` rebuilt both levels
-from a clean checkout to GDS (run 09). The tile came out with the same netlist
-and verdict as its run 06. The array `pea_array` has had a whole sign-off run
-in both modes on run 09, which ends in SIGNOFF FAIL: two items miss their
-limits by a few picoseconds (hold at FF on five row 3 output FIFO registers,
--2.2 ps; slew on one signal pin, 322.9 ps against 320), and the pending list
-held rows from run 08 for items that now pass (see Status). The design as a
-whole is **not signed off**.
+Run 10 is one `make signoff` from an empty build in a clean clone at commit
+`e5bc092`. The tile `pe_tile` gives SIGNOFF PASS in it, with its new port
+budgets. The top `pea_array` was built to GDS in the same call. Its sign-off
+run reported every check but IR drop and the routing check, and all of them
+pass except hold at FF, -1.7 ps on three row 0 output registers, before the
+machine ran out of memory with a second sign-off run beside it. Run 10b takes
+run 10's routed top through the corrected ECO stage (commit `1883a4e`), which
+closes that hold (+0.076 ps in sign-off). A whole sign-off run of run 10b was still going when this was written, so the
+top has no SIGNOFF PASS yet and the design as a whole is **not signed off**.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +58.5 ps; array +20.7 ps | pe_tile-06 sign-off, pea_array-09 sign-off |
-| Hold at FF, func | slack >= 0 | tile +6.8 ps; array -2.2 ps on 5 endpoints of the row 3 output FIFO (missed) | pe_tile-06 sign-off, pea_array-09 sign-off |
-| Hold, shift | slack >= 0 | array -2.2 ps at FF on the same 5 endpoints (missed); the reset ports, -111.8 ps in run 08, now pass | pea_array-09 sign-off |
-| Flat timing across the hierarchy | slack >= 0 | func setup +12.8 ps SS; func hold -16.1 ps FF (596 endpoints); tile-boundary hold -8.9 ps FF (462 of 3,832); shift setup +434.1 ps SS, shift hold -8.9 ps FF; one driver without parasitics (missed) | `make flat-timing` on pea_array-09 |
-| Registers across tile boundaries | within 30 ps | worst 48.7 ps SS (769 of 4,248 pairs over), 62.2 ps FF (997 over), missed | `make boundary-skew` on pea_array-09 |
-| Tile pins plus insertion against the top's mean | within 30 ps | +10.7 ps SS, -23.2 ps FF | pea_array-09 ECO stage report (`5_2_eco.txt`) |
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array +23.1 ps (run 10b), +37.3 ps flat (run 10) | pe_tile-10 sign-off (`e5bc092`); pea_array-10b sign-off `--only slack` (`1883a4e`) |
+| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array +0.076 ps (run 10b); run 10 missed by 1.7 ps on 3 endpoints | pe_tile-10 sign-off; pea_array-10b and pea_array-10 sign-off |
+| Flat timing across the hierarchy | slack >= 0 | run 10b passes: setup +23.1 ps SS, hold +0.1 ps FF in both modes, no tile-boundary endpoint failing (run 09: -16.1 ps on 596) | `make flat-timing` on pea_array-10b |
+| Registers across tile boundaries | within 30 ps | worst 69.6 ps SS (790 of 4,248 pairs over), 46.3 ps FF (32 over), missed | `make boundary-skew` on pea_array-10 and 10b |
+| Tile pins plus insertion against the top's mean | within 30 ps | mean +15.5 ps SS, +3.7 ps TT, -1.6 ps FF; per tile -9.4 to +30.5 ps | `make top-tile-offsets` on pea_array-10b |
 | Tile latency, every instance, both modes | <= 9 cycles | 9 | `pea_array_tb:latency`, `pe_tile_tb` |
 | Context latency, every instance | <= 6 cycles | 4 | `pea_array_tb:latency` |
 | Complex MACs per tile per cycle | >= 1.0 | 1.000 (tile and array) | `pe_tile_tb:workload`, `pea_array_tb:workload` |
-| Tile utilization | 62% | 62.2% | pe_tile-06 sign-off, `make cell-mix` |
-| Tile stage slack, S0 to S8 | >= 0 | worst +58.5 ps (S0) | `make stage-slack` on pe_tile-06 |
-| SLVT share | <= 32% of cells | tile 0.49%, array 0.43% | `make cell-mix` on pe_tile and pea_array, run 09 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.25%; array 1.27% on VSS, 1.15% on VDD (2.56% on VDD in run 08) | pe_tile and pea_array sign-off, run 09 |
-| Clock-pin slew at TT | <= 60 ps | tile 26.0 ps; array 58.2 ps | pe_tile-06, pea_array-09 sign-off |
-| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 17.3 ps; array 46.1 ps at SS, 35.9 ps at TT, 34.1 ps at FF (77.9 ps at SS in run 08) | pe_tile-06, pea_array-09 sign-off |
-| Scan shift, every chain | each chain shifts out after its length | tile 4 chains, 2,404 flops; array 19 chains, 43,916 flops | `make scan-sim` in `make signoff`, run 09 |
-| Control outputs known after reset | 0 unknown | tile 0 of 4; array 0 of 12 | `make reset-check` |
-| Tile cells | about 24,000 planned | 16,500 at synthesis, 17,399 routed | pe_tile-06 |
-| Outlines | tile square at 62%, top 1.2:1 | tile 64.80 x 64.80 um; top 479.196 x 399.330 um | pe_tile-06, pea_array-08 |
-| Coverage, lines and branches | >= 90% | tile 100% and 100%; array 99.2% and 98.6% | pe_tile and pea_array-09 sign-off |
-| Mutants caught | >= 85% and 70% | tile 100% and 100%; array 100% and 95% (survivor: a tile's `s2_emit` reset) | pe_tile and pea_array-09 sign-off |
+| Tile utilization | 62% | 61.9% | pe_tile-10 sign-off, `make cell-mix` (`e5bc092`) |
+| Tile stage slack, S0 to S8 | >= 0 | worst +90.0 ps (S0) | `make stage-slack` on pe_tile-10 |
+| SLVT share | <= 32% of cells | tile 0.53%, array 0.48% | `make cell-mix` on pe_tile-10 and pea_array-10 |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.26%; array 1.15% VDD and 1.27% VSS in run 09; not reported in run 10 | pe_tile-10 sign-off; pea_array-09 sign-off |
+| Clock-pin slew at TT | <= 60 ps | tile 27.1 ps; array 54.6 ps (run 10b) | pe_tile-10; pea_array-10 and 10b sign-off |
+| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps; array 47.9 ps at SS, 41.1 ps at TT, 40.7 ps at FF (run 10b) | pe_tile-10; pea_array-10 and 10b sign-off |
+| Signal slew | Liberty's limit | pass on both levels (run 09: one pin at 322.9 ps) | pea_array-10 and 10b sign-off |
+| Scan shift, every chain | each chain shifts out after its length | tile 4 chains, 2,404 flops; array 19 chains, 43,916 flops | `make scan-sim` in run 10 |
+| Control outputs known after reset | 0 unknown | tile 0 of 4; array 0 of 12 | `make reset-check` in run 10 |
+| Tile cells | about 24,000 planned | 16,500 at synthesis, 17,233 routed | pe_tile-10 |
+| Outlines | tile 64.80 x 64.80 um, top 479.196 x 399.330 um | as specified | pe_tile-10, pea_array-10 (`die_area_um2` goals pass) |
+| Coverage, lines and branches | >= 90% | tile 100% and 100%; array passes (99.2% and 98.6% in run 09) | pe_tile-10, pea_array-10 sign-off |
+| Mutants caught | >= 85% and 70% | tile 100% and 100%; array passes both draws; the survivor of run 09 (a tile's `s2_emit` reset) is proved equivalent at the tile's ports | pe_tile-10 and pea_array-10 sign-off, `make mutant-proof` |
 
 The power and IR-drop figures of the array rest on the typical-only SRAM view
 and are estimates.
@@ -98,40 +97,42 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
 
 ## Status
 
-- Run 09 (`runs/pea_array-09-clean-rebuild.rst`) is `make signoff` in a clean
-  clone: the tile from its sources (commit `35498af`, `make signoff-tile`),
-  then, with the clone fast-forwarded to commit `5404189` (changes to the
-  top's flow only), `make signoff`, which found the tile's stages up to date by
-  content and built the top from synthesis to GDS. Both levels' sign-off runs
-  and own checks ran in it (`runs/pe_tile-signoff-09.txt`,
-  `runs/pea_array-signoff-09.txt`).
-- `pe_tile`: SIGNOFF PASS in run 09 with a final netlist identical to run 06's
-  (`runs/pe_tile-signoff-06.txt`, figures in `runs/signoff.csv`); scan shift,
-  the reset check, the stage table and the cell mix pass.
-- `pea_array`: the sign-off run of run 09 ends in SIGNOFF FAIL. Function,
-  bench, coverage, mutants, gate-level simulation, equivalence, crossings,
-  LVS, placement, grid, macros, power, parasitics, corners, constraints,
-  exceptions, setup in both modes and the clock checks pass. Open, with their
-  figures in `signoff/pending`: hold at FF -2.2 ps in both modes on five row 3
-  output FIFO registers fed from tile r3_c3, and slew on one signal pin (322.9
-  ps against 320). The DRC deck, routing, IR drop and clock checks fail only on pending
-  rows of run 08 that nothing fails under any more: the reset-port hold, the
-  port-register skew, the VDD drop, and the DRC and routing markers of run 08
-  are gone.
-- Own checks on run 09: scan shift through all 19 chains and 43,916 flops, the
-  reset check and the SLVT share (0.43%) pass. Flat timing fails: hold at FF
-  is -16.1 ps in func mode (tile outputs into the top's registers and input
-  ports into port registers) and -8.9 ps across the tile boundaries, and one
-  clock buffer (`wire4828`) was left without a load when `port_leaves.tcl`
-  refed its leaf, so its net has no parasitics, which both flat checks report.
-  Boundary skew is 48.7 ps at SS and 62.2 ps at FF against 30 ps (96.7 and 77.8
-  in run 08).
-- Known weaknesses: the port-leaf refeed is chosen at SS alone and leaves a
-  driverless stub behind; the ECO stage balances the boundary offset on the
-  mean of both corners, which left the tile pins 23.2 ps early at FF in run
-  09; the ECO stage can swap cells only, so the last hold misses need a delay
-  cell with incremental routing; the top's mutant draw leaves one control
-  survivor (a tile's `s2_emit` reset) judged unobservable, not proved.
-- CI (`.ci/run`) passed on a clean clone of commit `98a7e15` with an empty
-  HOME in 14 minutes (and on `5404189` in 19 minutes, beside the route of run
-  09).
+- Run 10 (`runs/pea_array-10-signoff-run.rst`) is one `make signoff JOBS=10
+  SIGNOFF_FLAGS=--record` from an empty build in a clean clone beside the
+  checkout at commit `e5bc092`, with the lock compared. The tile was rebuilt
+  from its sources on its new port budgets and the top from synthesis to GDS.
+- `pe_tile`: SIGNOFF PASS in run 10 (`runs/pe_tile-signoff-10.txt`), with
+  setup +90.0 ps and hold +6.5 ps, and its row renewed in `runs/signoff.csv`.
+  Scan shift, the reset check, the stage table and the cell mix pass.
+- `pea_array`, run 10: the sign-off run (`runs/pea_array-signoff-10.txt`)
+  reported 27 checks and then was ended by the out-of-memory killer, before IR
+  drop and the routing check reported, because a second top sign-off run had
+  been started beside it. Every reported check passes except hold at FF, -1.7 ps
+  in both modes on three row 0 output registers whose launching FIFO entries
+  were already RVT. Signal slew, port-register skew, DRC and LVS pass.
+- `pea_array`, run 10b: run 10's routed database through the ECO stage of
+  commit `1883a4e`, which makes such a capture register's clock leaf SLVT.
+  Sign-off's slack, electrical and clock checks pass on it (setup +23.1 ps,
+  hold +0.076 ps). Its whole sign-off run had not ended when this was written.
+- Own checks: flat timing fails on run 10 only on those three top-only paths
+  and passes on run 10b in both modes; no path across a tile boundary fails
+  (462 did in run 09). Boundary skew fails: 69.6 ps at SS (790 of 4,248 pairs
+  over 30 ps) and 46.3 ps at FF (32 over). The routed trunk puts row 2 of the
+  tiles 24 ps after row 3, and the latest port-register leaves run late at SS.
+- The tile's Liberty views are optimistic for hold at its outputs by about
+  7 ps (`write_timing_model` writes the late clock-to-output), so the top's
+  flow keeps 10 ps more hold at every register fed from a tile output. The
+  hand-off views of `make views` carry a `_min` view per corner instead, and
+  pass the comparison with flat timing on run 09's build.
+- Known weaknesses: the routed trunk's row spread (24 ps at SS) and the late
+  port-register leaves keep boundary skew over 30 ps; run 10b's hold margin is
+  0.076 ps, since its ECO rounds stopped at zero (they now keep 1 ps); the ECO
+  stage's delay-cell round with incremental routing is off, because its
+  detailed route covers the die and stopped with DRT-1231 on run 09's
+  database; the top's sign-off run needs about 15 GB, so two cannot run side
+  by side on this machine; `make reset-check` at the top did not catch a
+  removed reset of `ahb_hresp` in a probe; the sign-off command still counts
+  the proved `s2_emit` mutant as a survivor when its draw picks it.
+- CI (`.ci/run`) passed on clean clones with an empty HOME: commit `e5bc092`
+  and commit `f27a1d4` (with the mutant proof, 29 minutes beside run 10's
+  route).
