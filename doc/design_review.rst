@@ -209,7 +209,8 @@ run pea_array-09.
        left to slow, the routed ECO stage makes the capture register's clock leaf
        SLVT. Its delay-cell round with incremental routing is off, because its
        detailed route covers the die.
-     - sign-off slack on run pea_array-10b (+0.076 ps; run 10 missed by 1.7 ps)
+     - sign-off on run pea_array-10b (SIGNOFF PASS, hold +0.076 ps; run 10 missed
+       by 1.7 ps)
    * - D5
      - One inverter drove the 226 um ``context_data[235]`` net (322.9 ps at SS), and
        the row 3 context nets reached 1,041.7 ps at the tile pins, which no check saw.
@@ -228,4 +229,5 @@ run pea_array-09.
      - serious
      - One ``make signoff`` in a clean clone beside the checkout.
      - run pea_array-10 (tile SIGNOFF PASS; the top's sign-off run was ended by
-       the out-of-memory killer and has no verdict), run pea_array-10b
+       the out-of-memory killer and has no verdict), run pea_array-10b (top
+       SIGNOFF PASS on a resumed run; open for one ``make signoff``)

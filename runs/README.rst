@@ -284,6 +284,6 @@ Records of the runs that decided something are beside this file.
      - 0
      - +0.1 (final report); +0.076 (sign-off)
      - 0
-     - see the record
+     - sign-off DRC deck, routing check and LVS pass
      - 4012.8 (own cells)
-     - three capture clock buffers to SLVT ended the hold misses; sign-off slack, electrical and clocks pass; ``make flat-timing`` passes
+     - three capture clock buffers to SLVT ended the hold misses; whole sign-off run SIGNOFF PASS (29 checks, ``pea_array-signoff-10b.txt``); ``make flat-timing`` passes; boundary skew 69.6 ps SS, 46.3 ps FF

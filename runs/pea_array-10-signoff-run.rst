@@ -169,8 +169,20 @@ at FF, signal slew and every clock check. ``make flat-timing`` on run 10b
 passes in both modes (setup +23.1 ps at SS, hold +0.1 ps at FF, no failing
 endpoint). ``make boundary-skew`` gives the same figures as run 10.
 
-A whole sign-off run on run 10b was started beside run 10's and had not ended
-when this record was written.
+Run 10b's whole sign-off run (``signoff run signoff/pea_array.toml -j 10
+--record`` in its clone, ``pea_array-signoff-10b.txt``) gives SIGNOFF PASS with
+29 checks passing, and wrote the top's rows in ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 3878 s
+    PASS  ir           2 of 2 items passed, 4999 s
+    PASS  clocks       16 of 16 items passed, 5261 s
+    PASS  routing      6 of 6 items passed, 6156 s
+    figures: ... power_mw=216.91 period_ns=1 setup_slack_ns=0.023055 hold_slack_ns=7.6e-05 ...
+    SIGNOFF PASS pea_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Static IR drop is 1.43% (10.0 mV), clock-pin slew at TT 54.6 ps, and the port
+registers stand at most 47.9 ps from the mean at SS against 50. The mutant
+draw caught all control mutants but one (95%), as in run 09.
 
 Not run or not judged
 ---------------------

@@ -19,8 +19,10 @@ run reported every check but IR drop and the routing check, and all of them
 pass except hold at FF, -1.7 ps on three row 0 output registers, before the
 machine ran out of memory with a second sign-off run beside it. Run 10b takes
 run 10's routed top through the corrected ECO stage (commit `1883a4e`), which
-closes that hold (+0.076 ps in sign-off). A whole sign-off run of run 10b was still going when this was written, so the
-top has no SIGNOFF PASS yet and the design as a whole is **not signed off**.
+closes that hold (+0.076 ps in sign-off). Run 10b's whole sign-off run gives **SIGNOFF PASS** for `pea_array`, with 29
+checks passing (`runs/pea_array-signoff-10b.txt`), and wrote the top's rows in
+`runs/signoff.csv`. It is a resumed run, not one `make signoff` from an empty
+build, and boundary skew, an own check, still misses its 30 ps.
 
 ## Targets and measured results
 
@@ -37,7 +39,7 @@ top has no SIGNOFF PASS yet and the design as a whole is **not signed off**.
 | Tile utilization | 62% | 61.9% | pe_tile-10 sign-off, `make cell-mix` (`e5bc092`) |
 | Tile stage slack, S0 to S8 | >= 0 | worst +90.0 ps (S0) | `make stage-slack` on pe_tile-10 |
 | SLVT share | <= 32% of cells | tile 0.53%, array 0.48% | `make cell-mix` on pe_tile-10 and pea_array-10 |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.26%; array 1.15% VDD and 1.27% VSS in run 09; not reported in run 10 | pe_tile-10 sign-off; pea_array-09 sign-off |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.26%; array 1.43% (10.0 mV) | pe_tile-10 sign-off; pea_array-10b sign-off |
 | Clock-pin slew at TT | <= 60 ps | tile 27.1 ps; array 54.6 ps (run 10b) | pe_tile-10; pea_array-10 and 10b sign-off |
 | Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps; array 47.9 ps at SS, 41.1 ps at TT, 40.7 ps at FF (run 10b) | pe_tile-10; pea_array-10 and 10b sign-off |
 | Signal slew | Liberty's limit | pass on both levels (run 09: one pin at 322.9 ps) | pea_array-10 and 10b sign-off |
@@ -45,7 +47,7 @@ top has no SIGNOFF PASS yet and the design as a whole is **not signed off**.
 | Control outputs known after reset | 0 unknown | tile 0 of 4; array 0 of 12 | `make reset-check` in run 10 |
 | Tile cells | about 24,000 planned | 16,500 at synthesis, 17,233 routed | pe_tile-10 |
 | Outlines | tile 64.80 x 64.80 um, top 479.196 x 399.330 um | as specified | pe_tile-10, pea_array-10 (`die_area_um2` goals pass) |
-| Coverage, lines and branches | >= 90% | tile 100% and 100%; array passes (99.2% and 98.6% in run 09) | pe_tile-10, pea_array-10 sign-off |
+| Coverage, lines and branches | >= 90% | tile 100% and 100%; array 99.2% and 98.6% | pe_tile-10, pea_array-10b sign-off |
 | Mutants caught | >= 85% and 70% | tile 100% and 100%; array passes both draws; the survivor of run 09 (a tile's `s2_emit` reset) is proved equivalent at the tile's ports | pe_tile-10 and pea_array-10 sign-off, `make mutant-proof` |
 
 The power and IR-drop figures of the array rest on the typical-only SRAM view
@@ -113,7 +115,9 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
 - `pea_array`, run 10b: run 10's routed database through the ECO stage of
   commit `1883a4e`, which makes such a capture register's clock leaf SLVT.
   Sign-off's slack, electrical and clock checks pass on it (setup +23.1 ps,
-  hold +0.076 ps). Its whole sign-off run had not ended when this was written.
+  hold +0.076 ps). Its whole sign-off run then gives SIGNOFF PASS
+  (`runs/pea_array-signoff-10b.txt`): 29 checks pass, IR drop 1.43%, power
+  216.9 mW, and the record rows of the top are written.
 - Own checks: flat timing fails on run 10 only on those three top-only paths
   and passes on run 10b in both modes; no path across a tile boundary fails
   (462 did in run 09). Boundary skew fails: 69.6 ps at SS (790 of 4,248 pairs
