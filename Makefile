@@ -87,6 +87,7 @@ signoff-tile:
 	$(MAKE) --no-print-directory tile-final
 	$(MAKE) --no-print-directory tile-views
 	status=0; \
+	$(MAKE) --no-print-directory views-tile || status=1; \
 	$(SIGNOFF) signoff/pe_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k scan-sim reset-check stage-slack cell-mix || status=1; \
 	exit $$status
@@ -105,8 +106,12 @@ top-signoff-run:
 top-own-checks:
 	$(MAKE) --no-print-directory -k scan-sim reset-check cell-mix flat-timing boundary-skew OWN_LEVEL=pea_array
 
+# the hand-off views come before the checks, since sign-off compares the committed ones with them
 signoff-top: top-build
-	$(MAKE) --no-print-directory -k -j 2 $(TOP_CHECKS)
+	status=0; \
+	$(MAKE) --no-print-directory views-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 $(TOP_CHECKS) || status=1; \
+	exit $$status
 
 signoff:
 	status=0; \

@@ -68,6 +68,35 @@ reason = "test_mode bypasses the reset synchronizers at the array, and the tile 
 [power]
 workload = "test=workload"
 
+# the committed hand-off views (views/pe_tile, written by make views-tile) equal the ones this build gives
+[[rebuilt]]
+committed = "views/pe_tile/pe_tile.lef"
+built = "build/handoff/pe_tile/pe_tile.lef"
+
+[[rebuilt]]
+committed = "views/pe_tile/pe_tile_slow.lib"
+built = "build/handoff/pe_tile/pe_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/pe_tile/pe_tile_typical.lib"
+built = "build/handoff/pe_tile/pe_tile_typical.lib"
+
+[[rebuilt]]
+committed = "views/pe_tile/pe_tile_fast.lib"
+built = "build/handoff/pe_tile/pe_tile_fast.lib"
+
+[[rebuilt]]
+committed = "views/pe_tile/pe_tile_slow_min.lib"
+built = "build/handoff/pe_tile/pe_tile_slow_min.lib"
+
+[[rebuilt]]
+committed = "views/pe_tile/pe_tile_typical_min.lib"
+built = "build/handoff/pe_tile/pe_tile_typical_min.lib"
+
+[[rebuilt]]
+committed = "views/pe_tile/pe_tile_fast_min.lib"
+built = "build/handoff/pe_tile/pe_tile_fast_min.lib"
+
 [[fault]]
 name = "scan_hop_swapped"
 build = "python3 tests/faults/scan_reorder.py build/pe_tile/results/asap7/pe_tile/base/6_final.v build/pe_tile/results/asap7/pe_tile/base/scan_chains.txt 1 300"

@@ -252,3 +252,12 @@ says = "register pairs across a tile boundary are skewed by more than 30 ps"
 release = true
 needs = ["build/pea_array/results/asap7/pea_array/base/6_final.v", "build/pea_array/results/asap7/pea_array/base/6_final.spef",
          "build/pe_tile/results/asap7/pe_tile/base/6_final.v", "build/pe_tile/results/asap7/pe_tile/base/6_final.spef"]
+
+[[fault]]
+name = "top_view_optimistic"
+build = "python3 tests/faults/liberty_faster.py build/handoff/pea_array/pea_array_slow.lib 0.5"
+command = "make views-compare"
+says = "FAIL view comparison"
+release = true
+needs = ["build/pea_array/results/asap7/pea_array/base/6_final.v", "build/pea_array/results/asap7/pea_array/base/6_final.spef",
+         "build/pe_tile/results/asap7/pe_tile/base/6_final.v", "build/pe_tile/results/asap7/pe_tile/base/6_final.spef"]

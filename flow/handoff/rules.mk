@@ -27,7 +27,12 @@ VIEWS_STAMP = $(PYTHON) flow/handoff/stamp.py
 # the kit's Liberty warnings fill a screen, so each session writes its log and shows the end only on failure
 views_session = $(VIEWS_OPENROAD) $(1) > $(2) 2>&1 || { grep -v STA-1212 $(2) | tail -n 20; echo "views: $(1) failed, see $(2)"; exit 1; }
 
-.PHONY: views views-inputs views-compare
+.PHONY: views views-inputs views-compare views-tile views-top
+
+# the committed views of each level (views/LEVEL), which sign-off compares under [[rebuilt]] with these
+views-tile: $(VIEWS_TILE)/pe_tile.lef $(VIEWS_TILE_LIBS) $(VIEWS_TILE_MIN_LIBS)
+
+views-top: $(VIEWS_TOP)/pea_array.lef $(VIEWS_TOP_LIBS) $(VIEWS_TOP_MIN_LIBS)
 
 # the routed databases are inputs here, never rebuilt
 views: views-inputs

@@ -69,15 +69,25 @@ set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set root_y [expr {[$port_box yMin] - [ord::microns_to_dbu 4.0]}]
 set root [::clock_buffer clk_trunk_root $root_master $port_x $root_y $port_net]
 
+#
+# The upper and lower branches both run between channels 1 and 2, upper down
+# to row 2 and lower up to row 1. Built on one line, the router laid them on
+# neighbouring M5 tracks, and the coupling slowed both: in run pea_array-10 the
+# edge at row 2's driver was 82 ps against 43 at row 0's, and row 2's tiles
+# were clocked 24 ps after row 3's, where the placement estimate, which has no
+# coupling, gave 0.5 ps. Each branch therefore keeps to its own line, 3 um
+# west (upper, rows 0 and 2) or east (lower, rows 1 and 3) of the channel's
+# centre, inside the 10 um channel.
+set branch_shift [ord::microns_to_dbu 3.0]
 set centre_y [expr {([lindex $y_channel 1] + [lindex $y_channel 2]) / 2}]
 set centre [::clock_buffer clk_trunk_centre $trunk_master $x_middle $centre_y $root]
-set upper [::clock_buffer clk_trunk_upper $trunk_master $x_middle [lindex $y_channel 1] $centre]
-set lower [::clock_buffer clk_trunk_lower $trunk_master $x_middle [lindex $y_channel 2] $centre]
+set upper [::clock_buffer clk_trunk_upper $trunk_master [expr {$x_middle - $branch_shift}] [lindex $y_channel 1] $centre]
+set lower [::clock_buffer clk_trunk_lower $trunk_master [expr {$x_middle + $branch_shift}] [lindex $y_channel 2] $centre]
 
 set tile_pins {}
-foreach row {0 1 2 3} feed [list $upper $lower $upper $lower] {
+foreach row {0 1 2 3} feed [list $upper $lower $upper $lower] side_shift [list -1 1 -1 1] {
     set y [lindex $y_channel $row]
-    set row_net [::clock_buffer clk_trunk_row$row $trunk_master $x_middle $y $feed]
+    set row_net [::clock_buffer clk_trunk_row$row $trunk_master [expr {$x_middle + $side_shift * $branch_shift}] $y $feed]
     foreach side {west east} columns {{0 1} {2 3}} x [list [lindex $x_channel 0] [lindex $x_channel 2]] {
         set leaf [::clock_buffer clk_trunk_row${row}_$side $trunk_master $x $y $row_net]
         foreach column $columns {

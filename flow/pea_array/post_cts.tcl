@@ -1,6 +1,7 @@
 source $::env(TOP_FLOW)/clock_trunk.tcl
 source $::env(TOP_FLOW)/port_leaves.tcl
 source $::env(TOP_FLOW)/clock_balance.tcl
+source $::env(TOP_FLOW)/boundary_leaves.tcl
 
 # port budgets follow the built tree, so the SDC is read again before timing repair
 source $::env(TOP_SDC)
