@@ -83,6 +83,32 @@ Verilator, Icarus Verilog and KLayout, and Python 3.
 | `make flat-timing`, `make boundary-skew` | the top timed flat with the tile's netlist, and the skew across the tile boundaries |
 | `make scan-sim reset-check stage-slack cell-mix` | the other own checks (`OWN_LEVEL=pea_array` for the top) |
 
+## Rebuilding and the hand-off views
+
+Everything is rebuilt from the committed files. In a clone whose `build/` is
+empty, `make signoff JOBS=10 SIGNOFF_FLAGS="--record --release"` builds the
+tile from its RTL to GDS, writes its flow and hand-off views, runs `signoff` and
+the own checks on it, then builds the top on the tile's views and does the same.
+It takes about four and a half hours on 15 cores and needs about 25 GB of memory
+at the top's detailed route and 16 GB in the top's sign-off run. A release run
+needs the clone to sit beside the specification's lock folder, so that
+`signoff` can compare the locked limits.
+
+`make views` then writes the hand-off views of a finished build into
+`build/handoff/pe_tile/` and `build/handoff/pea_array/`: GDS, an abstract LEF,
+late and `_min` Liberty views at SS, TT and FF, the final netlist, the SPEF, the
+SDC of both modes and a summary of clock insertion and power. It compares the
+top's views with flat timing and fails where a view is optimistic. The LEF and
+Liberty views of each level are committed under `views/` and listed under
+`[[rebuilt]]` in its sign-off configuration, so that `signoff` confirms that
+they equal the ones just built. `doc/integration.rst` describes the views and
+what the chip must provide.
+
+| Folder | Views | Written by |
+|---|---|---|
+| `views/pe_tile/` | `pe_tile.lef`, `pe_tile_{slow,typical,fast}.lib`, `pe_tile_{slow,typical,fast}_min.lib` | `make views-tile` (part of `make views` and `make signoff`) |
+| `views/pea_array/` | `pea_array.lef`, `pea_array_{slow,typical,fast}.lib`, `pea_array_{slow,typical,fast}_min.lib` | `make views-top` (part of `make views` and `make signoff`) |
+
 Make decides what to rebuild from file dates, and `scripts/content_dates.py`
 (run by the Makefile) puts back the recorded date of every tracked file whose
 content has not changed, so a stage reruns only when the content of its inputs
