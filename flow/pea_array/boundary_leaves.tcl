@@ -124,6 +124,7 @@ estimate_parasitics -placement
 puts "boundary registers [dict size $boundary_targets] on [dict size $boundary_leaves] leaves"
 
 set boundary_added {}
+set ::boundary_chains {}
 set boundary_count 0
 set boundary_moved 0
 dict for {leaf_net registers} $boundary_leaves {
@@ -157,8 +158,15 @@ dict for {leaf_net registers} $boundary_leaves {
         }
     } else {
         # one buffer first, then the count that its delay suggests and its neighbours
+        # Most early leaves are the FIFO entries' gated leaves, alike in driver and offset, so a chain found for
+        # one is reused for the next leaf of the same kind without trials.
+        set kind_key [list [[$leaf getMaster] getName] [expr {round([lindex $before 0] / 4e-12)}] \
+            [expr {round([lindex $before 1] / 4e-12)}]]
+        if {[dict exists $::boundary_chains $kind_key]} {
+            set best [list [dict get $::boundary_chains $kind_key after] delay [dict get $::boundary_chains $kind_key count]]
+        }
         set tried {}
-        set queue 1
+        set queue [expr {[lindex $best 1] eq "delay" ? "" : 1}]
         while {[llength $queue]} {
             set count [lindex $queue 0]
             set queue [lrange $queue 1 end]
@@ -191,6 +199,9 @@ dict for {leaf_net registers} $boundary_leaves {
     } elseif {$kind eq "delay"} {
         lappend boundary_added {*}[::boundary_delay_chain $leaf $amount b$boundary_count]
         incr boundary_moved
+        if {![dict exists $::boundary_chains $kind_key]} {
+            dict set ::boundary_chains $kind_key [dict create count $amount after $after]
+        }
     }
     incr boundary_count
     puts [format "boundary leaf %s (%d registers): %+.1f / %+.1f ps at SS / FF, %s %d, worse corner now %+.1f ps" \
