@@ -5,27 +5,28 @@ Stage slack
 -----------
 
 The table gives the worst setup slack of each pipeline stage of the signed-off
-tile (run pe_tile-06, SS corner, func mode, with the extracted SPEF), as
-printed by ``make stage-slack``. A stage is named by the prefix of its
-registers. The output registers carry their port names after synthesis and are
-counted as S8.
+tile (run pe_tile-10, SS corner, func mode, with the extracted SPEF), as
+printed by ``make stage-slack`` in that run. A stage is named by the prefix of
+its registers. The output registers carry their port names after synthesis and
+are counted as S8.
 
 =========  =========  ==========  =============================================
 Stage      Endpoints  Slack (ps)  Worst path
 =========  =========  ==========  =============================================
-S0         98         58.5        ``ctx_valid`` to ``s0_ctx``
-S1         221        365.5       ``s0_ctx`` (register file index) to ``s1_b``
-S2         389        147.5       ``s1_b`` to ``s2_alu`` (compare for MIN/MAX)
-S3         281        302.7       ``s2_carry`` to ``s3_product``
-S4         341        302.1       ``s3_product`` to ``s4_acc_preset``
-S5         287        308.1       ``s4_acc_addend`` to ``s5_acc`` (accumulate loop)
-S6         141        260.2       ``s5_round_en`` to ``s6_result_high``
-S7         578        382.0       ``reset_q`` to the register file
-S8         66         406.3       ``reset_q`` to the output registers
+S0         98         90.0        ``ctx_valid`` to ``s0_ctx``
+S1         221        374.7       ``s0_ctx`` (register file index) to ``s1_b``
+S2         389        132.4       ``s1_b`` to ``s2_alu`` (compare for MIN/MAX)
+S3         281        316.6       ``s2_carry`` to ``s3_product``
+S4         341        295.9       ``s3_product`` to ``s4_acc_preset``
+S5         287        306.8       ``s4_acc_addend`` to ``s5_acc`` (accumulate loop)
+S6         141        171.4       ``s5_fuse`` to ``s6_result_low``
+S7         578        303.2       ``reset_q`` to the register file
+S8         66         346.9       ``reset_q`` to the output registers
 =========  =========  ==========  =============================================
 
 Every stage is positive at SS. S0 is bound by the 600 ps input budget of the
-context port and the hold padding of the inputs, not by logic depth.
+context port and the hold padding of the inputs, not by logic depth. The same
+report gives +157.2 ps into ``stall_q`` and +111.9 ps into ``reset_q``.
 
 Cloned registers
 ----------------
@@ -37,14 +38,17 @@ placed timing showed no need for a clone:
 =================  ========================================  ===========================
 Register           Worst placed path through its fanout      Slack at placement
 =================  ========================================  ===========================
-``stall_q``        ``stall`` to ``stall_q`` and the gates    131.5 ps (routed)
-``s0_ctx[6:4]``    register file index to ``s1_b``           +425.6 ps (run pe_tile-04)
-``reset_q``        ``reset_q`` to the S7 register file       +441.9 ps (run pe_tile-04)
+``stall_q``        ``stall`` to ``stall_q`` and the gates    +157.2 ps (routed, run pe_tile-10)
+``s0_ctx[6:4]``    register file index to ``s1_b``           +390.4 ps (run pe_tile-10)
+``reset_q``        ``reset_q`` to the S7 register file       +375.1 ps (run pe_tile-10)
 =================  ========================================  ===========================
 
 At the top, the stall, ``ctx_valid`` and tile reset registers each drive all 16
-tiles from one register. The top's placed timing (run pea_array-04, +80.6 ps at
-SS) did not call for a clone either.
+tiles from one register. The top's placed timing (run pea_array-10, whose
+placement run 10b keeps) did not call for a clone either. Its worst placed
+path is +57.5 ps at SS on a row input buffer, and the paths from these three
+registers keep +204.7 ps (context valid), +279.5 ps (stall) and +239.2 ps
+(reset) at the tile pins.
 
 Clocking the top
 ----------------
@@ -300,8 +304,9 @@ Four risks were named before the design was planned: the single-cycle
 accumulate loop at 62% utilization, the fan-out of the context register and the
 stall inside the tile, the fan-out of the context and the stall to 16 tiles at
 the top, and the fixed latencies, which leave no stage free to absorb a long
-path. This section gives the worst path of each class on the signed-off tile
-(run 09 build, netlist identical to run pe_tile-06) and on run pea_array-09.
+path. This section gives the worst path of each class on the signed-off tile of
+run pe_tile-10 and on the signed-off top of run pea_array-10b, which holds run
+10's tile.
 
 Setup is at SS and hold at FF, in ``func`` mode, from OpenSTA sessions with one
 corner loaded a session, the flow's SDC (``flow/pe_tile/pe_tile_func.sdc``,
@@ -310,16 +315,22 @@ corner loaded a session, the flow's SDC (``flow/pe_tile/pe_tile_func.sdc``,
 
 * tile: the routed tile alone;
 * top: the routed top with the tile's Liberty views, which is how sign-off
-  times it (its worst slacks, +20.7 ps setup and -2.2 ps hold, are reproduced
-  exactly);
+  times it (its worst slacks, +23.1 ps setup and +0.1 ps hold, agree with
+  sign-off's +23.1 ps and +0.076 ps);
 * flat: the routed top with the tile's netlist and SPEF in each of the 16
   instances.
 
-Placed figures come from each level's ``3_place.odb`` of the same build, with
-parasitics estimated from placement and ideal clocks. Sign-off's own timing
-reports list the five worst paths of each path group. Two of them fall in these
-classes, the tile's ``ctx_valid`` to ``s0_ctx[24]`` (+58.5 ps) and the top's
-tile-to-FIFO hold path (-2.2 ps), and the sessions give the same figures.
+Placed figures come from each level's ``3_place.odb`` (run pe_tile-10, and run
+pea_array-10, whose placement run 10b keeps), with parasitics estimated from
+placement and ideal clocks. Sign-off's own timing reports list the five worst
+paths of each path group. In the tile, the five worst setup paths all run from
+the context pins into ``s0_ctx``, the worst being ``ctx_valid`` to
+``s0_ctx[10]`` (+90.0 ps), and the sessions give the same figure. The tile's
+second worst hold path in sign-off, +6.7 ps from ``s0_ctx[9]`` into
+``stall_q``, is a scan hop into the SI pin, which these classes leave out
+because they count data inputs only. The top's worst paths in sign-off, from
+``row_out_ready[0]`` and into the row 0 output registers, fall in none of
+these classes.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -329,33 +340,34 @@ addend ``s4_acc_addend``, and the select between the sum and ``s4_acc_preset``.
 The carry from PE0's slice runs into PE1's within each pair.
 
 ==============  ======  =====================================================  ========
-View            Check   Worst path                                             Slack
+View            Check   Worst path (run pe_tile-10, flat run pea_array-10b)    Slack
 ==============  ======  =====================================================  ========
-tile            setup   ``g_pair[0]`` ``s4_acc_addend[4]`` to ``s5_acc[35]``   +308.1 ps
-tile            setup   loop, ``g_pair[0]`` ``s5_acc[5]`` to ``s5_acc[35]``    +319.8 ps
-tile            hold    ``g_pair[0]`` ``s4_acc_preset[13]`` to ``s5_acc[13]``  +17.6 ps
-tile            hold    loop, ``g_pair[1]`` ``s5_acc[35]`` to itself           +53.3 ps
-flat            setup   the same path in every instance                        +308.1 ps
-flat            hold    the same path in every instance                        +17.6 ps
-tile, placed    setup   loop, ``g_pair[1]`` ``s5_acc[8]`` to ``s5_acc[36]``    +323.4 ps
+tile            setup   ``g_pair[0]`` ``s4_acc_addend[4]`` to ``s5_acc[37]``   +306.8 ps
+tile            setup   loop, ``g_pair[0]`` ``s5_acc[5]`` to ``s5_acc[37]``    +320.4 ps
+tile            hold    ``g_pair[0]`` ``s4_acc_preset[13]`` to ``s5_acc[13]``  +18.4 ps
+tile            hold    loop, ``g_pair[1]`` ``s5_acc[35]`` to itself           +52.1 ps
+flat            setup   the same path in every instance                        +306.8 ps
+flat            hold    the same path in every instance                        +18.4 ps
+tile, placed    setup   loop, ``g_pair[1]`` ``s5_acc[8]`` to ``s5_acc[36]``    +325.3 ps
 ==============  ======  =====================================================  ========
 
-The worst loop path passes 13 cells (537 ps from QN to D at SS). Its capture
+The worst loop path passes 13 cells (532 ps from QN to D at SS). Its capture
 register sits on another leaf of the pair's S5 gated tree than its launch
-register and is clocked 30 ps earlier. All 16 instances give the same
-slack to within 0.1 ps in the flat view, since both ends of the path are inside
-one tile.
+register and is clocked 30 ps earlier. All 16 instances give the same slack in
+the flat view, since both ends of the path are inside one tile.
 
 .. image:: ../runs/pictures/pe_tile-09-accumulate.png
 
 The accumulator registers of pair 0 (red) sit in the south-west quarter and
 the middle of the tile, and those of pair 1 (orange) along the north-east edge,
 each beside its own operand registers (green). The cells of the worst loop path are black and those of the
-worst addend path blue.
+worst addend path blue. The picture shows run pe_tile-09's placement. Run
+pe_tile-10's tile, drawn the same way, places these registers in the same
+places, so the picture was not redrawn.
 
 No register of the loop was cloned. The launching bit of the worst loop path,
 ``s5_acc[5]``, drives five loads (its adder, the round lane and the scan
-chain), so there is no fan-out to split, and the class keeps 308 ps at SS.
+chain), so there is no fan-out to split, and the class keeps +306.8 ps at SS.
 
 Context register and stall inside the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,97 +375,115 @@ Context register and stall inside the tile
 The stall register ``stall_q`` reaches only the clock gates: 41 enables, one
 for each stage and PE, and the next flop of its scan chain. The 32 bits of
 ``s0_ctx`` reach 185 endpoints, the widest bit (``s0_ctx[4]``, the register file
-index) 66. The reset register ``reset_q`` reaches 2,444 endpoints.
+index) 66. The reset register ``reset_q`` reaches 2,443 endpoints.
 
 ==============  ======  =========================================================  ========
-View            Check   Worst path                                                 Slack
+View            Check   Worst path (run pe_tile-10, flat run pea_array-10b)        Slack
 ==============  ======  =========================================================  ========
-tile            setup   ``ctx_valid`` port to ``s0_ctx[24]``                       +58.5 ps
-tile            setup   ``s0_ctx[5]`` to ``g_lane[2]`` ``s1_b[6]``                 +365.5 ps
-tile            setup   ``stall`` port to ``stall_q``                              +131.5 ps
-tile            setup   ``stall_q`` to the S2 clock gate of lane 0                 +401.1 ps
-tile            setup   ``reset_q`` to ``g_lane[1]`` ``s4_value[14]``              +311.0 ps
-tile            hold    ``ctx_valid`` port to ``s0_ctx[12]``                       +20.2 ps
-tile            hold    ``stall`` port to ``stall_q``                              +23.5 ps
-tile            hold    ``s0_ctx[1]`` to ``s1_sat_en``                             +31.3 ps
-tile            hold    ``reset_q`` to a lane 3 register file entry                +61.0 ps
-tile            hold    ``stall_q`` to the S6 clock gate of pair 1                 +141.8 ps
-flat            setup   ``s0_ctx`` and ``stall_q`` of the worst instances          +365.5 / +400.6 ps
-flat            hold    ``s0_ctx`` and ``stall_q`` of the worst instances          +31.3 / +140.7 ps
-tile, placed    setup   ``s0_ctx``, ``stall_q``, ``reset_q`` to their loads        +425.6 / +583.7 / +401.1 ps
+tile            setup   ``ctx_valid`` port to ``s0_ctx[10]``                       +90.0 ps
+tile            setup   ``s0_ctx[5]`` to ``g_lane[0]`` ``s1_b[13]``                +374.7 ps
+tile            setup   ``stall`` port to ``stall_q``                              +157.2 ps
+tile            setup   ``stall_q`` to the S2 clock gate of lane 0                 +398.8 ps
+tile            setup   ``reset_q`` to a lane 1 register file entry                +303.2 ps
+tile            hold    ``ctx_data[30]`` port to ``s0_ctx[30]``                    +9.4 ps
+tile            hold    ``stall`` port to ``stall_q``                              +11.7 ps
+tile            hold    ``s0_ctx[2]`` to ``s1_round_en``                           +29.7 ps
+tile            hold    ``reset_q`` to ``g_lane[3]`` ``s3_product[30]``            +40.4 ps
+tile            hold    ``stall_q`` to the S6 clock gate of pair 1                 +140.7 ps
+flat            setup   ``s0_ctx`` and ``stall_q`` of the worst instances          +374.7 / +398.1 ps
+flat            hold    ``s0_ctx`` and ``stall_q`` of the worst instances          +29.7 / +139.6 ps
+tile, placed    setup   ``s0_ctx``, ``stall_q``, ``reset_q`` to their loads        +390.4 / +577.9 / +375.1 ps
 ==============  ======  =========================================================  ========
 
 The tile's worst setup path overall is the context input, and it is set by the
-600 ps input budget and by hold padding, not by the fan-out. Five hold buffers
-lie between ``ctx_valid`` and ``s0_ctx[24]``, which give 263 ps from pin to D
-at SS.
+600 ps input budget and by hold padding, not by the fan-out. Six hold buffers
+lie between ``ctx_valid`` and ``s0_ctx[10]``, which give 229 ps from pin to D
+at SS. The input hold paths keep +9.4 ps against the -30 ps minimum input
+delay of the context and stall pins.
 
 .. image:: ../runs/pictures/pe_tile-09-context-stall.png
 
 ``s0_ctx`` (red) is placed along the north edge beside the context pins, the
 S1 operand registers (blue) in the west half, and the 41 clock gates (black)
 across the PEs. Cells of the worst context paths are drawn in yellow-green.
+The picture shows run pe_tile-09's placement, and run pe_tile-10 places these
+groups in the same places.
 
 No register was cloned. Each of the three registers drives its loads through a
-buffer tree built by repair, and the placed tile showed +401 ps or more
+buffer tree built by repair, and the placed tile showed +375 ps or more
 through each of them, which the routed tile keeps above +300 ps.
 
 Context and stall to the 16 tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One register each drives the stall (``u_flow.tile_stall``, 16 tile pins
-through 8 buffers), the context valid (``u_dist.context_valid``, 16 pins
-through 7 buffers) and the tiles' reset (``u_core_reset.rst_n``, 221 endpoints
-through 40 buffers). The context data needs no fan-out: each of the 512
-distribution registers ``u_dist.g_column[c].column_data`` drives one pin of one
-tile, but from the strip between its SRAM and row 0.
+through 12 buffers), the context valid (``u_dist.context_valid``, 16 pins
+through 13 buffers) and the tiles' reset (``u_core_reset.rst_n``, 221 endpoints
+through 38 buffers), in run pea_array-10b. The context data needs no fan-out:
+each of the 512 distribution registers ``u_dist.g_column[c].column_data``
+drives one pin of one tile, but from the strip between its SRAM and row 0.
 
 ===========  =====  =================================================================  ====================================
-View         Check  Worst path                                                         Slack
+View         Check  Worst path (run pea_array-10b, placed run pea_array-10)            Slack
 ===========  =====  =================================================================  ====================================
-top          setup  ``column_data[114]`` of column 2 to ``u_tile_r3_c2/ctx_data[18]``  +155.5 ps
-top          setup  ``context_valid`` to ``u_tile_r3_c0/ctx_valid``                    +216.7 ps
-top          setup  ``tile_stall`` to ``u_tile_r3_c0/stall``                           +309.2 ps
-top          setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/rst_core_n``                 +146.1 ps
-top          hold   column 1 ``column_data[17]`` to ``u_tile_r0_c1/ctx_data[17]``      +116.5 ps
-top          hold   ``context_valid``, ``tile_stall``, ``rst_n`` to the tiles          +148.0 / +156.1 / +192.5 ps
-flat         setup  ``column_data[114]`` of column 2 to ``u_tile_r3_c2/s0_ctx[18]``    +32.2 ps
-flat         setup  ``context_valid`` to ``u_tile_r3_c0/s0_ctx[24]``                   +185.7 ps
-flat         setup  ``tile_stall`` to ``u_tile_r3_c0/stall_q``                         +279.0 ps
-flat         setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/reset_q``                    +120.7 ps
-flat         hold   ``column_data`` to ``u_tile_r0_c1/s0_ctx[17]``                     +102.3 ps
-flat         hold   ``tile_stall`` to ``u_tile_r0_c2/stall_q``, ``rst_n`` to a tile    +144.8 / +181.6 ps
-top, placed  setup  context data, valid, stall and reset to the tile pins              +337.2 / +204.6 / +317.2 / +114.3 ps
+top          setup  ``column_data[105]`` of column 2 to ``u_tile_r3_c2/ctx_data[9]``   +296.7 ps
+top          setup  ``context_valid`` to ``u_tile_r3_c0/ctx_valid``                    +292.6 ps
+top          setup  ``tile_stall`` to ``u_tile_r3_c0/stall``                           +251.2 ps
+top          setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/rst_core_n``                 +247.8 ps
+top          hold   column 3 ``column_data[30]`` to ``g_column3.u_tile_r0_c3``         +53.0 ps
+                    ``ctx_data[30]``
+top          hold   ``context_valid``, ``tile_stall``, ``rst_n`` to the tiles          +84.6 / +145.6 / +141.7 ps
+flat         setup  ``column_data[105]`` of column 2 to ``u_tile_r3_c2/s0_ctx[9]``     +239.7 ps
+flat         setup  ``context_valid`` to ``u_tile_r3_c0/s0_ctx[10]``                   +255.1 ps
+flat         setup  ``tile_stall`` to ``u_tile_r3_c0/stall_q``                         +207.5 ps
+flat         setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/reset_q``                    +223.2 ps
+flat         hold   ``column_data`` to ``g_column3.u_tile_r0_c3/s0_ctx[30]``           +47.0 ps
+flat         hold   ``tile_stall`` to ``u_tile_r0_c2/stall_q``, ``rst_n`` to a tile    +147.6 / +136.5 ps
+top, placed  setup  context data, valid, stall and reset to the tile pins              +386.2 / +204.7 / +279.5 / +239.2 ps
 ===========  =====  =================================================================  ====================================
 
-The context data of tile row 3 is the weak part of this class. Repair placed
-a repeater for every context net of rows 1 and 2 at the north edge of its row
-(y 225.7 to 226.3 um and 150.9 to 152.6 um), but the 128 nets of row 3 are
-driven from the north strip (drivers at y 299.4 to 338.3 um), a median of 243
-um and at most 282 um from their pins. The worst one is driven by an INVx3
-(``_18317_``) into 56.1 fF, with 341.7 ps of wire delay and a transition of
-1,041.7 ps at the tile pin at SS. At SS 35 of row 3's pins exceed 320 ps and 59
-exceed the tile's own 250 ps, against at most 109.8 ps in rows 0 to 2.
+The context data of tile row 3 no longer limits timing, but it keeps the
+slowest edges of this class. In run pea_array-09 its 128 nets were driven from
+the north strip without a repeater, up to 282 um from their pins, and reached
+a transition of 1,041.7 ps at a tile pin at SS. From run pea_array-10 the flow
+runs ``repair_design -max_wire_length 150`` after placement, and in run
+pea_array-10b every row 3 context net carries a chain of two repeaters (247 of
+the 256 are BUFx6f). The last repeater of each net is placed beside tile row
+1, in the channel below it or between its tiles (y 157.9 to 225.7 um), a
+median of 131 um and at most 154 um from its pin. No repeater sits in the
+channel above row 3. Rows 1 and 2 keep their repeaters at the north edge of
+their own row, and row 0 is driven from the strip.
 
-The tile's Liberty view gives ``ctx_data`` constant setup and hold
+The last hop over the tiles of row 2 still sets a slow edge at the row 3 pins.
+Measured on run pea_array-10b at SS, the worst is 267.7 ps at
+``g_column3.u_tile_r3_c3/ctx_data[31]`` (driven by ``wire4896``). Five pins
+exceed the tile's own 250 ps and none exceeds 320 ps. The median in row 3 is
+131.1 ps, against 23.2 to 44.2 ps in rows 0 to 2. At FF the worst is 248.7 ps.
+The worst signal slew that sign-off reports in the top, 303.7 ps at SS against
+320 ps, is at the input of ``wire4924``, the last repeater of
+``u_tile_r3_c2/ctx_data[15]``. The context valid, stall and test mode pins,
+which reached 323.7 ps, 280.7 ps and 407.1 ps in run 09, now stay below
+125 ps.
+
+The tile's Liberty view still gives ``ctx_data`` constant setup and hold
 constraints and no transition limit, so sign-off sees neither the transition
-nor its effect inside the tile. The flat view gives this path +32.2 ps where
-the Liberty view gives +155.5 ps, and it is then the worst S0 path of the
-array. The placement estimate gave these pins +337.2 ps, which is why repair
-added no repeater there.
+nor its effect inside the tile. The worst row 3 path keeps +239.7 ps in the
+flat view and +296.7 ps in the Liberty view (run 09: +32.2 ps and +155.5
+ps), and it is the worst S0 path of the array.
 
-.. image:: ../runs/pictures/pea_array-09-context-drivers.png
+.. image:: ../runs/pictures/pea_array-10b-context-drivers.png
 
-Tiles are blue and the SRAMs red. The SRAM output registers (teal) and the
-column distribution registers (green) sit in the north strip. The drivers of
-the context nets are marked by 4 um squares, orange for rows 0 to 2 and black
-for row 3, to make them visible at this scale.
+Run pea_array-10b. Tiles are blue and the SRAMs red. The SRAM output registers
+(teal) and the column distribution registers (green) sit in the north strip.
+The drivers of the context nets at the tile pins are marked by 4 um squares,
+orange for rows 0 to 2 and black for row 3, to make them visible at this
+scale. In run pea_array-09 the row 3 drivers stood in the north strip.
 
 No register was cloned. The stall, context valid and reset registers keep at
-least +120.7 ps at SS in every view, and at least +144.8 ps at FF. Cloning
-would not help the row 3 context data, since each net has one load. It needs a
-repeater near row 3, as the other rows have, and the same for ``ctx_valid``,
-whose row 3 pins reach 323.7 ps.
+least +207.5 ps at SS in every view, and at least +84.6 ps at FF. Cloning
+would not help the row 3 context data, since each net has one load. A
+repeater in the channel above row 3 would shorten the last hop, but it has not
+been tried.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -463,67 +493,75 @@ kernel schedules stay static. A path on either chain cannot be given an extra
 stage, and each stage must close in one cycle.
 
 The tile's stages at SS, from ``make stage-slack`` on the signed-off tile
-(``build/own_checks/pe_tile/stage_slack.txt`` of the run 09 build, identical
-to the table of run pe_tile-06 above), with the worst of the 16 instances in
-the flat view of run pea_array-09:
+(``own_checks/pe_tile/stage_slack.txt`` of run 10's build, the table under
+Stage slack above), with the worst of the 16 instances in the flat view of run
+pea_array-10b:
 
 =====  =========  ==========  ===========  ==========  =====================================================
 Stage  Endpoints  Tile setup  Flat setup   Flat hold   Worst path in the tile
                   SS          SS           FF
 =====  =========  ==========  ===========  ==========  =====================================================
-S0     98         +58.5 ps    +32.2 ps     +88.2 ps    ``ctx_valid`` to ``s0_ctx[24]``
-S1     221        +365.5 ps   +365.5 ps    +27.6 ps    ``s0_ctx[5]`` to ``g_lane[2]`` ``s1_b[6]``
-S2     389        +147.5 ps   +147.5 ps    +9.3 ps     ``s1_b[3]`` to ``s2_alu[9]`` (lane 0)
-S3     281        +302.7 ps   +302.7 ps    +10.6 ps    ``s2_carry[10]`` to ``s3_product[30]`` (lane 2)
-S4     341        +302.1 ps   +302.1 ps    +12.0 ps    ``s3_product[1]`` to ``s4_acc_preset[13]`` (pair 1)
-S5     287        +308.1 ps   +308.1 ps    +13.8 ps    ``s4_acc_addend[4]`` to ``s5_acc[35]`` (pair 0)
-S6     141        +260.2 ps   +260.1 ps    +16.3 ps    ``s5_round_en`` to ``s6_result_high[3]`` (pair 0)
-S7     578        +382.0 ps   +381.5 ps    +17.3 ps    ``reset_q`` to a lane 1 register file entry
-S8     66         +406.3 ps   +405.8 ps    +15.5 ps    ``reset_q`` to ``op_out_data[29]``
+S0     98         +90.0 ps    +239.7 ps    +47.0 ps    ``ctx_valid`` to ``s0_ctx[10]``
+S1     221        +374.7 ps   +374.7 ps    +26.4 ps    ``s0_ctx[5]`` to ``g_lane[0]`` ``s1_b[13]``
+S2     389        +132.4 ps   +132.4 ps    +11.6 ps    ``s1_b[3]`` to ``s2_alu[9]`` (lane 0)
+S3     281        +316.6 ps   +316.6 ps    +6.8 ps     ``s2_carry[4]`` to ``s3_product[30]`` (lane 0)
+S4     341        +295.9 ps   +295.9 ps    +16.4 ps    ``s3_product[1]`` (lane 2) to ``s4_acc_preset[13]`` (pair 1)
+S5     287        +306.8 ps   +306.8 ps    +10.8 ps    ``s4_acc_addend[4]`` to ``s5_acc[37]`` (pair 0)
+S6     141        +171.4 ps   +171.4 ps    +15.5 ps    ``s5_fuse`` to ``s6_result_low[5]`` (pair 0)
+S7     578        +303.2 ps   +302.5 ps    +15.9 ps    ``reset_q`` to a lane 1 register file entry
+S8     66         +346.9 ps   +346.2 ps    +16.2 ps    ``reset_q`` to ``op_out_data[31]``
 =====  =========  ==========  ===========  ==========  =====================================================
 
-Flat hold counts data inputs only, and the flat S0 setup figure is the row 3
-context path described above.
+Flat hold counts data inputs only. The flat S0 setup figure is the row 3
+context path described above. It is 150 ps better than the tile's own S0
+figure, because the tile times its context pins against the 600 ps input
+budget, while flat timing sees the actual arrival.
 
-The context path at the top, from the sequencer's address to the tiles:
+The context path at the top, from the sequencer's address to the tiles, in run
+pea_array-10b:
 
 ============================================  ==========  ==========
 Segment                                       Setup SS    Hold FF
 ============================================  ==========  ==========
-any path into the SRAM pins                   +95.9 ps    +6.0 ps
-SRAM output to its output register            +421.7 ps   +102.5 ps
-output register to distribution register      +408.2 ps   +7.0 ps
-distribution register to the tile pins        +155.5 ps   +116.5 ps
-flow decision into ``decision_q``             +469.9 ps   +58.6 ps
-``decision_q`` to ``tile_stall``              +820.9 ps   +34.8 ps
-``advance`` to its 66 loads                   +209.0 ps   +42.7 ps
+any path into the SRAM pins                   +118.4 ps   +8.1 ps
+SRAM output to its output register            +430.3 ps   +107.7 ps
+output register to distribution register      +422.4 ps   +1.8 ps
+distribution register to the tile pins        +296.7 ps   +53.0 ps
+flow decision into ``decision_q``             +501.2 ps   +60.9 ps
+``decision_q`` to ``tile_stall``              +839.1 ps   +14.8 ps
+``advance`` to its 66 loads                   +230.8 ps   +30.2 ps
 ============================================  ==========  ==========
 
 The worst SRAM setup path is the core reset into the address of SRAM 0, and
-the worst hold path is ``address_valid`` into ``ce_in`` of SRAM 2. Both
-involve the SRAM's typical-only model and are estimates.
+the worst hold path is ``u_sequencer.address_q[5]`` into ``addr_in[5]`` of
+SRAM 2. Both involve the SRAM's typical-only model and are estimates.
 
 Worst slack by unit at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run pea_array-09, top view, every endpoint including scan inputs. A path that
+Run pea_array-10b, top view, every endpoint including scan inputs. A path that
 starts or ends at a tile pin counts as tile boundary, and one that starts or
 ends at an SRAM pin as a context SRAM path, whichever unit its other end is in.
+Endpoints are counted at SS.
 
 =========================  =========  ===========  ==========================================================  =========  ===========================================================
 Unit                       Endpoints  Setup SS     Worst setup path                                            Hold FF    Worst hold path
 =========================  =========  ===========  ==========================================================  =========  ===========================================================
-row input buffers          2,744      +161.1 ps    ``rst_n`` to row 3 ``write_pointer[2]``                     +3.3 ps    ``row_in_data[24]`` to row 0 ``in_data_q[24]``
-row output FIFOs           2,596      +20.7 ps     ``row_out_ready[1]`` to row 1 ``row_out_data[14]``          +1.4 ps    row 1 ``g_entry[3].entry[9]`` to ``row_out_data[9]``
-sequencer                  353        +245.7 ps    row 3 ``near_full`` to ``address[2]``                       +0.5 ps    ``inner_repeat[3]`` to ``inner_count[3]``
-AHB                        1,351      +689.9 ps    ``u_command.verdict`` to ``ahb_hreadyout``                  +1.9 ps    ``ahb_haddr[9]`` to ``data_word[7]``
-context SRAM paths         1,104      +95.9 ps     ``rst_n`` to SRAM 0 ``addr_in[4]``                          +6.0 ps    ``address_valid`` to SRAM 2 ``ce_in``
-tile boundary              3,776      +146.1 ps    ``rst_n`` to tile (3, 3) ``rst_core_n``                     -2.2 ps    tile (3, 3) ``res_out_data[2]`` to row 3 ``g_entry[15].entry[2]``
-context store registers    516        +259.7 ps    ``scan_in[16]`` to column 3 ``captured[66]`` (SI)           +3.2 ps    the same path
-context distribution       1,030      +296.8 ps    ``advance`` to the column 3 clock gate                      +5.6 ps    a scan hop between ``column_data`` bits
-flow control               10         +235.0 ps    ``array_stall`` to ``stall_q``                              +16.1 ps   a scan hop into ``stall_q``
-crossings                  29         +590.8 ps    ``rst_n`` to ``u_command.armed``                            +12.5 ps   the running synchronizer's scan hop
+row input buffers          2,744      +217.8 ps    ``u_sequencer.pop_rows[1]`` to row 3 ``unreserved[2]``      +0.6 ps    ``row_in_data[123]`` to row 3 ``in_data_q[27]``
+row output FIFOs           2,594      +23.1 ps     ``row_out_ready[0]`` to row 0 ``row_out_data[25]``          +0.1 ps    row 0 ``g_entry[1].entry[2]`` to ``row_out_data[2]``
+sequencer                  353        +250.5 ps    ``inner_count[2]`` to ``inner_count[11]``                   +0.2 ps    ``outer_first[3]`` to ``address[3]``
+AHB                        1,351      +680.3 ps    ``u_command.verdict`` to ``ahb_hreadyout``                  +4.6 ps    ``ahb_hwrite`` to ``phase[1]``
+context SRAM paths         1,104      +118.4 ps    ``rst_n`` to SRAM 0 ``addr_in[7]``                          +8.1 ps    ``address_q[5]`` to SRAM 2 ``addr_in[5]``
+tile boundary              3,778      +240.2 ps    ``scan_in[14]`` to tile (3, 0) ``scan_in[2]``               +16.4 ps   tile (3, 3) ``res_out_valid`` to row 3 ``write_pointer[0]``
+context store registers    516        +201.1 ps    ``scan_in[16]`` to column 3 ``captured[68]`` (SI)           +8.3 ps    a scan hop between ``captured`` bits of column 2
+context distribution       1,030      +312.3 ps    ``advance`` to the column 3 clock gate                      +1.8 ps    column 2 ``captured[45]`` to ``column_data[45]``
+flow control               10         +187.5 ps    ``array_stall`` to ``stall_q``                              +10.6 ps   a scan hop from ``context_valid`` into ``tile_stall``
+crossings                  29         +697.9 ps    ``rst_n`` to ``u_command.armed``                            +12.6 ps   a scan hop into a reset synchronizer of ``u_status``
 =========================  =========  ===========  ==========================================================  =========  ===========================================================
 
-The tile boundary's hold miss is the open sign-off item of run pea_array-09.
-Flat, the same boundary misses by 8.9 ps on 462 endpoints (``make flat-timing``).
+Every unit passes. The row output FIFOs hold both the worst setup path and the
+worst hold path of the block, and the hold figure (+0.076 ps in sign-off) is
+where the ECO stage's hold rounds stopped (see Delay cells after routing). The
+tile boundary, which missed hold by 2.2 ps in run pea_array-09, keeps +16.4 ps
+in the top view, and ``make flat-timing`` on run pea_array-10b finds no failing
+endpoint across it.

@@ -5,9 +5,9 @@ Integration notes
 the hardened tile ``pe_tile``. The chip places four copies of it. Ports,
 registers and their behaviour are specified in :doc:`interface`, and this page
 gives what is needed to place and connect the block. Unless a table names
-another source, figures come from run pea_array-09 (the routed top, its
-sign-off run and its own checks) and from the tile's sign-off run in the same
-build, whose netlist is identical to that of run pe_tile-06.
+another source, figures come from run pea_array-10b (the routed top, its
+sign-off run and its own checks) and from the tile's sign-off run of run
+pe_tile-10, whose tile run 10b holds. Both runs give SIGNOFF PASS.
 
 Views
 -----
@@ -95,7 +95,7 @@ left between copies.
 Pins lie on three edges. The south edge has none. Positions are measured from
 the die's lower left corner and are written for every port by
 ``flow/pea_array/floorplan.py`` into the floorplan of each build (run
-pea_array-09: ``floorplan/floorplan.tcl``). Each row's stream pins lie beside
+pea_array-10b: ``floorplan/floorplan.tcl``). Each row's stream pins lie beside
 its row of tiles, the inputs level with the upper half of the row and the
 outputs with the lower half, so the west and east pins of one row are not at
 matched heights.
@@ -143,7 +143,7 @@ M8, M9      supply mesh only: straps 1.6 um wide at 10 um pitch for each    supp
             rail, VDD and VSS 5 um apart; M9 vertical, M8 horizontal
 ==========  ==============================================================  =======================
 
-Run pea_array-09 routed 416,018 um of signal wire, none of it on M8 or M9.
+Run pea_array-10b routed 420,621 um of signal wire, none of it on M8 or M9.
 Chip signals are not expected to cross the block. Between the M8 and M9
 straps there are gaps of 3.4 um, but no routing over the block was checked.
 
@@ -171,39 +171,42 @@ view and are estimates.
 =========  ======  ===============  ======  =====================================
 Level      Rail    Drop             Share   Source
 =========  ======  ===============  ======  =====================================
-pe_tile    VDD     0.23% (1.63 mV)  0.5%    tile sign-off, run 09 build
-pe_tile    VSS     0.25% (1.78 mV)  0.5%    tile sign-off, run 09 build
-pea_array  VDD     1.15% (8.03 mV)  2.5%    run pea_array-09 sign-off
-pea_array  VSS     1.27% (8.89 mV)  2.5%    run pea_array-09 sign-off
+pe_tile    VDD     0.24% (1.69 mV)  0.5%    run pe_tile-10 sign-off
+pe_tile    VSS     0.26% (1.81 mV)  0.5%    run pe_tile-10 sign-off
+pea_array  VDD     1.17% (8.19 mV)  2.5%    run pea_array-10b sign-off
+pea_array  VSS     1.43% (10.0 mV)  2.5%    run pea_array-10b sign-off
 =========  ======  ===============  ======  =====================================
 
-Together the two levels use 1.38% on VDD and 1.52% on VSS. That leaves 1.62%
-(11.3 mV) on VDD and 1.48% (10.4 mV) on VSS for the bumps, the package and the
-chip's grid above the block.
+Together the two levels use 1.41% on VDD and 1.69% on VSS. That leaves 1.59%
+(11.1 mV) on VDD and 1.31% (9.2 mV) on VSS for the bumps, the package and the
+chip's grid above the block. The worst point of the top is on a port-leaf
+clock buffer on both rails (``port_leaf_16_1`` for VDD, ``port_leaf_13_1`` for
+VSS), and that of the tile on a clock buffer of a lane's S3 tree.
 
 Power
 -----
 
 The power of one array at the sustained workload is taken from run
-pea_array-09 sign-off: TT corner, ``func`` mode, the array testbench's
+pea_array-10b sign-off: TT corner, ``func`` mode, the array testbench's
 ``workload`` test, with activity from a simulation without cell delays, so
-glitch power is left out.
+glitch power is left out. The tile's figure is that of run pe_tile-10 sign-off
+on the tile's own workload test.
 
 =========================================================  ==========
 Part                                                       Power (mW)
 =========================================================  ==========
-16 tiles at 11.49 mW each, from the tile's own workload    183.91
+16 tiles at 11.49 mW each, from the tile's own workload    183.89
 run
-the top's own cells (clock network 5.54 mW of it)          9.39
+the top's own cells (clock network 5.80 mW of it)          9.68
 four context SRAMs at the 3 mW assumed at 1.0 GHz          12.00
 four context SRAMs as the kit's typical Liberty view       11.35
 gives them (2.84 mW each)
-total reported by sign-off                                 216.65
+total reported by sign-off                                 216.91
 =========================================================  ==========
 
 The sign-off total counts each SRAM twice, once at the 3 mW of the assumption
-and once as its Liberty view. With the 3 mW alone one array takes 205.3 mW, and
-four arrays take 821 mW. The SRAM figures are estimates, because the kit's SRAM
+and once as its Liberty view. With the 3 mW alone one array takes 205.6 mW, and
+four arrays take 822 mW. The SRAM figures are estimates, because the kit's SRAM
 model is a typical-only abstract.
 
 Clocks
@@ -216,22 +219,24 @@ stable by a handshake, and is bounded by a 1.0 ns ``set_max_delay
 between the two clocks.
 
 Insertion delay is the mean clock arrival at the port registers (the registers
-next to the pins), measured from the clock pin by sign-off on run pea_array-09.
-The chip's clock tree should deliver its own interface registers at the same
-time, because the port budgets below count from that arrival.
+next to the pins), measured from the clock pin by sign-off on run
+pea_array-10b. The chip's clock tree should deliver its own interface
+registers at the same time, because the port budgets below count from that
+arrival.
 
-==============  ========  ===========  ===========  =====================  ==================
-Clock           Period    Setup        Hold         Insertion delay        Port registers
-                          uncertainty  uncertainty  SS / TT / FF (ps)      from the mean (SS)
-==============  ========  ===========  ===========  =====================  ==================
-``clk_core``    1.000 ns  30 ps        8 ps         541.9 / 422.4 / 356.7  46.1 ps
-``clk_fabric``  2.500 ns  75 ps        8 ps         149.7 / 116.2 / 97.9   23.5 ps
-==============  ========  ===========  ===========  =====================  ==================
+==============  ========  ===========  ===========  =====================  ======================
+Clock           Period    Setup        Hold         Insertion delay        Port registers from
+                          uncertainty  uncertainty  SS / TT / FF (ps)      the mean, SS / TT / FF
+==============  ========  ===========  ===========  =====================  ======================
+``clk_core``    1.000 ns  30 ps        8 ps         535.6 / 416.1 / 350.5  47.9 / 41.1 / 40.7 ps
+``clk_fabric``  2.500 ns  75 ps        8 ps         151.6 / 117.7 / 99.1   18.3 / 16.7 / 16.1 ps
+==============  ========  ===========  ===========  =====================  ======================
 
-The worst clock-pin slew in the block is 58.2 ps at TT. Inside each tile the
-core clock adds its own insertion delay of 199.2 ps at SS, 144.7 ps at TT and
-113.5 ps at FF (tile sign-off, run 09 build). The top's trunk drives the tile
-clock pins early by that amount. In the ``shift`` mode both clocks run at
+The worst clock-pin slew in the block is 54.6 ps at TT, at the first stage of
+the core reset synchronizer. Inside each tile the core clock adds its own
+insertion delay of 201.6 ps at SS, 146.5 ps at TT and 114.9 ps at FF (run
+pe_tile-10 sign-off). The top's trunk drives the tile clock pins early by that
+amount. In the ``shift`` mode both clocks run at
 10.000 ns.
 
 Port budgets
@@ -259,12 +264,14 @@ budgets only so that no port is left unconstrained. ``rst_core_n`` and
 ``rst_fabric_n`` are asynchronous in ``func``, each bounded at 1.0 ns to the
 first stage of its synchronizer and not checked for hold.
 
-In run pea_array-09 the ports keep little in hand. The worst setup path of the
-block starts at a port (``row_out_ready[1]`` to a row 1 output register, +20.7
-ps at SS), and the worst hold paths from inputs are +1.9 ps on ``ahb_haddr[9]``
-and +3.3 ps on ``row_in_data[24]`` at FF. ``array_stall`` reaches its register
-with +235.0 ps at SS. The port registers lie within 46.1 ps of the mean clock
-arrival at SS, against a limit of 50 ps.
+In run pea_array-10b the ports keep little in hand. The worst setup path of
+the block starts at a port, with +23.1 ps at SS from ``row_out_ready[0]`` to a
+row 0 output register. The worst hold paths from inputs at FF are +0.6 ps on
+``row_in_data[123]``, +2.2 ps on ``row_in_valid[2]``, +2.8 ps on
+``row_out_ready[3]`` and +4.6 ps on ``ahb_hwrite``. ``array_stall`` reaches
+its register with +187.5 ps at SS and +67.1 ps at FF. Every output keeps at
+least +294.5 ps of setup at SS and +42.1 ps of hold at FF. The port registers
+lie within 47.9 ps of the mean clock arrival at SS, against a limit of 50 ps.
 
 Reset sequence
 --------------
@@ -317,33 +324,34 @@ that the resets are controlled from the ports. In ``func`` both are 0.
 ===============  =====================================  ==========  ==============
 
 ``scan_out`` has the same bit numbering. Every chain shifted out after exactly
-its length in the scan shift simulation of run pea_array-09 (``make
-scan-sim``). No chain ends on a synchronizer's first stage. Only the ``func``
+its length in the scan shift simulation of run pea_array-10 (``make
+scan-sim``). Run 10b's ECO stage swaps cells of the same footprint and leaves
+the chains as they are. No chain ends on a synchronizer's first stage. Only the ``func``
 and ``shift`` modes are constrained, so a capture mode at speed has no timing.
 
 Not closed
 ----------
 
-The block is not signed off. Run pea_array-09 ends in SIGNOFF FAIL, and these
-items are open:
+Run pea_array-10b gives SIGNOFF PASS with 29 checks passing, on run 10's tile,
+which also gives SIGNOFF PASS. These items remain open:
 
-* Hold at FF in both modes misses by 2.2 ps on five registers of the row 3
-  output FIFO, fed from tile (3, 3) (``res_out_data[2]``).
-* Signal slew at SS is 322.9 ps against 320 ps on one pin (``_18197_/Y``, a
-  226 um ``context_data`` net from the north strip).
-* Flat timing with the tile netlist misses hold at FF by 16.1 ps on 596
-  endpoints in ``func`` (tile outputs into the top's registers, and input
-  ports into port registers) and by 8.9 ps on 462 of 3,832 endpoints across the
-  tile boundaries. One clock buffer (``wire4828``) has no load and so no
-  parasitics.
-* Register pairs across tile boundaries are skewed by up to 48.7 ps at SS and
-  62.2 ps at FF against 30 ps (769 and 997 of 4,248 pairs over).
-* The 128 ``ctx_data`` nets of tile row 3 are driven from the north strip
-  without a repeater. Their transition at the tile pins reaches 1,041.7 ps at
-  SS (35 pins over 320 ps), which neither sign-off's slew check nor the tile's
-  Liberty view covers, since the view gives those pins no transition limit and
-  constant setup and hold constraints. Timed flat, the worst such path keeps
-  +32.2 ps of setup at SS.
+* Run 10b is a resumed run. It takes run 10's routed top through the corrected
+  ECO stage, so no single ``make signoff`` from an empty build has yet given
+  SIGNOFF PASS at both levels.
+* Register pairs across tile boundaries are skewed by up to 69.6 ps at SS and
+  46.3 ps at FF against 30 ps (790 and 32 of 4,248 pairs over, ``make
+  boundary-skew`` on run 10b). The routed trunk puts tile row 2 24 ps after
+  row 3 at SS, and the latest port-register leaves run late.
+* Hold at FF keeps only +0.076 ps in sign-off, on the row 0 output registers
+  (``g_row[0].u_out.row_out_data[2]``). The ECO stage's hold rounds of run
+  10b stopped at zero. The flow now keeps 1 ps in hand.
+* The 128 ``ctx_data`` nets of tile row 3 reach their pins through two
+  repeaters each, the last of them beside row 1. Their transition at the tile
+  pins reaches 267.7 ps at SS, with five pins over the tile's own 250 ps. Neither
+  sign-off's slew check nor the tile's Liberty view covers the tile pins,
+  since the view gives those pins no transition limit and constant setup and
+  hold constraints. Timed flat, the worst such path keeps +239.7 ps of setup
+  at SS.
 * The power figure counts the SRAMs twice, as described under Power.
 * IR drop, power and every path through a context SRAM rest on the kit's
   typical-only SRAM model and are estimates.
