@@ -47,7 +47,11 @@ proc ::boundary_pin_arrival {pin_name} {
     if {$edge eq ""} {
         return ""
     }
-    return [dict get [::clock_arrival::at_vertex $vertex $edge] clk_core]
+    set arrivals [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $arrivals clk_core]} {
+        return ""
+    }
+    return [dict get $arrivals clk_core]
 }
 
 # {corner seconds}: the flops of each tile, midway across the tiles named
