@@ -101,7 +101,7 @@ built = "build/handoff/pe_tile/pe_tile_fast_min.lib"
 name = "scan_hop_swapped"
 build = "python3 tests/faults/scan_reorder.py build/pe_tile/results/asap7/pe_tile/base/6_final.v build/pe_tile/results/asap7/pe_tile/base/scan_chains.txt 1 300"
 command = "make scan-sim"
-says = "chain 1: flop 300 is s2_res_data[18]"
+says = "FAIL chain 1: flop 300 is"
 needs = ["build/pe_tile/results/asap7/pe_tile/base/6_final.v"]
 
 [[fault]]
