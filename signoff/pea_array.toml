@@ -234,6 +234,35 @@ sources.VSS = [
     ["M9", 447.120, 382.160], ["M9", 447.120, 392.160], ["M9", 457.120, 382.160], ["M9", 457.120, 392.160],
 ]
 
+# the committed hand-off views (views/pea_array, written by make views-top) equal the ones this build gives
+[[rebuilt]]
+committed = "views/pea_array/pea_array.lef"
+built = "build/handoff/pea_array/pea_array.lef"
+
+[[rebuilt]]
+committed = "views/pea_array/pea_array_slow.lib"
+built = "build/handoff/pea_array/pea_array_slow.lib"
+
+[[rebuilt]]
+committed = "views/pea_array/pea_array_typical.lib"
+built = "build/handoff/pea_array/pea_array_typical.lib"
+
+[[rebuilt]]
+committed = "views/pea_array/pea_array_fast.lib"
+built = "build/handoff/pea_array/pea_array_fast.lib"
+
+[[rebuilt]]
+committed = "views/pea_array/pea_array_slow_min.lib"
+built = "build/handoff/pea_array/pea_array_slow_min.lib"
+
+[[rebuilt]]
+committed = "views/pea_array/pea_array_typical_min.lib"
+built = "build/handoff/pea_array/pea_array_typical_min.lib"
+
+[[rebuilt]]
+committed = "views/pea_array/pea_array_fast_min.lib"
+built = "build/handoff/pea_array/pea_array_fast_min.lib"
+
 # both flat checks read the routed top and take a quarter of an hour or more, so they run with --release only
 [[fault]]
 name = "tile_context_pin_load"
