@@ -181,10 +181,13 @@ run pea_array-09.
      - serious
      - SLVT trunk and delay stages, balanced on both corners. Port leaves judged
        at SS and FF, emptied buffers removed. Routed offsets are now +15.5 ps at SS
-       and -1.6 ps at FF, but the trunk's rows spread by 24 ps and boundary skew
-       stays over 30 ps (open).
-     - ``make top-tile-offsets`` and ``make boundary-skew`` on runs pea_array-10
-       and 10b
+       and -1.6 ps at FF. The trunk's branches keep to separate lines, which
+       removed run 10's 24 ps row spread (run 11: tile offsets -1.4 to +8.6 ps at
+       SS). Boundary leaves are balanced to their tiles on the placement
+       estimate. Boundary skew stays over 30 ps (open: 62.5 ps at SS, 53.3 ps at
+       FF in run 11).
+     - ``make top-tile-offsets`` and ``make boundary-skew`` on runs pea_array-10,
+       10b and 11
    * - D2
      - Flat timing failed input ports into port registers (-16.1 ps at FF) and read
        tile outputs into top registers 9.3 ps worse than sign-off's views.
@@ -210,7 +213,8 @@ run pea_array-09.
        SLVT. Its delay-cell round with incremental routing is off, because its
        detailed route covers the die.
      - sign-off on run pea_array-10b (SIGNOFF PASS, hold +0.076 ps; run 10 missed
-       by 1.7 ps)
+       by 1.7 ps; run 11 misses by 0.77 ps, because the ECO's slack bound was
+       given in seconds to a search that reads picoseconds, open)
    * - D5
      - One inverter drove the 226 um ``context_data[235]`` net (322.9 ps at SS), and
        the row 3 context nets reached 1,041.7 ps at the tile pins, which no check saw.
@@ -230,4 +234,5 @@ run pea_array-09.
      - One ``make signoff`` in a clean clone beside the checkout.
      - run pea_array-10 (tile SIGNOFF PASS; the top's sign-off run was ended by
        the out-of-memory killer and has no verdict), run pea_array-10b (top
-       SIGNOFF PASS on a resumed run; open for one ``make signoff``)
+       SIGNOFF PASS on a resumed run), run pea_array-11 (release run: tile
+       SIGNOFF PASS under ``--release``, top fails hold by 0.77 ps; open)

@@ -287,3 +287,21 @@ Records of the runs that decided something are beside this file.
      - sign-off DRC deck, routing check and LVS pass
      - 4012.8 (own cells)
      - three capture clock buffers to SLVT ended the hold misses; whole sign-off run SIGNOFF PASS (29 checks, ``pea_array-signoff-10b.txt``); ``make flat-timing`` passes; boundary skew 69.6 ps SS, 46.3 ps FF
+   * - pe_tile-11
+     - GDS, in the release run
+     - +90.0 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - sign-off DRC deck, routing check and LVS pass
+     - 2408.6
+     - identical to run 10; SIGNOFF PASS under ``--release`` with the committed views and five faults (``pe_tile-signoff-11-release.txt``)
+   * - pea_array-11
+     - GDS, in the release run at ``b6fbc4c``
+     - +23.2 (ECO stage); +23.6 (flat)
+     - 0
+     - +0.0 (ECO stage); -0.77 (sign-off)
+     - 0
+     - sign-off DRC deck passes
+     - not read
+     - trunk branches on separate lines (tile offsets -1.4 to +8.6 ps SS), 181 boundary leaves moved; sign-off hold misses on three input-port paths; boundary skew 62.5 ps SS, 53.3 ps FF; record ``pea_array-11-release-run.rst``

@@ -10,35 +10,34 @@ It is implemented on ASAP7 with OpenROAD-flow-scripts.
 
 ![pe_tile routed, M2 to M5](runs/pictures/pe_tile-routed.png)
 
-![pea_array routed, run 10, M2 to M7](runs/pictures/pea_array-routed.png)
+![pea_array routed, run 11, M2 to M7](runs/pictures/pea_array-routed.png)
 
-Run 10 is one `make signoff` from an empty build in a clean clone at commit
-`e5bc092`. The tile `pe_tile` gives SIGNOFF PASS in it, with its new port
-budgets. The top `pea_array` was built to GDS in the same call. Its sign-off
-run reported every check but IR drop and the routing check, and all of them
-pass except hold at FF, -1.7 ps on three row 0 output registers, before the
-machine ran out of memory with a second sign-off run beside it. Run 10b takes
-run 10's routed top through the corrected ECO stage (commit `1883a4e`), which
-closes that hold (+0.076 ps in sign-off). Run 10b's whole sign-off run gives **SIGNOFF PASS** for `pea_array`, with 29
-checks passing (`runs/pea_array-signoff-10b.txt`), and wrote the top's rows in
-`runs/signoff.csv`. It is a resumed run, not one `make signoff` from an empty
-build, and boundary skew, an own check, still misses its 30 ps.
+Run 11 is the release run: one `make signoff` from an empty build in a clean
+clone at commit `b6fbc4c`, with `--release` on both sign-off runs
+(`runs/pea_array-11-release-run.rst`). The tile `pe_tile` gives **SIGNOFF
+PASS** under `--release` (`runs/pe_tile-signoff-11-release.txt`, entry text of
+one fault corrected at `f906e25`). The top `pea_array` is not signed off in
+run 11: hold at FF misses by 0.77 ps on three input-port paths, because the
+routed ECO stage stopped at zero, and boundary skew, an own check, misses its
+30 ps. The top's last SIGNOFF PASS is run 10b's, a resumed run
+(`runs/pea_array-signoff-10b.txt`). The release notes are in
+`doc/release_notes.rst`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array +23.1 ps (run 10b), +37.3 ps flat (run 10) | pe_tile-10 sign-off (`e5bc092`); pea_array-10b sign-off `--only slack` (`1883a4e`) |
-| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array +0.076 ps (run 10b); run 10 missed by 1.7 ps on 3 endpoints | pe_tile-10 sign-off; pea_array-10b and pea_array-10 sign-off |
-| Flat timing across the hierarchy | slack >= 0 | run 10b passes: setup +23.1 ps SS, hold +0.1 ps FF in both modes, no tile-boundary endpoint failing (run 09: -16.1 ps on 596) | `make flat-timing` on pea_array-10b |
-| Registers across tile boundaries | within 30 ps | worst 69.6 ps SS (790 of 4,248 pairs over), 46.3 ps FF (32 over), missed | `make boundary-skew` on pea_array-10 and 10b |
-| Tile pins plus insertion against the top's mean | within 30 ps | mean +15.5 ps SS, +3.7 ps TT, -1.6 ps FF; per tile -9.4 to +30.5 ps | `make top-tile-offsets` on pea_array-10b |
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array +23.1 ps in run 10b sign-off, +23.6 ps flat in run 11 (sign-off passes setup in run 11) | pe_tile-11 (`b6fbc4c`); pea_array-10b (`1883a4e`); `make flat-timing` in pea_array-11 (`b6fbc4c`) |
+| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array +0.076 ps (run 10b); run 11 misses by 0.77 ps on 3 input-port paths | pe_tile-11; pea_array-10b and pea_array-11 sign-off |
+| Flat timing across the hierarchy | slack >= 0 | run 11: setup +23.6 ps SS, hold -1.0 ps FF on 4 endpoints (func), one of them across a tile boundary; run 10b passes | `make flat-timing` on pea_array-11 and 10b |
+| Registers across tile boundaries | within 30 ps | worst 62.5 ps SS (378 of 4,248 pairs over), 53.3 ps FF (156 over), missed; no tile-to-tile pair over (14.8 ps) | `make boundary-skew` on pea_array-11 |
+| Tile pins plus insertion against the top's mean | within 30 ps | -1.4 to +8.6 ps SS, -9.7 to -1.0 ps TT, -13.2 to -5.4 ps FF (run 10: -9.4 to +30.5 ps SS) | `make top-tile-offsets` on pea_array-11 |
 | Tile latency, every instance, both modes | <= 9 cycles | 9 | `pea_array_tb:latency`, `pe_tile_tb` |
 | Context latency, every instance | <= 6 cycles | 4 | `pea_array_tb:latency` |
 | Complex MACs per tile per cycle | >= 1.0 | 1.000 (tile and array) | `pe_tile_tb:workload`, `pea_array_tb:workload` |
 | Tile utilization | 62% | 61.9% | pe_tile-10 sign-off, `make cell-mix` (`e5bc092`) |
 | Tile stage slack, S0 to S8 | >= 0 | worst +90.0 ps (S0) | `make stage-slack` on pe_tile-10 |
-| SLVT share | <= 32% of cells | tile 0.53%, array 0.48% | `make cell-mix` on pe_tile-10 and pea_array-10 |
+| SLVT share | <= 32% of cells | tile 0.53%, array 0.50% | `make cell-mix` in run 11 |
 | Static IR drop | 0.5% tile, 2.5% top | tile 0.26%; array 1.43% (10.0 mV) | pe_tile-10 sign-off; pea_array-10b sign-off |
 | Clock-pin slew at TT | <= 60 ps | tile 27.1 ps; array 54.6 ps (run 10b) | pe_tile-10; pea_array-10 and 10b sign-off |
 | Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps; array 47.9 ps at SS, 41.1 ps at TT, 40.7 ps at FF (run 10b) | pe_tile-10; pea_array-10 and 10b sign-off |
@@ -125,44 +124,42 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
 
 ## Status
 
-- Run 10 (`runs/pea_array-10-signoff-run.rst`) is one `make signoff JOBS=10
-  SIGNOFF_FLAGS=--record` from an empty build in a clean clone beside the
-  checkout at commit `e5bc092`, with the lock compared. The tile was rebuilt
-  from its sources on its new port budgets and the top from synthesis to GDS.
-- `pe_tile`: SIGNOFF PASS in run 10 (`runs/pe_tile-signoff-10.txt`), with
-  setup +90.0 ps and hold +6.5 ps, and its row renewed in `runs/signoff.csv`.
-  Scan shift, the reset check, the stage table and the cell mix pass.
-- `pea_array`, run 10: the sign-off run (`runs/pea_array-signoff-10.txt`)
-  reported 27 checks and then was ended by the out-of-memory killer, before IR
-  drop and the routing check reported, because a second top sign-off run had
-  been started beside it. Every reported check passes except hold at FF, -1.7 ps
-  in both modes on three row 0 output registers whose launching FIFO entries
-  were already RVT. Signal slew, port-register skew, DRC and LVS pass.
+- Run 11 (`runs/pea_array-11-release-run.rst`) is the release run: `make
+  signoff JOBS=10` from an empty build in a clean clone beside the checkout at
+  commit `b6fbc4c`, with the lock compared and `--release` on both sign-off
+  runs. The first call asked for `--record` too, which `signoff` refuses with
+  `--release`, and stopped after the tile's flow; the same command without
+  `--record` then ran in the same build and reused the tile's finished stages.
+- `pe_tile`: identical to run 10. SIGNOFF PASS under `--release` with the
+  committed views under `[[rebuilt]]` and its five faults, once one fault's
+  expected text was corrected (`f906e25`, `runs/pe_tile-signoff-11-release.txt`).
+- `pea_array`, run 11: sign-off fails hold at FF by 0.77 ps on three
+  input-port paths into row 2's input registers, in both modes. The routed ECO
+  stage gave its path search a slack bound of `1e-12` where the library's unit
+  is the picosecond, so its rounds stopped at +0.0 ps. The bound is corrected
+  after the run, and a new run must confirm it. Setup, signal slew, DRC and the
+  other checks reported pass (`runs/pea_array-signoff-11.txt`).
 - `pea_array`, run 10b: run 10's routed database through the ECO stage of
-  commit `1883a4e`, which makes such a capture register's clock leaf SLVT.
-  Sign-off's slack, electrical and clock checks pass on it (setup +23.1 ps,
-  hold +0.076 ps). Its whole sign-off run then gives SIGNOFF PASS
-  (`runs/pea_array-signoff-10b.txt`): 29 checks pass, IR drop 1.43%, power
-  216.9 mW, and the record rows of the top are written.
-- Own checks: flat timing fails on run 10 only on those three top-only paths
-  and passes on run 10b in both modes; no path across a tile boundary fails
-  (462 did in run 09). Boundary skew fails: 69.6 ps at SS (790 of 4,248 pairs
-  over 30 ps) and 46.3 ps at FF (32 over). The routed trunk puts row 2 of the
-  tiles 24 ps after row 3, and the latest port-register leaves run late at SS.
-- The tile's Liberty views are optimistic for hold at its outputs by about
-  7 ps (`write_timing_model` writes the late clock-to-output), so the top's
-  flow keeps 10 ps more hold at every register fed from a tile output. The
-  hand-off views of `make views` carry a `_min` view per corner instead, and
-  pass the comparison with flat timing on run 09's build.
-- Known weaknesses: the routed trunk's row spread (24 ps at SS) and the late
-  port-register leaves keep boundary skew over 30 ps; run 10b's hold margin is
-  0.076 ps, since its ECO rounds stopped at zero (they now keep 1 ps); the ECO
-  stage's delay-cell round with incremental routing is off, because its
-  detailed route covers the die and stopped with DRT-1231 on run 09's
-  database; the top's sign-off run needs about 15 GB, so two cannot run side
-  by side on this machine; `make reset-check` at the top did not catch a
-  removed reset of `ahb_hresp` in a probe; the sign-off command still counts
-  the proved `s2_emit` mutant as a survivor when its draw picks it.
-- CI (`.ci/run`) passed on clean clones with an empty HOME: commit `e5bc092`
-  and commit `f27a1d4` (with the mutant proof, 29 minutes beside run 10's
-  route).
+  commit `1883a4e` gives SIGNOFF PASS (29 checks, hold +0.076 ps), and its
+  rows are the top's in `runs/signoff.csv`. It is a resumed run.
+- The trunk's branches now keep to separate lines, which removed the 24 ps row
+  spread of run 10: the tile pins lie within 10 ps of each other at every
+  corner. Boundary skew still fails (62.5 ps SS, 53.3 ps FF). Its pairs over
+  30 ps are between the top's own gated registers and the tiles: column 3's
+  distribution registers run early at SS, and the row FIFOs' control registers
+  run late. The new boundary-leaf step balances on the placement estimate,
+  which the routed gated leaves miss by tens of picoseconds.
+- Hand-off views of both levels are committed under `views/` and confirmed by
+  sign-off's `rebuilt` check (the top's against run 11's build with `--only
+  rebuilt`); `make views` compares the top's views with flat timing and passes
+  on run 10b's build.
+- Known weaknesses: the ECO slack bound above; the boundary-leaf summary line
+  prints 0.0 ps, since it reads arrivals without a timing update; the row 3
+  context nets' last repeater sits beside row 1, so four tile pins see edges
+  over 250 ps at SS (267.7 ps worst); the ECO stage's delay-cell round with
+  incremental routing is off; the top's sign-off run needs about 15 GB, so two
+  cannot run side by side; `make reset-check` at the top did not catch a
+  removed reset of `ahb_hresp` in a probe; the sign-off command counts the
+  proved `s2_emit` mutant as a survivor when its draw picks it.
+- CI (`.ci/run`) passed on clean clones with an empty HOME at commits
+  `e5bc092`, `f27a1d4` and `117a420`.
