@@ -215,13 +215,16 @@ dict for {leaf_net registers} $boundary_leaves {
 estimate_parasitics -placement
 
 # every boundary register against its own target, after the moves
-foreach corner {slow fast} index {0 1} {
+sta::worst_slack_cmd max
+foreach corner {slow fast} {
     set worst 0.0
     set over 0
+    set measured 0
     dict for {leaf_net registers} $boundary_leaves {
         foreach register $registers {
             set arrival [::boundary_pin_arrival $register/CLK]
             if {$arrival eq ""} continue
+            incr measured
             set offset [expr {[dict get $arrival $corner] - [dict get $boundary_targets $register $corner]}]
             set worst [expr {max($worst, abs($offset))}]
             if {abs($offset) > 15e-12} {
@@ -229,8 +232,8 @@ foreach corner {slow fast} index {0 1} {
             }
         }
     }
-    puts [format "boundary leaves moved: %d of %d judged; worst boundary register %.1f ps from its tiles at %s, %d over 15 ps" \
-        $boundary_moved $boundary_count [expr {$worst * 1e12}] $corner $over]
+    puts [format "boundary leaves moved: %d of %d judged; %d registers measured, worst %.1f ps from its tiles at %s, %d over 15 ps" \
+        $boundary_moved $boundary_count $measured [expr {$worst * 1e12}] $corner $over]
 }
 global_connect
 foreach inst $boundary_added {

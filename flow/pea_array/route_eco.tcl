@@ -218,9 +218,10 @@ if {[dict get $offsets mean] > 8e-12} {
 }
 
 # hold by RVT swaps of the buffers on each violating path
-# Paths within 1 ps of hold count as violating, since run 10's swaps stopped at +0.1 ps.
+# Paths within 1 ps of hold count as violating, since run 10's swaps stopped at +0.1 ps. The
+# search takes its slack bound in the library's unit (ps here): run 11 gave it 1e-12 and stopped at +0.0 ps.
 for {set round 1} {$round <= 8} {incr round} {
-    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 1e-12]
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 1.0]
     if {![llength $ends]} break
     set insts {}
     foreach end $ends {
@@ -308,7 +309,7 @@ if {$::env(ECO_DELAY_CELLS)} {
     puts $eco_report "slew repair on the extracted nets: [expr {[llength [$block getInsts]] - $cells_before}] buffers"
 
     set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-    set hold_margin 3e-12
+    set hold_margin 3.0
     set inserted 0
     for {set round 1} {$round <= 3} {incr round} {
         set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max $hold_margin]
