@@ -16,8 +16,10 @@ Level          Verdict                                       Record
 =============  ============================================  =====================================================
 ``pe_tile``    SIGNOFF PASS under ``--release``, 30 checks   ``runs/pe_tile-signoff-11-release.txt`` (commit
                                                              ``f906e25``, on run 11's tile build)
-``pea_array``  not signed off: hold at FF -0.77 ps on three  ``runs/pea_array-signoff-11.txt``
-               input-port paths
+``pea_array``  SIGNOFF FAIL, 28 checks passing: hold at FF    ``runs/pea_array-signoff-11.txt``
+               -0.77 ps on three input-port paths, the
+               tile's report of the build, two release
+               faults
 =============  ============================================  =====================================================
 
 The tile of run 11 is identical to that of run 10. In run 11 its sign-off run
@@ -50,10 +52,13 @@ Boundary skew                      62.5 ps at SS (378 of 4,248 pairs over 30 ps)
                                    (156 over)
 =================================  ===========================================================
 
-The hold misses come from the routed ECO stage, whose swaps stopped at +0.0 ps
+The hold misses come from the routed ECO stage. Its swaps stopped at +0.0 ps,
 because their path search was given a slack bound in seconds where it reads
-picoseconds. The bound is corrected after run 11, and a new run must confirm
-it. The pairs over 30 ps are between the top's own gated registers and the
+picoseconds, and it times the input ports with the budgets of global route,
+while sign-off recomputes them from the routed tree. With the bound corrected
+(run 11c) the stage ends at +1.1 ps and sign-off still misses by 0.77 ps on the
+same path, so the stage must read the mode constraints again on the routed
+database. The pairs over 30 ps are between the top's own gated registers and the
 tiles: column 3's distribution registers run 56 ps early at SS, and the row
 FIFOs' control registers up to 62 ps late. No pair between two tiles exceeds
 14.8 ps.

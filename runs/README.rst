@@ -305,3 +305,12 @@ Records of the runs that decided something are beside this file.
      - sign-off DRC deck passes
      - not read
      - trunk branches on separate lines (tile offsets -1.4 to +8.6 ps SS), 181 boundary leaves moved; sign-off hold misses on three input-port paths; boundary skew 62.5 ps SS, 53.3 ps FF; record ``pea_array-11-release-run.rst``
+   * - pea_array-11c
+     - run 11's routed database through the ECO stage of ``ddd6bd2``, GDS
+     - +23.2 (ECO stage)
+     - 0
+     - +1.1 (ECO stage); -0.77 (sign-off ``--only slack``)
+     - 0
+     - not run
+     - not read
+     - the corrected slack bound keeps 1 ps in the stage, but the stage times input ports with global route's budgets and misses the sign-off path; record ``pea_array-11-release-run.rst``

@@ -96,8 +96,7 @@ modes::
 
 The input budget follows the mean register arrival, which the moved boundary
 leaves shifted, and the ECO stage stopped at zero as described above. Setup
-passes in both modes. Of the checks reported at the time of writing, every
-other one passes: lock, design, bench, coverage, mutants (the one survivor is
+passes in both modes. These pass too: lock, design, bench, coverage, mutants (the one survivor is
 the ``s2_emit`` mutant that ``make mutant-proof`` proves), gatesim, rtl,
 equivalence, crossings, placement, grid, parasitics, signal slew and corners.
 
@@ -135,14 +134,44 @@ and their causes lie on the top's side of the boundary:
   against their tiles), so a balance judged on the estimate does not hold
   after routing.
 
+The sign-off run ends with SIGNOFF FAIL, 28 checks passing::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pe_tile: build/signoff/pe_tile/report.json says FAIL
+    ERROR faults       1 of 3 items passed, 874 s
+            error tile_clock_pin_load: the command fails without the fault: ... boundary-skew] Error 1
+            error tile_context_pin_load: the command fails without the fault: ... flat-timing] Error 1
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... power_mw=216.86 period_ns=1 setup_slack_ns=0.023559 hold_slack_ns=-0.000772 ...
+    SIGNOFF FAIL pea_array (not signed off): 28 passed; failed: slack, levels, faults; not applicable: frozen, antenna, rebuilt
+
+``levels`` fails because the tile's report in the same build says FAIL (the
+fault text above). The two flat release faults cannot pass while flat timing
+and boundary skew fail on the clean build. The view-comparison fault passes.
+IR drop (1.58%, 11.0 mV), clock-pin slew (54.4 ps at TT), the clock checks,
+routing, DRC, LVS, power (216.9 mW) and the record comparison with run 10b's
+rows pass. Setup is +23.6 ps at SS.
+
+Run 11c: the corrected ECO bound
+--------------------------------
+
+Run 11's routed database was taken through the ECO stage of commit
+``ddd6bd2``, whose bound is 1.0 ps, and on to GDS in a second clone. The swaps
+now end at +1.1 ps at FF in the stage's own session, but sign-off's
+``--only slack,electrical`` gives the same miss as run 11 (-0.77 ps on
+``row_in_data[86]`` into ``g_row[2].u_in.in_data_q[22]``). The stage times the
+input ports with the budgets of ``5_1_grt.sdc``, written at global route,
+while sign-off recomputes them from the routed tree's mean arrival, which the
+ECO's clock swaps and the boundary leaves move. The stage never sees this path
+short of hold. It must read the mode SDC again on the routed database, as the
+tree stage does, before its hold rounds.
+
 Not run or not judged
 ---------------------
 
-- The top's sign-off run was still running (IR drop, clocks, routing, DRC and
-  the release faults) when this record was written; its verdict line is in
-  ``pea_array-signoff-11.txt`` once it ends.
 - No ``--record`` run was made in run 11. The record rows of both levels stay
-  those of runs 10 and 10b.
+  those of runs 10 and 10b, and the release run's figures lie within 2% of
+  them.
 - The boundary-leaf step's own summary line reports 0.0 ps for every register,
   because it reads the arrivals without updating the timing first. The per-leaf
-  lines above it are correct.
+  lines above it are correct. The summary is corrected at ``ddd6bd2``.

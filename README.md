@@ -136,9 +136,14 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
 - `pea_array`, run 11: sign-off fails hold at FF by 0.77 ps on three
   input-port paths into row 2's input registers, in both modes. The routed ECO
   stage gave its path search a slack bound of `1e-12` where the library's unit
-  is the picosecond, so its rounds stopped at +0.0 ps. The bound is corrected
-  after the run, and a new run must confirm it. Setup, signal slew, DRC and the
-  other checks reported pass (`runs/pea_array-signoff-11.txt`).
+  is the picosecond, so its rounds stopped at +0.0 ps. With the bound corrected
+  (`ddd6bd2`, run 11c) the stage ends at +1.1 ps but sign-off still misses by
+  0.77 ps: the stage times the input ports with global route's budgets, while
+  sign-off recomputes them from the routed tree. Setup (+23.6 ps), IR drop
+  (1.58%), clocks, routing, DRC and LVS pass; `levels` fails on the tile's
+  report of the same build, and the two flat release faults cannot pass while
+  flat timing and boundary skew fail (`runs/pea_array-signoff-11.txt`, SIGNOFF
+  FAIL, 28 checks passing).
 - `pea_array`, run 10b: run 10's routed database through the ECO stage of
   commit `1883a4e` gives SIGNOFF PASS (29 checks, hold +0.076 ps), and its
   rows are the top's in `runs/signoff.csv`. It is a resumed run.
@@ -153,7 +158,7 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   sign-off's `rebuilt` check (the top's against run 11's build with `--only
   rebuilt`); `make views` compares the top's views with flat timing and passes
   on run 10b's build.
-- Known weaknesses: the ECO slack bound above; the boundary-leaf summary line
+- Known weaknesses: the ECO stage's input-port budgets above; the boundary-leaf summary line
   prints 0.0 ps, since it reads arrivals without a timing update; the row 3
   context nets' last repeater sits beside row 1, so four tile pins see edges
   over 250 ps at SS (267.7 ps worst); the ECO stage's delay-cell round with
