@@ -23,8 +23,10 @@ RVT_BUFFERS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/pe_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# the routed tile: its GDS for the merge, its netlist and parasitics for the ECO stage's flat timing
+export TILE_RESULTS ?= build/pe_tile/results/asap7/pe_tile/base
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
-	build/pe_tile/results/asap7/pe_tile/base/6_final.gds
+	$(TILE_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/pe_tile_slow.lib $(SRAM_LIB) \
 	$(RVT_SEQ)_SS_nldm_220123.lib $(RVT_BUFFERS)_SS_nldm_220122.lib.gz
 
@@ -89,8 +91,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # boundary offset and hold repaired on the extracted routed database, ahead of the fill
 export PRE_FILLCELL_TCL = flow/pea_array/route_eco.tcl
-# delay cells and slew buffers in that stage, with a new detailed route of the die
-export ECO_DELAY_CELLS ?= 0
+# delay cells in that stage where the swaps leave hold short at FF (auto), with an incremental route
+export ECO_DELAY_CELLS ?= auto
+# the boundary clock trim in that stage (clock_trim.tcl), and the skew it aims at
+export CLOCK_TRIM ?= 1
+export CLOCK_TRIM_AIM_PS ?= 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/pea_array/final_layers.tcl

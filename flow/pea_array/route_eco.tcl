@@ -7,39 +7,155 @@
 # incremental route after new buffers rerouted every net on this database.
 set block [ord::get_db_block]
 set eco_spef $::env(RESULTS_DIR)/5_2_eco.spef
-set eco_report [open $::env(REPORTS_DIR)/5_2_eco.txt w]
-
-proc ::eco_summary {title} {
-    set lines [list $title]
-    foreach corner {slow fast} {
-        lappend lines [format "  %s setup %.1f ps, hold %.1f ps" $corner \
-            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-    }
-    return [join $lines \n]
-}
+set ::eco_report [open $::env(REPORTS_DIR)/5_2_eco.txt w]
+set eco_report $::eco_report
 
 # extracted timing of the routed database
 # extract_parasitics drops the router's patches from the database it runs on
 # (run pea_array-08 reached the GDS with none of its 37,000, and sign-off's
 # routing and DRC checks found the minimum areas and via enclosures they had
-# mended), so the extraction runs in a session of its own.
-set extraction [open $::env(RESULTS_DIR)/5_2_eco_extract.tcl w]
-puts $extraction [join [list \
-    "read_db $::env(RESULTS_DIR)/5_2_route.odb" \
-    "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
-    "write_spef $eco_spef"] \n]
-close $extraction
-exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $::env(RESULTS_DIR)/5_2_eco_extract.tcl \
-    > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $eco_spef
+# mended), so the extraction runs in a session of its own, on the database as
+# last saved.
+proc ::eco_extract {odb spef} {
+    set script $::env(RESULTS_DIR)/[file rootname [file tail $spef]]_extract.tcl
+    set extraction [open $script w]
+    puts $extraction [join [list \
+        "read_db $odb" \
+        "define_process_corner -ext_model_index 0 X" \
+        "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+        "write_spef $spef"] \n]
+    close $extraction
+    exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $script \
+        > $::env(LOG_DIR)/[file rootname [file tail $spef]]_extract.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
+
+# the flow's routing layers, which the database does not keep for clocks
+proc ::eco_routing_layers {} {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    set_routing_layers -clock M4-M7
+}
+
+# incremental route of the nets whose pins changed since global_route
+# -start_incremental, with only the new cells legalised
+proc ::eco_reroute {added nets label} {
+    set block [ord::get_db_block]
+    if {[llength $added]} {
+        set names {}
+        foreach inst $added {
+            dict set names [$inst getName] 1
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+    }
+    set destroyed 0
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    global_connect
+    global_route -end_incremental
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_${label}_drc.rpt -verbose 1]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    # The router can stop with DRT-1231 on a pin without an access point on a
+    # net that was not touched (run pea_array-09). The nets of the pins that it
+    # names in the stage's log lose their wires too, and it runs once more.
+    if {[catch {detailed_route {*}$route_args} message]} {
+        set log_file [lindex [glob -nocomplain $::env(LOG_DIR)/5_3_fillcell*.log] 0]
+        set pins {}
+        if {$log_file ne ""} {
+            set log [open $log_file]
+            set text [read $log]
+            close $log
+            set found [regexp -all -inline -line {DRT-1231\] (?:Inst pin |Pin )?(\S+?)(?: \(\S+\))? does not have} $text]
+            set pins [lsort -unique [lmap {whole pin} $found {set pin}]]
+        }
+        if {![llength $pins]} {
+            error "eco_reroute ($label): detailed_route failed ($message), and the log names no pin without access"
+        }
+        foreach pin_name $pins {
+            set pin [sta::find_pin $pin_name]
+            if {$pin eq "" || $pin eq "NULL"} {
+                error "eco_reroute ($label): detailed_route failed on $pin_name, which is not found"
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts $::eco_report "  incremental route ($label): DRT-1231 on [join $pins {, }]; their nets routed again"
+        detailed_route {*}$route_args
+    }
+    puts $::eco_report "  incremental route ($label): [llength $added] new cells, [llength [lsort -unique $nets]] nets, $destroyed wires routed again"
+}
+
+::eco_extract $::env(RESULTS_DIR)/5_2_route.odb $eco_spef
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW)/hold_margin.tcl
+
+# port budgets of one corner, as sign-off sets them
+# The SDC sets each port's budget against the register nearest the mean clock
+# arrival (at_mean_arrival). Sign-off loads one corner a session, and so takes
+# the register nearest that corner's mean; with both corners loaded here, the
+# helper takes the one nearest both. In run pea_array-11c the two choices lay
+# 1.9 ps apart at FF, and the stage passed row_in_data[86] at +1.2 ps that
+# sign-off failed at -0.8 ps. The SDC is therefore read again with the
+# helper's arrivals limited to one corner, ahead of each judgement at it.
+proc ::eco_one_corner {command code result op} {
+    if {![info exists ::eco_budget_corner] || ![string match */signoff/sdc.tcl [lindex $command end]]} return
+    rename ::clock_arrival::at_vertex ::clock_arrival::at_vertex_all
+    proc ::clock_arrival::at_vertex {vertex edge {upright 0}} {
+        set found {}
+        dict for {clock corners} [at_vertex_all $vertex $edge $upright] {
+            if {[dict exists $corners $::eco_budget_corner]} {
+                dict set found $clock $::eco_budget_corner [dict get $corners $::eco_budget_corner]
+            }
+        }
+        return $found
+    }
+}
+trace add execution source leave ::eco_one_corner
+proc ::eco_budgets {corner} {
+    set ::eco_budget_corner $corner
+    source $::env(TOP_SDC)
+    unset ::eco_budget_corner
+    rename ::clock_arrival::at_vertex ""
+    rename ::clock_arrival::at_vertex_all ::clock_arrival::at_vertex
+    set_propagated_clock [all_clocks]
+    source $::env(TOP_FLOW)/hold_margin.tcl
+    set ::eco_budgets_of $corner
+}
+proc ::eco_summary {title} {
+    set lines [list $title]
+    foreach {corner side} {slow max fast min} {
+        ::eco_budgets $corner
+        lappend lines [format "  %s setup %.1f ps, hold %.1f ps (port budgets of the %s corner)" $corner \
+            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] $corner]
+    }
+    return [join $lines \n]
+}
 puts $eco_report [::eco_summary "routed"]
 
 # tile boundary offset, as clock_balance.tcl measures it
@@ -220,174 +336,158 @@ if {[dict get $offsets mean] > 8e-12} {
 # hold by RVT swaps of the buffers on each violating path
 # Paths within 1 ps of hold count as violating, since run 10's swaps stopped at +0.1 ps. The
 # search takes its slack bound in the library's unit (ps here): run 11 gave it 1e-12 and stopped at +0.0 ps.
-for {set round 1} {$round <= 8} {incr round} {
-    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 1.0]
-    if {![llength $ends]} break
-    set insts {}
-    foreach end $ends {
-        set buffers 0
-        foreach pin [[$end path] pins] {
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-            set output [$inst findITerm Y]
-            if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [::rvt_twin $inst] ne ""} {
-                dict set insts [$inst getName] $inst
-                incr buffers
-            }
-        }
-        # a hop with no buffer left gets a slower launching register, and once
-        # that is RVT an earlier capture clock from SLVT on its leaf and port-leaf chain
-        # (the path's pins run from the endpoint back to the clock port)
-        if {!$buffers} {
-            set capture [sta::sta_to_db_inst [[[$end path] pin] instance]]
-            set launch ""
-            foreach pin [lrange [[$end path] pins] 1 end] {
+proc ::eco_hold_rounds {label} {
+    for {set round 1} {$round <= 8} {incr round} {
+        ::eco_budgets fast
+        set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 1.0]
+        if {![llength $ends]} break
+        set insts {}
+        foreach end $ends {
+            set buffers 0
+            foreach pin [[$end path] pins] {
                 set inst [sta::sta_to_db_inst [$pin instance]]
-                if {$inst ne "NULL" && $inst ne $capture && [[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
-                    set launch $inst
-                    break
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+                set output [$inst findITerm Y]
+                if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [::rvt_twin $inst] ne ""} {
+                    dict set insts [$inst getName] $inst
+                    incr buffers
                 }
             }
-            if {$launch ne "" && [::rvt_twin $launch] ne "" && ![string match *_R [[$launch getMaster] getName]]} {
-                dict set insts [$launch getName] $launch
-            } elseif {[$capture findITerm CLK] ne "NULL"} {
-                foreach buffer [::capture_clock_buffers $capture] {
-                    if {[::slvt_twin $buffer] ne ""} {
-                        dict set clock_insts [$buffer getName] $buffer
+            # a hop with no buffer left gets a slower launching register, and once
+            # that is RVT an earlier capture clock from SLVT on its leaf and port-leaf chain
+            # (the path's pins run from the endpoint back to the clock port)
+            if {!$buffers} {
+                set capture [sta::sta_to_db_inst [[[$end path] pin] instance]]
+                set launch ""
+                foreach pin [lrange [[$end path] pins] 1 end] {
+                    set inst [sta::sta_to_db_inst [$pin instance]]
+                    if {$inst ne "NULL" && $inst ne $capture && [[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+                        set launch $inst
+                        break
+                    }
+                }
+                if {$launch ne "" && [::rvt_twin $launch] ne "" && ![string match *_R [[$launch getMaster] getName]]} {
+                    dict set insts [$launch getName] $launch
+                } elseif {[$capture findITerm CLK] ne "NULL"} {
+                    foreach buffer [::capture_clock_buffers $capture] {
+                        if {[::slvt_twin $buffer] ne ""} {
+                            dict set clock_insts [$buffer getName] $buffer
+                        }
                     }
                 }
             }
         }
-    }
-    set swapped [::swap_to_rvt [dict values $insts]]
-    if {[info exists clock_insts]} {
-        set clock_swapped [::swap_to_slvt [dict values $clock_insts]]
-        unset clock_insts
-        if {[sta::worst_slack -corner slow -max] < 0} {
-            foreach pair $clock_swapped {
-                lassign $pair inst master
-                ::replace_held $inst [lindex [get_lib_cells */$master] 0]
+        set swapped [::swap_to_rvt [dict values $insts]]
+        if {[info exists clock_insts]} {
+            set clock_swapped [::swap_to_slvt [dict values $clock_insts]]
+            unset clock_insts
+            ::eco_budgets slow
+            set setup_after [sta::worst_slack -corner slow -max]
+            ::eco_budgets fast
+            if {$setup_after < 0} {
+                foreach pair $clock_swapped {
+                    lassign $pair inst master
+                    ::replace_held $inst [lindex [get_lib_cells */$master] 0]
+                }
+                puts $::eco_report "  [llength $clock_swapped] capture clock buffers to SLVT would break setup at SS, put back"
+            } else {
+                puts $::eco_report "  [llength $clock_swapped] capture clock buffers to SLVT"
+                incr swapped [llength $clock_swapped]
             }
-            puts $eco_report "  [llength $clock_swapped] capture clock buffers to SLVT would break setup at SS, put back"
-        } else {
-            puts $eco_report "  [llength $clock_swapped] capture clock buffers to SLVT"
-            incr swapped [llength $clock_swapped]
+        }
+        puts $::eco_report [format "hold round %d (%s): %d endpoints within 1 ps of hold at FF, %d buffers to RVT, worst now %.1f ps" \
+            $round $label [llength $ends] $swapped [sta::worst_slack -corner fast -min]]
+        if {!$swapped} {
+            foreach end $ends {
+                set pins [[$end path] pins]
+                puts $::eco_report [format "  left: %s to %s" [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
+            }
+            break
         }
     }
-    puts $eco_report [format "hold round %d: %d endpoints within 1 ps of hold at FF, %d buffers to RVT, worst now %.1f ps" \
-        $round [llength $ends] $swapped [sta::worst_slack -corner fast -min]]
-    if {!$swapped} {
-        foreach end $ends {
-            set pins [[$end path] pins]
-            puts $eco_report [format "  left: %s to %s" [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
-        }
-        break
-    }
+
 }
 
+# boundary clock trim (clock_trim.tcl), then hold
+set ::env(CLOCK_TRIM) [expr {[info exists ::env(CLOCK_TRIM)] ? $::env(CLOCK_TRIM) : 1}]
+if {$::env(CLOCK_TRIM)} {
+    source $::env(TOP_FLOW)/clock_trim.tcl
+    puts $eco_report "boundary clock trim, aim [format %.0f [expr {$::trim_aim * 1e12}]] ps"
+    set flat [::trim_flat routed $eco_spef]
+    lassign [::trim_structure $flat] added nets
+    if {[llength $nets]} {
+        ::eco_reroute $added $nets trim
+        set eco_spef $::env(RESULTS_DIR)/5_2_eco_trim.spef
+        orfs_write_db $::env(RESULTS_DIR)/5_2_eco_trim.odb
+        ::eco_extract $::env(RESULTS_DIR)/5_2_eco_trim.odb $eco_spef
+        puts $eco_report [::eco_summary "after step 1, extracted again"]
+        set flat [::trim_flat step1 $eco_spef]
+    }
+    ::trim_swaps $flat
+    set flat [::trim_flat step2 $eco_spef]
+    puts $eco_report [::eco_summary "after step 2"]
+}
+
+::eco_hold_rounds swaps
 puts $eco_report [::eco_summary "after the swaps"]
 
-# delay cells and slew buffers, rerouted incrementally
-# What the swaps leave is mended with new cells: repair_design on the
-# extracted slews, then an RVT buffer ahead of each capture pin still short
-# of hold at FF. Only new and resized cells are legalised, and only the nets
-# on their pins lose their wires before the incremental route.
-# The detailed router then works over the whole die: on run pea_array-09
-# it stopped 14 minutes in with DRT-1231 on a pin whose net was not touched.
-# The stage therefore runs only where ECO_DELAY_CELLS is 1, and the flow
-# keeps hold margin at the tree and at global route instead.
-if {$::env(ECO_DELAY_CELLS)} {
-    set masters_before {}
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-
-    set cells_before [llength [$block getInsts]]
-    repair_design -slew_margin 0
-    puts $eco_report "slew repair on the extracted nets: [expr {[llength [$block getInsts]] - $cells_before}] buffers"
-
-    set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-    set hold_margin 3.0
-    set inserted 0
-    for {set round 1} {$round <= 3} {incr round} {
-        set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max $hold_margin]
-        if {![llength $ends]} break
-        # a new search frees the path ends of the last one, so the pins are taken first
-        set pins [lmap end $ends {[$end path] pin}]
-        set loads {}
-        foreach pin $pins {
-            set setup [find_timing_paths -path_delay max -corner slow -to $pin]
-            if {[llength $setup] && [[lindex $setup 0] slack] < 40e-12} {
-                puts $eco_report [format "  no delay cell at %s: setup %.1f ps at SS" [get_full_name $pin] [expr {[[lindex $setup 0] slack] * 1e12}]]
-                continue
-            }
-            dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-        if {![dict size $loads]} break
-        dict for {net pins} $loads {
-            incr inserted
-            set first [sta::sta_to_db_pin [lindex $pins 0]]
-            lassign [$first getAvgXY] found x y
-            insert_buffer -buffer_cell $hold_cell -load_pins $pins \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-        }
-        puts $eco_report [format "delay round %d: %d endpoints within %.0f ps of hold at FF, %d delay cells so far, worst now %.1f ps" \
-            $round [llength $ends] [expr {$hold_margin * 1e12}] $inserted [expr {[sta::worst_slack -corner fast -min] * 1e12}]]
-    }
-
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-            lappend touched $inst
-        }
-    }
-    puts $eco_report "new or resized cells: [llength $touched]"
-
-    if {[llength $touched]} {
-        set locked {}
-        set touched_names {}
-        foreach inst $touched {
-            dict set touched_names [$inst getName] 1
-        }
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched_names [$inst getName]]} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        check_placement -verbose
-
-        set rerouted 0
-        foreach inst $touched {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr rerouted
-                }
-            }
-        }
-        global_connect
-        global_route -end_incremental
-        set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-        append_env_var route_args dbProcessNode -db_process_node 1
-        append_env_var route_args OR_SEED -or_seed 1
-        append_env_var route_args OR_K -or_k 1
-        append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-        append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-        detailed_route {*}$route_args
-        puts $eco_report "incremental route of $rerouted nets"
-    }
+# delay cells, rerouted incrementally
+# What the swaps leave short of hold at FF gets an RVT buffer ahead of each
+# capture pin within 3 ps of hold, where setup at SS has 40 ps to give. Only
+# the new cells are legalised, only the nets on their pins are routed again,
+# and the database is extracted anew before a last set of swap rounds. On run
+# pea_array-09 the detailed router stopped 14 minutes into such a round with
+# DRT-1231 on a pin whose net was not touched. With ECO_DELAY_CELLS at auto,
+# the default, the round runs only where the swaps leave hold short at FF.
+set delay_cells $::env(ECO_DELAY_CELLS)
+if {$delay_cells eq "auto"} {
+    ::eco_budgets fast
+    set delay_cells [expr {[sta::worst_slack -corner fast -min] < 0}]
 }
+if {$delay_cells} {
+    ::eco_budgets fast
+    ::eco_routing_layers
+    global_route -start_incremental
+    set hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 3.0]
+    # a new search frees the path ends of the last one, so the pins are taken first
+    set pins [lmap end $ends {[$end path] pin}]
+    set loads {}
+    foreach pin $pins {
+        set setup [find_timing_paths -path_delay max -corner slow -to $pin]
+        if {[llength $setup] && [[lindex $setup 0] slack] < 40e-12} {
+            puts $eco_report [format "  no delay cell at %s: setup %.1f ps at SS" [get_full_name $pin] [expr {[[lindex $setup 0] slack] * 1e12}]]
+            continue
+        }
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set added {}
+    set nets {}
+    set inserted 0
+    dict for {net pins} $loads {
+        incr inserted
+        set first [sta::sta_to_db_pin [lindex $pins 0]]
+        lassign [$first getAvgXY] found x y
+        insert_buffer -buffer_cell $hold_cell -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+        set inst [$block findInst eco_hold_$inserted]
+        lappend added $inst
+        lappend nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    }
+    puts $eco_report "delay cells: [llength $ends] endpoints within 3 ps of hold at FF, $inserted delay cells"
+    ::eco_reroute $added $nets delay
+    set eco_spef $::env(RESULTS_DIR)/5_2_eco_delay.spef
+    orfs_write_db $::env(RESULTS_DIR)/5_2_eco_delay.odb
+    ::eco_extract $::env(RESULTS_DIR)/5_2_eco_delay.odb $eco_spef
+    puts $eco_report [::eco_summary "after the delay cells, extracted again"]
+    ::eco_hold_rounds "after the delay cells"
+    puts $eco_report [::eco_summary "at the end"]
+}
+# the later stages keep the SDC as the flow reads it, with both corners
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW)/hold_margin.tcl
 close $eco_report
 puts [exec cat $::env(REPORTS_DIR)/5_2_eco.txt]
