@@ -313,4 +313,13 @@ Records of the runs that decided something are beside this file.
      - 0
      - not run
      - not read
-     - the corrected slack bound keeps 1 ps in the stage, but the stage times input ports with global route's budgets and misses the sign-off path; record ``pea_array-11-release-run.rst``
+     - the corrected slack bound keeps 1 ps in the stage, but sign-off still misses the same path: the stage, with both corners loaded, sets the input budgets against another reference register than sign-off does at FF alone (found in run 11d); record ``pea_array-11-release-run.rst``
+   * - pea_array-11d
+     - run 11's routed database through the ECO stage with the corner-limited port budgets (the budget part of ``b49f190``, run before the clock trim was written), GDS
+     - +23.6 (ECO stage, SS budgets); +23.6 (sign-off)
+     - 0
+     - +1.0 (ECO stage, FF budgets); +1.03 (sign-off ``--only slack``)
+     - 0
+     - not run
+     - not read
+     - the hold rounds read the SDC with the port budgets of the corner they judge, as sign-off does; the three input-port misses are gone and the pending hold row has nothing left under it
