@@ -197,6 +197,81 @@ database this swap of three clock buffers, and four more rounds of RVT swaps,
 brought hold to +0.1 ps in the flow and +0.076 ps in sign-off (run
 pea_array-10b). The rounds now count paths within 1 ps of hold.
 
+Boundary registers against the routed extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-skew`` holds every register pair across a tile boundary within
+30 ps at SS and FF. In run pea_array-11 the tree stage's step
+(``flow/pea_array/boundary_leaves.tcl``) moved 181 boundary leaves on the
+placement estimate, and the routed check still found 378 pairs over 30 ps at
+SS (62.5 ps worst). The arrivals of run 11's boundary registers and tile clock
+pins were therefore read three ways on the same tree: on the tree stage's
+database with the flow's placement estimate (clock wires at M5's resistance),
+on the global-routed database with the global-route estimate, and on the routed
+database with its extraction. The miss is the estimate's (register minus tile
+pin) less the extraction's, over the 4,248 pairs of the check:
+
+=====================================  ==============  ==============
+Estimate (run 11), miss against routed  SS mean / sd    FF mean / sd
+=====================================  ==============  ==============
+Placement, clock wires at M5            +3.7 / 11.5 ps  +1.8 / 9.0 ps
+Placement, clock wires at M6            -6.7 / 7.2 ps   -7.3 / 5.1 ps
+Placement, clock wires at M7            -8.4 / 5.8 ps   -7.7 / 4.4 ps
+Global route                            -6.0 / 19.2 ps  -2.1 / 16.1 ps
+=====================================  ==============  ==============
+
+The worst single miss was 42.5 ps at M5, 21.7 ps at M7 and 67.6 ps on the
+global-route estimate. Stage by stage, the placement estimate matched the
+extraction within 1.6 ps (standard deviation) on the 1,602 clock wires and
+1.2 ps on the 1,233 clock cells; the misses sit on a few long nets, which the
+router lays on M6 and M7 (``clknet_1_1_1_clk_core``: 141 um of M6, 30.5 ps
+estimated, 14.6 ps extracted). M6 and M7 have 61% and 65% of M5's resistance.
+The M5 estimate still suits the trunk's balance, since the tile pins against
+the register mean agree within 3 ps there (-202.4 ps estimated, -199.3 ps
+extracted). From run pea_array-12 the boundary step alone estimates the clock
+wires at M7 and allows for that estimate's mean bias in its targets.
+
+The step also targets each register at the tile flops that it actually meets.
+Timed alone with an ideal clock edge (``flow/pea_array/tile_port_latency.tcl``,
+run 11's tile), the tile's output registers arrive 6.1 ps before the mean of
+its 2,404 registers at SS, its input registers 4.5 to 6.4 ps after and its
+stall and reset registers 15.4 ps after. The tree stage now writes that table
+from the routed tile (``4_tile_port_latency.tsv``) and adds each port's
+difference to the tile's insertion.
+
+The routed ECO stage then trims what is left (``flow/pea_array/clock_trim.tcl``).
+It runs the same flat skew session as ``make boundary-skew`` on the extracted
+routed database, gives every boundary register the window of clock shift that
+keeps each of its pairs within 20 ps, and swaps the buffers that clock one
+clock gate's leaves, or one leaf, alone to their SLVT or RVT twins, keeping a
+swap where the exact extracted timing brings the leaf nearer its window and
+setup at SS keeps 5 ps. A swap keeps footprint and pins, so no wire changes.
+
+A first step that adds delay buffers and feeds leaves from further up, and
+then routes the changed nets again, was tried on run 11's routed database (run
+pea_array-12u). Its choices were sound (column 3's clock gate two delay buffers
+later, 14 row 2 FIFO entry gates fed from one level up), but the incremental
+detailed route took every net of the die again: 21 GB, about 20 minutes an
+iteration, 800 violations after the first iteration and 711 after the second,
+then DRT-1231 on a scan input of ``g_row[2].u_out.g_entry[13]``, which the step
+had not touched, and a fresh full route, where the run was stopped. That step is
+off (``CLOCK_TRIM_STRUCTURE = 0``), and the delay-cell round of the ECO stage,
+which routes the same way, stays off (``ECO_DELAY_CELLS = 0``).
+
+Port budgets in the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC sets each port's budget against the register nearest the mean clock
+arrival (``at_mean_arrival``). Sign-off loads one corner a session and takes
+the register nearest that corner's mean; the ECO stage, with both corners
+loaded, took the register nearest both. In run pea_array-11c the two lay
+1.9 ps apart at FF: the stage passed ``row_in_data[86]`` into
+``g_row[2].u_in.in_data_q[22]`` at +1.2 ps, and sign-off failed it at -0.8 ps.
+The stage now reads the SDC again before each judgement, with the helper's
+arrivals limited to the corner judged. On run 11's routed database (run
+pea_array-11d) the hold rounds then ended at +1.0 ps at FF, and sign-off's hold
+at FF was +1.03 ps.
+
 Flat and hierarchical timing
 ----------------------------
 

@@ -11,33 +11,84 @@
 # one gets a chain of delay buffers at its input. The change that brings the
 # leaf's worse corner nearest zero is kept.
 # Needs clock_trunk.tcl, port_leaves.tcl and clock_balance.tcl before it
-# (tile_insertion, tile_sta_pins and the port-leaf procedures).
+# (tile_insertion, tile_sta_pins and the port-leaf procedures), and the routed
+# tile's database and parasitics (TILE_RESULTS).
 
 set ::boundary_threshold 6e-12
 set ::boundary_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::boundary_delay_limit 6
+# The leaves are judged with the clock wires estimated at M7's resistance.
+# The router lays the long clock nets on M6 and M7, whose resistance is 61%
+# and 65% of M5's, and the flow's M5 estimate (wire_rc.tcl) put them up to
+# twice too slow: on run pea_array-11 it missed the extracted routed arrival
+# of a boundary register against its tile pin by 11.5 ps (standard deviation)
+# and up to 42.5 ps. At M7 the miss was 5.8 ps (up to 21.7 ps) at SS and
+# 4.4 ps at FF, with the registers 8.4 ps (SS) and 7.7 ps (FF) earlier than
+# extracted on average, as their short leaf nets run on M4 and M5. The
+# targets allow for that bias.
+set ::boundary_clock_layer M7
+set ::boundary_bias {slow 8.4e-12 fast 7.7e-12}
 
-# {register {tile ...}}: top registers in the fan-in of a tile's data inputs or the fan-out of its outputs
+# {register {{tile port} ...}}: top registers in the fan-in of a tile's data inputs or the fan-out of its outputs,
+# with the tile pins through which they meet the tile's flops
 proc ::boundary_registers {} {
     set found {}
     foreach tile [get_cells -filter "ref_name == pe_tile"] {
         set tile_name [get_full_name $tile]
-        set inputs [get_pins -of_objects $tile -filter "direction == input"]
-        set inputs [lmap pin $inputs {if {[get_property $pin lib_pin_name] eq "clk_core"} continue; set pin}]
-        set outputs [get_pins -of_objects $tile -filter "direction == output"]
-        foreach inst [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
-                          [get_fanout -from $outputs -endpoints_only -only_cells]] {
-            set db_inst [sta::sta_to_db_inst $inst]
-            if {$db_inst eq "NULL"} continue
-            set master [$db_inst getMaster]
-            if {![$master isSequential] || [$master getName] eq "pe_tile" || [$master getType] ne "CORE"} continue
-            set name [$db_inst getName]
-            if {![dict exists $found $name] || $tile_name ni [dict get $found $name]} {
-                dict lappend found $name $tile_name
+        foreach pin [get_pins -of_objects $tile] {
+            set port [get_property $pin lib_pin_name]
+            if {$port eq "clk_core"} continue
+            if {[get_property $pin direction] eq "input"} {
+                set cells [get_fanin -to $pin -startpoints_only -only_cells]
+            } else {
+                set cells [get_fanout -from $pin -endpoints_only -only_cells]
+            }
+            foreach inst $cells {
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL"} continue
+                set master [$db_inst getMaster]
+                if {![$master isSequential] || [$master getName] eq "pe_tile" || [$master getType] ne "CORE"} continue
+                dict lappend found [$db_inst getName] [list $tile_name $port]
             }
         }
     }
     return $found
+}
+
+# {port {slow seconds fast seconds}}: each tile port's registers against the tile's mean register latency,
+# from the routed tile timed alone (tile_port_latency.tcl, in a session of its own)
+proc ::boundary_port_latency {} {
+    set out $::env(RESULTS_DIR)/4_tile_port_latency.tsv
+    set libs {}
+    foreach {corner list} [list SLOW $::env(SLOW_LIB_FILES) FAST $::env(FAST_LIB_FILES)] {
+        set ::env(TILE_LATENCY_${corner}_LIBS) [lmap lib $list {if {[string match */pe_tile_* $lib]} continue; set lib}]
+    }
+    set ::env(TILE_LATENCY_DB) $::env(TILE_RESULTS)/6_final.odb
+    set ::env(TILE_LATENCY_SPEF) $::env(TILE_RESULTS)/6_final.spef
+    set ::env(TILE_LATENCY_OUT) $out
+    file delete -force $out
+    exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $::env(TOP_FLOW)/tile_port_latency.tcl \
+        > $::env(LOG_DIR)/4_tile_port_latency.log 2>@1
+    set table {}
+    set handle [open $out]
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line]} continue
+        lassign [split $line \t] port count slow fast
+        dict set table $port [dict create slow [expr {$slow * 1e-12}] fast [expr {$fast * 1e-12}]]
+    }
+    close $handle
+    if {![dict exists $table *]} {
+        error "boundary_leaves: $out has no mean row"
+    }
+    set mean [dict get $table *]
+    set result {}
+    dict for {port times} $table {
+        if {$port eq "*"} continue
+        dict set result $port [dict create slow [expr {[dict get $times slow] - [dict get $mean slow]}] \
+            fast [expr {[dict get $times fast] - [dict get $mean fast]}]]
+    }
+    puts "tile port latency: [dict size $result] ports, from $out"
+    return $result
 }
 
 # {corner seconds} at a clock pin, midway between early and late
@@ -54,14 +105,18 @@ proc ::boundary_pin_arrival {pin_name} {
     return [dict get $arrivals clk_core]
 }
 
-# {corner seconds}: the flops of each tile, midway across the tiles named
-proc ::boundary_target {tiles tile_insertion} {
+# {corner seconds}: the tile flops that a register meets, midway across them: each tile pin's arrival plus the
+# tile's insertion and its port's difference from the tile's mean latency, less the estimate's bias
+proc ::boundary_target {partners tile_insertion port_latency} {
     set target {}
     foreach corner {slow fast} {
-        set times [lmap tile $tiles {
-            expr {[::pin_arrival [sta::find_pin $tile/clk_core] $corner] + [dict get $tile_insertion $corner]}
-        }]
-        dict set target $corner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+        set times {}
+        foreach partner $partners {
+            lassign $partner tile port
+            set offset [expr {[dict exists $port_latency $port] ? [dict get $port_latency $port $corner] : 0.0}]
+            lappend times [expr {[::pin_arrival [sta::find_pin $tile/clk_core] $corner] + [dict get $tile_insertion $corner] + $offset}]
+        }
+        dict set target $corner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 - [dict get $::boundary_bias $corner]}]
     }
     return $target
 }
@@ -115,16 +170,19 @@ proc ::boundary_delay_chain {leaf count tag} {
 
 set block [ord::get_db_block]
 set boundary [::boundary_registers]
+set boundary_port_latency [::boundary_port_latency]
+set_wire_rc -clock -layer $::boundary_clock_layer
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 set boundary_targets {}
 set boundary_leaves {}
-dict for {register tiles} $boundary {
+dict for {register partners} $boundary {
     set inst [$block findInst $register]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    dict set boundary_targets $register [::boundary_target $tiles $tile_insertion]
+    dict set boundary_targets $register [::boundary_target [lsort -unique $partners] $tile_insertion $boundary_port_latency]
     dict lappend boundary_leaves [[$clock_pin getNet] getName] $register
 }
-estimate_parasitics -placement
 puts "boundary registers [dict size $boundary_targets] on [dict size $boundary_leaves] leaves"
 
 set boundary_added {}
@@ -239,3 +297,6 @@ global_connect
 foreach inst $boundary_added {
     $inst setDoNotTouch 1
 }
+# the flow's own estimate again for what follows
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement

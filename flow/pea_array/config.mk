@@ -91,11 +91,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # boundary offset and hold repaired on the extracted routed database, ahead of the fill
 export PRE_FILLCELL_TCL = flow/pea_array/route_eco.tcl
-# delay cells in that stage where the swaps leave hold short at FF (auto), with an incremental route
-export ECO_DELAY_CELLS ?= auto
+# delay cells in that stage, with an incremental route (1), or where the swaps leave hold short at FF (auto)
+export ECO_DELAY_CELLS ?= 0
 # the boundary clock trim in that stage (clock_trim.tcl), and the skew it aims at
 export CLOCK_TRIM ?= 1
 export CLOCK_TRIM_AIM_PS ?= 20
+# its first step (new buffers and feeds, with an incremental detailed route) is off: see route_eco.tcl
+export CLOCK_TRIM_STRUCTURE ?= 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/pea_array/final_layers.tcl

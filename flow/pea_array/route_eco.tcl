@@ -415,7 +415,16 @@ if {$::env(CLOCK_TRIM)} {
     source $::env(TOP_FLOW)/clock_trim.tcl
     puts $eco_report "boundary clock trim, aim [format %.0f [expr {$::trim_aim * 1e12}]] ps"
     set flat [::trim_flat routed $eco_spef]
-    lassign [::trim_structure $flat] added nets
+    # Step 1 needs an incremental detailed route. On run pea_array-11's
+    # database (run 12u) the router took every net of the die again, 21 GB
+    # and 20 minutes an iteration, left 711 violations after two iterations,
+    # stopped with DRT-1231 on a scan pin that the step had not touched, and
+    # began a full route. The step is therefore off unless
+    # CLOCK_TRIM_STRUCTURE is 1; the tree stage moves the leaves instead.
+    set nets {}
+    if {$::env(CLOCK_TRIM_STRUCTURE)} {
+        lassign [::trim_structure $flat] added nets
+    }
     if {[llength $nets]} {
         ::eco_reroute $added $nets trim
         set eco_spef $::env(RESULTS_DIR)/5_2_eco_trim.spef
