@@ -239,6 +239,14 @@ stall and reset registers 15.4 ps after. The tree stage now writes that table
 from the routed tile (``4_tile_port_latency.tsv``) and adds each port's
 difference to the tile's insertion.
 
+In run pea_array-12 (run 11's placement from the tree stage) the routed
+boundary skew came to 61.4 ps at SS with 276 pairs over 30 ps, and 52.1 ps at
+FF with 132 over (run 11: 62.5 ps and 378, 53.3 ps and 156). Column 3's
+distribution registers moved nearer their tiles (24 pairs over, against 130),
+but the row FIFOs' control registers and row 2's FIFO entries stayed 24 to
+61 ps late at SS: the step found no feed from further up that brought their
+leaves earlier.
+
 The routed ECO stage then trims what is left (``flow/pea_array/clock_trim.tcl``).
 It runs the same flat skew session as ``make boundary-skew`` on the extracted
 routed database, gives every boundary register the window of clock shift that
@@ -246,6 +254,10 @@ keeps each of its pairs within 20 ps, and swaps the buffers that clock one
 clock gate's leaves, or one leaf, alone to their SLVT or RVT twins, keeping a
 swap where the exact extracted timing brings the leaf nearer its window and
 setup at SS keeps 5 ps. A swap keeps footprint and pins, so no wire changes.
+In run pea_array-12 the trim swapped nothing: it read the arrival after each
+swap from a search that the swap had not brought up to date, so every trial
+showed no shift. It now updates the timing before each reading; that version
+has not yet run to the end of a flow.
 
 A first step that adds delay buffers and feeds leaves from further up, and
 then routes the changed nets again, was tried on run 11's routed database (run

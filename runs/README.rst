@@ -323,3 +323,21 @@ Records of the runs that decided something are beside this file.
      - not run
      - not read
      - the hold rounds read the SDC with the port budgets of the corner they judge, as sign-off does; the three input-port misses are gone and the pending hold row has nothing left under it
+   * - pea_array-12t, 12u
+     - run 11's routed database through the ECO stage with the routed clock trim's first step (new buffers and feeds, incremental route); stopped in detailed routing
+     - not reached
+     - not reached
+     - not reached
+     - 0 (incremental global route)
+     - 800 violations after the first iteration, 711 after the second
+     - not read
+     - the step chose 2 delay buffers at column 3's clock gate and fed 14 row 2 FIFO entry gates from one level up; the incremental detailed route took the whole die (21 GB, about 20 minutes an iteration), then stopped with DRT-1231 on an untouched scan pin and began a full route; the step is off since (record ``pea_array-12-boundary-leaves.rst``)
+   * - pea_array-12
+     - run 11's placed top from the tree stage to GDS at ``7015c45`` (boundary step at M7 against each tile port's latency, routed trim by swaps)
+     - +43.4 (ECO stage)
+     - 0
+     - +1.1 (ECO stage)
+     - 0 (global route)
+     - detailed route 0 violations
+     - not read
+     - boundary skew 61.4 ps SS (276 pairs over 30 ps), 52.1 ps FF (132 over): column 3's distribution registers nearer, the FIFO control registers and row 2's entries still late; the swaps read stale arrivals and swapped nothing; record ``pea_array-12-boundary-leaves.rst``

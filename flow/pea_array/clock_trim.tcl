@@ -32,7 +32,11 @@ proc ::trim_arrival {pin_name} {
     if {$pin eq "NULL" || $pin eq ""} {
         error "clock_trim: no pin $pin_name"
     }
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    # the timing is brought up to date first, since a swap leaves the arrivals stale
+    # (vertex_worst_arrival_path alone left them unchanged, run pea_array-12s)
+    set vertex [lindex [$pin vertices] 0]
+    sta::find_timing_cmd 0
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
     if {![dict exists $arrivals clk_core]} {
         error "clock_trim: no clk_core arrival at $pin_name"
     }
@@ -620,7 +624,7 @@ proc ::trim_swaps {flat} {
         set candidates [concat [list $gate] [::trim_chain $gate]]
         set after [$output getITerms]
         set sinks [lmap iterm $after {if {![$iterm isInputSignal]} continue; $iterm getInst}]
-        if {[llength $sinks] == 1 && [regexp {^BUF} [[lindex $sinks 0] getMaster] getName]]} {
+        if {[llength $sinks] == 1 && [regexp {^BUF} [[[lindex $sinks 0] getMaster] getName]]} {
             lappend candidates [lindex $sinks 0]
         }
         set registers [::trim_registers_below $output]

@@ -1,0 +1,140 @@
+pea_array 12: boundary leaves against the routed clock
+=====================================================
+
+Run 11 left ``make boundary-skew`` at 62.5 ps (SS) and 53.3 ps (FF) against
+its 30 ps, and sign-off's hold at FF at -0.77 ps on three input-port paths.
+This record covers the runs that followed on run 11's databases, in clones
+beside the project's checkout with run 11's tile build: 11d (ECO stage
+again), 12t and 12u (ECO stage with a routed restructuring of the clock,
+stopped) and 12 (the top again from the tree stage).
+
+Hold at FF: the ECO stage's port budgets (run 11d)
+--------------------------------------------------
+
+The ECO stage read the SDC with both corners loaded. Its port budgets then
+referred to the register nearest the mean arrival of both corners
+(``g_row[2].u_in.in_data_q[6]``, 327.96 ps at FF), while sign-off, one corner a
+session, refers them to the register nearest the FF mean
+(``g_row[3].u_out.g_entry[10].entry[18]``, 326.0 ps). With both corners loaded,
+``row_in_data[86]`` into ``g_row[2].u_in.in_data_q[22]`` read +1.19 ps; sign-off
+read -0.77 ps. The hold rounds now read the SDC with the helper's arrivals
+limited to the corner that they judge. Run 11's routed database through that
+stage (run 11d)::
+
+    after the swaps
+      slow setup 23.6 ps, hold 17.2 ps (port budgets of the slow corner)
+      fast setup 232.0 ps, hold 1.0 ps (port budgets of the fast corner)
+
+and ``signoff run signoff/pea_array.toml --only slack``::
+
+    FAIL  slack        36 of 37 items passed, 1762 s
+            fail pending/hold/*/FF: nothing fails under the pending row pea_array:slack:hold/*/FF: remove the row
+    figures: period_ns=1 setup_slack_ns=0.023559 hold_slack_ns=0.001032
+
+The pending row was removed.
+
+Where the estimate misses the routed clock
+------------------------------------------
+
+Run 11's boundary registers and tile clock pins were timed on the tree
+stage's database (placement estimate), on the global-routed database
+(global-route estimate) and on the routed database (extraction), both corners,
+in openroad with the sign-off libraries. The miss is the estimate's (register
+minus its tile pin) less the extraction's, over the 4,248 pairs of the check:
+
+=====================================  ==============  ==============  ==========
+Estimate                               SS mean / sd    FF mean / sd    worst
+=====================================  ==============  ==============  ==========
+Placement, clock wires at M5 (flow)    +3.7 / 11.5 ps  +1.8 / 9.0 ps   42.5 ps
+Placement, clock wires at M6           -6.7 / 7.2 ps   -7.3 / 5.1 ps   22.2 ps
+Placement, clock wires at M7           -8.4 / 5.8 ps   -7.7 / 4.4 ps   21.7 ps
+Global route                           -6.0 / 19.2 ps  -2.1 / 16.1 ps  67.6 ps
+=====================================  ==============  ==============  ==========
+
+Net by net, the placement estimate matched the extraction within 1.6 ps
+(standard deviation over 1,602 clock wires) and 1.2 ps (1,233 clock cells).
+The misses sit on long nets on M6 and M7: ``clk_trunk_root_net`` 58.2 ps
+estimated against 31.9 ps extracted, ``clknet_1_1_1_clk_core`` 30.5 against
+14.6 ps. The tree stage's boundary step now judges at M7's resistance and
+takes the M7 bias off its targets.
+
+The tile's flops behind each port, timed alone (``tile_port_latency.tcl`` on
+run 11's routed tile, ideal clock edge; mean over the tile's 2,404 registers
+186.7 ps at SS, 108.2 ps at FF):
+
+==================================  ==========  ==========
+Registers behind                    SS          FF
+==================================  ==========  ==========
+``res_out_*``, ``op_out_*``         180.4-181.5 105.0-106.0
+``ctx_*``, ``op_in_*``, ``res_in_*`` 191.2-193.1 110.5-112.7
+``stall``, ``rst_core_n``           201.6-202.1 119.8-120.1
+==================================  ==========  ==========
+
+A routed restructuring of the clock (runs 12t and 12u)
+------------------------------------------------------
+
+The ECO stage's trim was first written with a structural step: delay buffers
+at the inputs of early clock gates and leaves, feeds from one or two levels up
+for late ones, an incremental global and detailed route of the changed nets,
+a new extraction, and then swaps. On run 11's routed database the step chose::
+
+    clock gate u_dist.g_column\[3\].u_gate.u_icg (16 leaves, 128 registers): window SS +36.2 to +63.9, FF -5.1 to +24.4 ps: 2 delay buffers at its input, expected shift +37.8 / +21.1 ps
+    clock gate g_row\[2\].u_out.g_entry\[11\].u_gate.u_icg (4 leaves, 32 registers): window SS -61.7 to -25.3, FF -50.5 to -14.1 ps: fed from delaybuf_13_clk_core, expected shift -55.5 / -36.3 ps
+    leaf clknet_leaf_37_clk_core_regs (9 registers): window SS -82.6 to -42.6, FF -73.3 to -33.3 ps: fed from wire5155, expected shift -45.5 / -33.3 ps
+
+The incremental detailed route then read every net of the die again: 800
+violations after its first iteration (304 M1 and 409 M2 spacing), 711 after
+the second, 21 GB, about 20 minutes an iteration. In the third it stopped with
+``DRT-1231`` on ``g_row[2].u_out.g_entry[13].entry[0]$_DFF_P_/SI``, a scan input
+that the step had not touched; with that net's wire removed it began a full
+route, and the run was stopped. Run 12t, an earlier version of the same step
+with 39 new cells, showed the same counts (118, 148, 343 and 411 violations at
+10 to 40% of the first iteration), so the violations do not come from the
+step's edits. The step and the ECO stage's delay-cell round, which routes the
+same way, are off.
+
+Run 12: the top again from the tree stage
+-----------------------------------------
+
+Run 12 takes run 11's placed top through the tree stage, global route,
+detailed route, the ECO stage and GDS with the scripts of commit ``7015c45``
+(whose stages up to placement are run 11's): the boundary step at M7's
+resistance against each port's latency, and the routed trim by swaps.
+
+Tree stage: the boundary step moved 164 of 345 judged leaves; on its own
+estimate the worst register stands 45.1 ps (SS) and 41.4 ps (FF) from its
+tiles, 317 registers over 15 ps. Slow setup +25.2 ps, fast hold -6.7 ps after
+the tree's hold repair (4,380 buffers). Global route: 247 hold buffers.
+Detailed route: 77.6 minutes, no violation left.
+
+The routed boundary skew, read by the ECO stage's flat session on the
+extracted routed database, and by ``make boundary-skew`` on the final
+database:
+
+=================================  ====================  ====================
+Boundary skew                      Run 11                Run 12
+=================================  ====================  ====================
+Worst at SS, pairs over 30 ps      62.5 ps, 378          61.4 ps, 276
+Worst at FF, pairs over 30 ps      53.3 ps, 156          52.1 ps, 132
+Top to tile, over at SS            130                   24
+Tile to top, over at SS            248                   251
+=================================  ====================  ====================
+
+Column 3's distribution registers, 56 ps early at SS in run 11, are now
+10.8 to 42.5 ps early; 24 pairs into the tiles remain over. The pairs from
+the tiles into the top did not move: the row output FIFOs' control registers
+(``near_full``, ``count``, ``write_pointer``) still capture the tiles' valid bit
+24 to 61 ps late at SS, and row 2's FIFO entries 15 to 46 ps late. At the tree
+stage the step found no feed from further up that brought those leaves
+earlier (181 of the 345 judged leaves kept their feed), and on its M7
+estimate it left its worst register 45.1 ps from its tiles at SS.
+
+The routed trim's swaps did nothing in run 12 (``0 cells swapped``): the
+arrival that it reads after a swap came from a search that the swap had not
+updated, so every trial read a shift of 0.0 ps. Telling the search to go up to
+the pin's level (``vertex_worst_arrival_path``) left it the same (run 12s); the
+trim now brings the timing up to date before each reading.
+
+The ECO stage ended with setup +43.4 ps at SS (run 11: +23.6 ps) and hold
++1.1 ps at FF, after four rounds of RVT swaps and six capture clock buffers
+to SLVT.
