@@ -28,9 +28,9 @@ routed ECO stage stopped at zero, and boundary skew, an own check, misses its
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array +23.1 ps in run 10b sign-off, +23.6 ps flat in run 11 (sign-off passes setup in run 11) | pe_tile-11 (`b6fbc4c`); pea_array-10b (`1883a4e`); `make flat-timing` in pea_array-11 (`b6fbc4c`) |
-| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array +0.076 ps (run 10b); run 11 misses by 0.77 ps on 3 input-port paths | pe_tile-11; pea_array-10b and pea_array-11 sign-off |
+| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array +0.076 ps (run 10b); run 11 misses by 0.77 ps on 3 input-port paths; +1.03 ps on run 11's database with the corrected ECO budgets (11d, `--only slack`) | pe_tile-11; pea_array-10b, pea_array-11 and 11d sign-off |
 | Flat timing across the hierarchy | slack >= 0 | run 11: setup +23.6 ps SS, hold -1.0 ps FF on 4 endpoints (func), one of them across a tile boundary; run 10b passes | `make flat-timing` on pea_array-11 and 10b |
-| Registers across tile boundaries | within 30 ps | worst 62.5 ps SS (378 of 4,248 pairs over), 53.3 ps FF (156 over), missed; no tile-to-tile pair over (14.8 ps) | `make boundary-skew` on pea_array-11 |
+| Registers across tile boundaries | within 30 ps | worst 61.4 ps SS (276 of 4,248 pairs over), 52.1 ps FF (132 over), missed; no tile-to-tile pair over (14.8 ps); run 11: 62.5 / 53.3 ps | `make boundary-skew` on pea_array-12 (`7015c45`) and 11 (`b6fbc4c`) |
 | Tile pins plus insertion against the top's mean | within 30 ps | -1.4 to +8.6 ps SS, -9.7 to -1.0 ps TT, -13.2 to -5.4 ps FF (run 10: -9.4 to +30.5 ps SS) | `make top-tile-offsets` on pea_array-11 |
 | Tile latency, every instance, both modes | <= 9 cycles | 9 | `pea_array_tb:latency`, `pe_tile_tb` |
 | Context latency, every instance | <= 6 cycles | 4 | `pea_array_tb:latency` |
@@ -138,8 +138,11 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   stage gave its path search a slack bound of `1e-12` where the library's unit
   is the picosecond, so its rounds stopped at +0.0 ps. With the bound corrected
   (`ddd6bd2`, run 11c) the stage ends at +1.1 ps but sign-off still misses by
-  0.77 ps: the stage times the input ports with global route's budgets, while
-  sign-off recomputes them from the routed tree. Setup (+23.6 ps), IR drop
+  0.77 ps. The cause is the stage's two loaded corners: its port budgets refer
+  to another register than sign-off's, which loads one corner a session. The
+  stage now reads the SDC with the budgets of the corner that it judges; on
+  run 11's routed database (run 11d) sign-off's hold at FF is then +1.03 ps,
+  and the pending hold row is gone. Setup (+23.6 ps), IR drop
   (1.58%), clocks, routing, DRC and LVS pass; `levels` fails on the tile's
   report of the same build, and the two flat release faults cannot pass while
   flat timing and boundary skew fail (`runs/pea_array-signoff-11.txt`, SIGNOFF
@@ -152,14 +155,21 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   corner. Boundary skew still fails (62.5 ps SS, 53.3 ps FF). Its pairs over
   30 ps are between the top's own gated registers and the tiles: column 3's
   distribution registers run early at SS, and the row FIFOs' control registers
-  run late. The new boundary-leaf step balances on the placement estimate,
-  which the routed gated leaves miss by tens of picoseconds.
+  run late. The boundary-leaf step balanced on the flow's placement estimate,
+  which misses long clock nets on M6 and M7 (sd 11.5 ps, up to 42.5 ps
+  against the extraction). Run 12 (`runs/pea_array-12-boundary-leaves.rst`,
+  run 11's placement from the tree stage) judges the leaves at M7's
+  resistance against each tile port's own latency: 61.4 ps SS (276 pairs
+  over), 52.1 ps FF (132 over). Column 3 came nearer; the FIFO control
+  registers and row 2's entries stay late. A routed restructuring of the clock
+  stopped in incremental detailed routing (DRT-1231, whole-die reroute), and
+  the routed swaps of run 12 read stale arrivals (corrected since, not yet
+  run through a flow).
 - Hand-off views of both levels are committed under `views/` and confirmed by
   sign-off's `rebuilt` check (the top's against run 11's build with `--only
   rebuilt`); `make views` compares the top's views with flat timing and passes
   on run 10b's build.
-- Known weaknesses: the ECO stage's input-port budgets above; the boundary-leaf summary line
-  prints 0.0 ps, since it reads arrivals without a timing update; the row 3
+- Known weaknesses: the row 3
   context nets' last repeater sits beside row 1, so four tile pins see edges
   over 250 ps at SS (267.7 ps worst); the ECO stage's delay-cell round with
   incremental routing is off; the top's sign-off run needs about 15 GB, so two
