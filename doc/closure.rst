@@ -256,8 +256,13 @@ swap where the exact extracted timing brings the leaf nearer its window and
 setup at SS keeps 5 ps. A swap keeps footprint and pins, so no wire changes.
 In run pea_array-12 the trim swapped nothing: it read the arrival after each
 swap from a search that the swap had not brought up to date, so every trial
-showed no shift. It now updates the timing before each reading; that version
-has not yet run to the end of a flow.
+showed no shift. It now updates the timing before each reading. On run 12's
+routed database (run pea_array-12s, ECO stage only) it swapped 91 clock cells,
+row 2's FIFO entry gates and their root buffers to SLVT among them, and its
+flat session left 3 pairs over 30 ps at SS (51.3 ps) and 20 at FF (48.6 ps):
+row 2's ``near_full``, behind a delay buffer of the tree stage, and
+``u_flow.tile_stall``. The hold rounds after it took setup at SS to +4.7 ps in
+the stage. That version has not yet run to a final database.
 
 A first step that adds delay buffers and feeds leaves from further up, and
 then routes the changed nets again, was tried on run 11's routed database (run

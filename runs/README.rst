@@ -341,3 +341,12 @@ Records of the runs that decided something are beside this file.
      - detailed route 0 violations
      - not read
      - boundary skew 61.4 ps SS (276 pairs over 30 ps), 52.1 ps FF (132 over): column 3's distribution registers nearer, the FIFO control registers and row 2's entries still late; the swaps read stale arrivals and swapped nothing; record ``pea_array-12-boundary-leaves.rst``
+   * - pea_array-12s
+     - run 12's routed database through the ECO stage at ``d2ffc61`` (trim swaps with updated timing); stopped after the stage
+     - +4.7 (ECO stage, after the hold rounds; +49.9 after the trim)
+     - 0
+     - +1.1 (ECO stage)
+     - not rerouted
+     - not run
+     - not read
+     - 91 clock cells swapped; boundary skew in the stage's flat session 51.3 ps SS with 3 pairs over 30 ps, 48.6 ps FF with 20 over (routed before the trim: 275 and 130); left over: row 2's ``near_full`` and ``u_flow.tile_stall``; record ``pea_array-12-boundary-leaves.rst``

@@ -138,3 +138,38 @@ trim now brings the timing up to date before each reading.
 The ECO stage ended with setup +43.4 ps at SS (run 11: +23.6 ps) and hold
 +1.1 ps at FF, after four rounds of RVT swaps and six capture clock buffers
 to SLVT.
+
+Flat timing and sign-off on run 12
+----------------------------------
+
+``make flat-timing`` on run 12's final database: setup +43.4 ps at SS (func),
+hold -2.1 ps at FF on one endpoint in both modes, across a tile boundary
+(``g_column3.u_tile_r2_c3/res_out_valid`` into ``g_row[2].u_out.write_pointer[0]``,
+whose clock is one of the late FIFO control leaves). The input-port misses of
+run 11's flat run are gone. ``signoff run --only slack`` was started on run 12
+and had not finished when this record was written.
+
+The routed trim with updated timing (run 12s)
+---------------------------------------------
+
+Run 12's routed database through the ECO stage again, with the trim reading
+updated timing after each swap (commit ``d2ffc61``). The stage's flat session
+on the extracted routed database (the session of ``make boundary-skew``, not
+yet on a final database)::
+
+    flat boundary skew (routed) at SS: worst 61.4 ps, 275 of 4248 pairs over 30 ps
+    flat boundary skew (routed) at FF: worst 52.1 ps, 130 of 4248 pairs over 30 ps
+    step 2: 60 clock gates and leaves outside the aim, 91 cells swapped
+    flat boundary skew (step2) at SS: worst 51.3 ps, 3 of 4248 pairs over 30 ps
+    flat boundary skew (step2) at FF: worst 48.6 ps, 20 of 4248 pairs over 30 ps
+
+Row 2's FIFO entry gates went from RVT to SLVT with the buffer after them
+(-18.5 ps at SS, -5.8 ps at FF), column 3's gate took an RVT feed buffer and
+root buffer (+18.3 / +6.2 ps). What stays over 30 ps: ``g_row[2].u_out.near_full``
+against the tile's valid bit (51.3 ps at SS, 48.6 ps at FF; its leaf hangs
+behind a BUFx2 delay buffer that the tree stage added) and ``u_flow.tile_stall``
+against the tiles' ``stall_q`` (31.4 ps at SS, up to 39.2 ps at FF).
+
+The hold rounds after the trim took setup at SS from +49.9 ps to +4.7 ps in
+the stage (hold at FF +1.1 ps); the path was not read. The run stopped at the
+end of the ECO stage: no final database, GDS or sign-off run.

@@ -163,8 +163,11 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   over), 52.1 ps FF (132 over). Column 3 came nearer; the FIFO control
   registers and row 2's entries stay late. A routed restructuring of the clock
   stopped in incremental detailed routing (DRT-1231, whole-die reroute), and
-  the routed swaps of run 12 read stale arrivals (corrected since, not yet
-  run through a flow).
+  the routed swaps of run 12 read stale arrivals. Corrected, on run 12's
+  routed database (run 12s, ECO stage only), they swapped 91 clock cells and
+  left 3 pairs over 30 ps at SS (51.3 ps) and 20 at FF (48.6 ps), row 2's
+  `near_full` and `u_flow.tile_stall`; setup at SS then stood at +4.7 ps in
+  the stage. That version has not run to a final database or sign-off.
 - Hand-off views of both levels are committed under `views/` and confirmed by
   sign-off's `rebuilt` check (the top's against run 11's build with `--only
   rebuilt`); `make views` compares the top's views with flat timing and passes
