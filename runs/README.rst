@@ -334,13 +334,13 @@ Records of the runs that decided something are beside this file.
      - the step chose 2 delay buffers at column 3's clock gate and fed 14 row 2 FIFO entry gates from one level up; the incremental detailed route took the whole die (21 GB, about 20 minutes an iteration), then stopped with DRT-1231 on an untouched scan pin and began a full route; the step is off since (record ``pea_array-12-boundary-leaves.rst``)
    * - pea_array-12
      - run 11's placed top from the tree stage to GDS at ``7015c45`` (boundary step at M7 against each tile port's latency, routed trim by swaps)
-     - +43.4 (ECO stage)
+     - +43.4 (ECO stage); +43.4 (sign-off ``--only slack``)
      - 0
-     - +1.1 (ECO stage)
+     - +1.1 (ECO stage); +1.05 (sign-off ``--only slack``, passes)
      - 0 (global route)
      - detailed route 0 violations
      - not read
-     - boundary skew 61.4 ps SS (276 pairs over 30 ps), 52.1 ps FF (132 over): column 3's distribution registers nearer, the FIFO control registers and row 2's entries still late; the swaps read stale arrivals and swapped nothing; record ``pea_array-12-boundary-leaves.rst``
+     - boundary skew 61.4 ps SS (276 pairs over 30 ps), 52.1 ps FF (132 over): column 3's distribution registers nearer, the FIFO control registers and row 2's entries still late; the swaps read stale arrivals and swapped nothing; flat timing hold -2.1 ps on one tile-to-FIFO endpoint; record ``pea_array-12-boundary-leaves.rst``
    * - pea_array-12s
      - run 12's routed database through the ECO stage at ``d2ffc61`` (trim swaps with updated timing); stopped after the stage
      - +4.7 (ECO stage, after the hold rounds; +49.9 after the trim)
