@@ -176,5 +176,11 @@ behind a BUFx2 delay buffer that the tree stage added) and ``u_flow.tile_stall``
 against the tiles' ``stall_q`` (31.4 ps at SS, up to 39.2 ps at FF).
 
 The hold rounds after the trim took setup at SS from +49.9 ps to +4.7 ps in
-the stage (hold at FF +1.1 ps); the path was not read. The run stopped at the
+the stage (hold at FF +1.1 ps). Read afterwards on the stage's database with
+both corners loaded (+6.9 ps there), the worst path is ``row_out_ready[0]``
+into ``g_row[0].u_out.row_out_data[26]``, run 11's worst setup path too: its
+input budget counts from the register nearest the mean arrival, now
+``u_dist.g_column[1].column_data[28]``, behind column 1's clock gate, which the
+trim swapped to LVT. The trim moves the reference of the port budgets as well
+as the leaves, and does not yet weigh that. The run stopped at the
 end of the ECO stage: no final database, GDS or sign-off run.
