@@ -545,6 +545,36 @@ proc ::trim_structure {flat} {
     return [list $added_all $nets]
 }
 
+# The clock cells above the registers that the port budgets refer to (at_mean_arrival,
+# with each corner's budgets), which the swaps leave alone: a swap there moves every
+# port budget of the clock at once. In run pea_array-12s the swaps made column 1's
+# clock gate LVT, above the slow corner's reference register, and the hold rounds
+# then slowed input-port paths by 45 ps at SS. The slow corner's budgets stay
+# loaded afterwards, since the swaps judge setup at SS.
+proc ::trim_reference_cells {} {
+    set block [ord::get_db_block]
+    set fixed {}
+    foreach corner {fast slow} {
+        array unset ::clock_arrival::chosen
+        ::eco_budgets $corner
+        foreach key [array names ::clock_arrival::chosen clk_core,*] {
+            set inst [sta::sta_to_db_inst [$::clock_arrival::chosen($key) instance]]
+            puts $::eco_report "  port budgets of the $corner corner refer to [$inst getName]"
+            set net [[$inst findITerm CLK] getNet]
+            while {$net ne "NULL" && ![llength [$net getBTerms]] && [$net getFirstOutput] ne "NULL"} {
+                set above [[$net getFirstOutput] getInst]
+                if {![regexp {^(BUF|INV|HB|ICG)} [[$above getMaster] getName]]} break
+                dict set fixed [$above getName] 1
+                set net [[::trim_input $above] getNet]
+            }
+        }
+    }
+    if {![dict size $fixed]} {
+        error "clock_trim: no reference register of the port budgets found"
+    }
+    return $fixed
+}
+
 # the twins of a buffer that keep its footprint, by name suffix
 proc ::trim_twins {inst} {
     set name [[$inst getMaster] getName]
@@ -568,6 +598,7 @@ proc ::trim_swap_node {candidates probe window registers} {
     lassign [::trim_setup_sides $registers] launch_setup capture_setup
     set changes {}
     foreach inst $candidates {
+        if {[dict exists $::trim_fixed [$inst getName]]} continue
         set original [[$inst getMaster] getName]
         set keep ""
         foreach twin [::trim_twins $inst] {
@@ -602,6 +633,8 @@ proc ::trim_swap_node {candidates probe window registers} {
 # (the gate, the buffer after it and the chain that feeds it alone), then each leaf
 proc ::trim_swaps {flat} {
     set block [ord::get_db_block]
+    set ::trim_fixed [::trim_reference_cells]
+    puts $::eco_report "  [dict size $::trim_fixed] clock cells above those registers are left as they are"
     set leaves [::trim_leaves $flat]
     set swapped 0
     set judged 0

@@ -250,11 +250,20 @@ proc ::replace_held {inst cell} {
     $inst setDoNotTouch $held
 }
 
+# setup kept at SS by the hold rounds, in ps
+set ::eco_setup_keep_ps 5.0
+# each swapped cell's master before its first swap to RVT, by instance name
+set ::eco_rvt_from {}
+# cells that the hold rounds put back for setup, not swapped again
+set ::eco_rvt_refused {}
 proc ::swap_to_rvt {insts} {
     set swapped 0
     foreach inst $insts {
         set twin [::rvt_twin $inst]
         if {$twin eq ""} continue
+        if {![dict exists $::eco_rvt_from [$inst getName]]} {
+            dict set ::eco_rvt_from [$inst getName] [[$inst getMaster] getName]
+        }
         replace_cell [get_cells [$inst getName]] $twin
         incr swapped
     }
@@ -349,6 +358,7 @@ proc ::eco_hold_rounds {label} {
                 if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
                 set output [$inst findITerm Y]
                 if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+                if {[dict exists $::eco_rvt_refused [$inst getName]]} continue
                 if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [::rvt_twin $inst] ne ""} {
                     dict set insts [$inst getName] $inst
                     incr buffers
@@ -367,7 +377,8 @@ proc ::eco_hold_rounds {label} {
                         break
                     }
                 }
-                if {$launch ne "" && [::rvt_twin $launch] ne "" && ![string match *_R [[$launch getMaster] getName]]} {
+                if {$launch ne "" && [::rvt_twin $launch] ne "" && ![string match *_R [[$launch getMaster] getName]]
+                    && ![dict exists $::eco_rvt_refused [$launch getName]]} {
                     dict set insts [$launch getName] $launch
                 } elseif {[$capture findITerm CLK] ne "NULL"} {
                     foreach buffer [::capture_clock_buffers $capture] {
@@ -379,13 +390,41 @@ proc ::eco_hold_rounds {label} {
             }
         }
         set swapped [::swap_to_rvt [dict values $insts]]
+        # Setup at SS is judged again with the slow corner's port budgets. In run
+        # pea_array-12s the rounds took an input-port path from +49.9 to +4.7 ps
+        # unseen, since each round reads the fast corner's budgets. A swap on a path
+        # left within the setup keep at SS is put back.
+        if {$swapped} {
+            ::eco_budgets slow
+            set returned 0
+            foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -slack_max $::eco_setup_keep_ps] {
+                foreach pin [[$end path] pins] {
+                    set inst [sta::sta_to_db_inst [$pin instance]]
+                    if {$inst eq "NULL"} continue
+                    set name [$inst getName]
+                    if {![dict exists $insts $name]} continue
+                    set master [[$inst getMaster] getName]
+                    if {![string match *_R $master]} continue
+                    set original [dict get $::eco_rvt_from $name]
+                    ::replace_held $inst [lindex [get_lib_cells */$original] 0]
+                    dict unset insts $name
+                    dict set ::eco_rvt_refused $name 1
+                    incr returned
+                }
+            }
+            ::eco_budgets fast
+            if {$returned} {
+                puts $::eco_report "  $returned buffers put back, their paths within $::eco_setup_keep_ps ps of setup at SS"
+                incr swapped -$returned
+            }
+        }
         if {[info exists clock_insts]} {
             set clock_swapped [::swap_to_slvt [dict values $clock_insts]]
             unset clock_insts
             ::eco_budgets slow
             set setup_after [sta::worst_slack -corner slow -max]
             ::eco_budgets fast
-            if {$setup_after < 0} {
+            if {$setup_after < $::eco_setup_keep_ps * 1e-12} {
                 foreach pair $clock_swapped {
                     lassign $pair inst master
                     ::replace_held $inst [lindex [get_lib_cells */$master] 0]
