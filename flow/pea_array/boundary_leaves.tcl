@@ -185,25 +185,83 @@ dict for {register partners} $boundary {
 }
 puts "boundary registers [dict size $boundary_targets] on [dict size $boundary_leaves] leaves"
 
+# every boundary register against its own target; returns the count over 15 ps at the worse corner
+proc ::boundary_report {boundary_leaves boundary_targets label} {
+    sta::worst_slack_cmd max
+    set worst_over 0
+    foreach corner {slow fast} {
+        set worst 0.0
+        set over 0
+        set measured 0
+        dict for {leaf_net registers} $boundary_leaves {
+            foreach register $registers {
+                set arrival [::boundary_pin_arrival $register/CLK]
+                if {$arrival eq ""} continue
+                incr measured
+                set offset [expr {[dict get $arrival $corner] - [dict get $boundary_targets $register $corner]}]
+                set worst [expr {max($worst, abs($offset))}]
+                if {abs($offset) > 15e-12} {
+                    incr over
+                }
+            }
+        }
+        puts [format "%s: %d registers measured, worst %.1f ps from its tiles at %s, %d over 15 ps" \
+            $label $measured [expr {$worst * 1e12}] $corner $over]
+        set worst_over [expr {max($worst_over, $over)}]
+    }
+    return $worst_over
+}
+
+# The leaves are judged in passes. A feed loads the buffer that it hangs from,
+# and so slows every leaf below it, some of them judged before: in run
+# pea_array-12 the one pass left row 2's near_full register 45 ps late on this
+# same estimate (a delay buffer chosen for it, then its feeding buffers
+# loaded by later feeds), and routed it was 51 ps late. Each later pass
+# judges again every leaf still outside the threshold, from the state that
+# the passes before left: a leaf's own delay chain is taken out first and
+# its count chosen again, zero included.
+set ::boundary_passes 3
 set boundary_added {}
 set ::boundary_chains {}
+set ::boundary_leaf_chain {}
 set boundary_count 0
 set boundary_moved 0
+for {set pass 1} {$pass <= $::boundary_passes} {incr pass} {
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set pass_moved 0
 dict for {leaf_net registers} $boundary_leaves {
     set net [$block findNet $leaf_net]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set leaf [$driver getInst]
     if {![string match BUF* [[$leaf getMaster] getName]]} {
-        puts "boundary leaf $leaf_net: driven by [[$leaf getMaster] getName], left as it is"
+        if {$pass == 1} {
+            puts "boundary leaf $leaf_net: driven by [[$leaf getMaster] getName], left as it is"
+        }
         continue
     }
     set before [::boundary_leaf_offsets $registers $boundary_targets]
     set worse [::boundary_worse $before]
     if {abs($worse) <= $::boundary_threshold} continue
+    # a chain from an earlier pass is taken out, and kept as the choice to beat
+    set current {}
+    if {[dict exists $::boundary_leaf_chain $leaf_net]} {
+        lassign [dict get $::boundary_leaf_chain $leaf_net] chain_feed chain_names
+        set current [list $worse delay [llength $chain_names]]
+        set boundary_added [lmap name $boundary_added {if {$name in $chain_names} continue; set name}]
+        ::port_leaf_undo $leaf $chain_feed [lmap name $chain_names {$block findInst $name}]
+        dict unset ::boundary_leaf_chain $leaf_net
+        estimate_parasitics -placement
+        set before [::boundary_leaf_offsets $registers $boundary_targets]
+        set worse [::boundary_worse $before]
+    }
     set old_net [[$leaf findITerm A] getNet]
     # {worse offset, kind, level or count}
     set best [list $worse none 0]
+    if {[llength $current] && abs([lindex $current 0]) < abs($worse)} {
+        set best $current
+    }
     if {$worse > 0} {
         set level 0
         foreach source [::port_leaf_ancestors $leaf] {
@@ -218,17 +276,32 @@ dict for {leaf_net registers} $boundary_leaves {
             }
             if {$trial < 0} break
         }
+        if {[llength $current] && [lindex $current 2] > 1} {
+            # a shorter chain than before
+            set count [expr {[lindex $current 2] - 1}]
+            set added [::boundary_delay_chain $leaf $count b$boundary_count]
+            estimate_parasitics -placement
+            set trial [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]]
+            ::port_leaf_undo $leaf $old_net $added
+            if {abs($trial) < abs([lindex $best 0])} {
+                set best [list $trial delay $count]
+            }
+        }
     } else {
         # one buffer first, then the count that its delay suggests and its neighbours
-        # Most early leaves are the FIFO entries' gated leaves, alike in driver and offset, so a chain found for
-        # one is reused for the next leaf of the same kind without trials.
+        # Most early leaves are the FIFO entries' gated leaves, alike in driver and offset, so in the first
+        # pass a chain found for one is reused for the next leaf of the same kind without trials.
         set kind_key [list [[$leaf getMaster] getName] [expr {round([lindex $before 0] / 4e-12)}] \
             [expr {round([lindex $before 1] / 4e-12)}]]
-        if {[dict exists $::boundary_chains $kind_key]} {
+        set queue 1
+        if {$pass == 1 && [dict exists $::boundary_chains $kind_key]} {
             set best [list [dict get $::boundary_chains $kind_key after] delay [dict get $::boundary_chains $kind_key count]]
+            set queue {}
+        }
+        if {[llength $current]} {
+            lappend queue [expr {[lindex $current 2] - 1}] [expr {[lindex $current 2] + 1}]
         }
         set tried {}
-        set queue [expr {[lindex $best 1] eq "delay" ? "" : 1}]
         while {[llength $queue]} {
             set count [lindex $queue 0]
             set queue [lrange $queue 1 end]
@@ -255,47 +328,41 @@ dict for {leaf_net registers} $boundary_leaves {
     lassign $best after kind amount
     if {$kind eq "feed"} {
         set source [lindex [::port_leaf_ancestors $leaf] [expr {$amount - 1}]]
-        lappend boundary_added {*}[::port_leaf_feed $leaf $source b$boundary_count]
+        lappend boundary_added {*}[lmap inst [::port_leaf_feed $leaf $source b$boundary_count] {$inst getName}]
         ::port_leaf_prune $old_net
-        incr boundary_moved
+        incr pass_moved
     } elseif {$kind eq "delay"} {
-        lappend boundary_added {*}[::boundary_delay_chain $leaf $amount b$boundary_count]
-        incr boundary_moved
-        if {![dict exists $::boundary_chains $kind_key]} {
+        set added [::boundary_delay_chain $leaf $amount b$boundary_count]
+        lappend boundary_added {*}[lmap inst $added {$inst getName}]
+        dict set ::boundary_leaf_chain $leaf_net [list $old_net [lmap inst $added {$inst getName}]]
+        if {!([llength $current] && $amount == [lindex $current 2])} {
+            incr pass_moved
+        }
+        if {$pass == 1 && ![dict exists $::boundary_chains $kind_key]} {
             dict set ::boundary_chains $kind_key [dict create count $amount after $after]
         }
+    } elseif {[llength $current]} {
+        incr pass_moved
     }
     incr boundary_count
-    puts [format "boundary leaf %s (%d registers): %+.1f / %+.1f ps at SS / FF, %s %d, worse corner now %+.1f ps" \
-        $leaf_net [llength $registers] [expr {[lindex $before 0] * 1e12}] [expr {[lindex $before 1] * 1e12}] \
+    puts [format "boundary leaf %s (%d registers, pass %d): %+.1f / %+.1f ps at SS / FF%s, %s %d, worse corner now %+.1f ps" \
+        $leaf_net [llength $registers] $pass [expr {[lindex $before 0] * 1e12}] [expr {[lindex $before 1] * 1e12}] \
+        [expr {[llength $current] ? " without its [lindex $current 2] delay buffers" : ""}] \
         $kind $amount [expr {$after * 1e12}]]
 }
+incr boundary_moved $pass_moved
 estimate_parasitics -placement
-
-# every boundary register against its own target, after the moves
-sta::worst_slack_cmd max
-foreach corner {slow fast} {
-    set worst 0.0
-    set over 0
-    set measured 0
-    dict for {leaf_net registers} $boundary_leaves {
-        foreach register $registers {
-            set arrival [::boundary_pin_arrival $register/CLK]
-            if {$arrival eq ""} continue
-            incr measured
-            set offset [expr {[dict get $arrival $corner] - [dict get $boundary_targets $register $corner]}]
-            set worst [expr {max($worst, abs($offset))}]
-            if {abs($offset) > 15e-12} {
-                incr over
-            }
-        }
-    }
-    puts [format "boundary leaves moved: %d of %d judged; %d registers measured, worst %.1f ps from its tiles at %s, %d over 15 ps" \
-        $boundary_moved $boundary_count $measured [expr {$worst * 1e12}] $corner $over]
+::boundary_report $boundary_leaves $boundary_targets "boundary leaves, pass $pass: $pass_moved leaves changed"
+if {!$pass_moved} break
 }
+puts "boundary leaves: $boundary_moved changes in $boundary_count judgements"
 global_connect
-foreach inst $boundary_added {
-    $inst setDoNotTouch 1
+# (by name, since a later feed can remove a feed chain of an earlier pass)
+foreach name $boundary_added {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
 }
 # the flow's own estimate again for what follows
 source $::env(LAYER_PARASITICS_FILE)
