@@ -350,3 +350,12 @@ Records of the runs that decided something are beside this file.
      - not run
      - not read
      - 91 clock cells swapped; boundary skew in the stage's flat session 51.3 ps SS with 3 pairs over 30 ps, 48.6 ps FF with 20 over (routed before the trim: 275 and 130); left over: row 2's ``near_full`` and ``u_flow.tile_stall``; record ``pea_array-12-boundary-leaves.rst``
+   * - pea_array-12v
+     - run 12's routed database through the ECO stage at ``11e83dc`` (hold rounds keep 5 ps of setup at SS under the slow corner's budgets; trim leaves the budgets' reference clock paths alone); stopped after the stage
+     - +45.1 (ECO stage, after the hold rounds)
+     - 0
+     - +1.1 (ECO stage)
+     - not rerouted
+     - not run
+     - not read
+     - same 91 swaps and boundary skew as run 12s; 4 RVT swaps put back for setup; record ``pea_array-12-boundary-leaves.rst``

@@ -184,3 +184,30 @@ input budget counts from the register nearest the mean arrival, now
 trim swapped to LVT. The trim moves the reference of the port budgets as well
 as the leaves, and does not yet weigh that. The run stopped at the
 end of the ECO stage: no final database, GDS or sign-off run.
+
+Setup kept through the hold rounds (run 12v)
+--------------------------------------------
+
+Run 12's routed database through the ECO stage of commit ``11e83dc``, in the
+same build as run 12s, stopped after the stage. Two changes: each hold round
+reads setup at SS again with the slow corner's port budgets and puts back the
+RVT swaps on paths left within 5 ps of setup, and the trim leaves alone the
+32 clock cells above the two registers that the port budgets refer to
+(``g_row[2].u_in.g_entry[1].entry[27]`` for the slow corner,
+``g_row[3].u_out.g_entry[14].entry[6]`` for the fast one). From the stage's
+report (``5_2_eco.txt``)::
+
+    step 2: 60 clock gates and leaves outside the aim, 91 cells swapped
+    flat boundary skew (step2) at SS: worst 51.3 ps, 3 of 4248 pairs over 30 ps
+    flat boundary skew (step2) at FF: worst 48.6 ps, 20 of 4248 pairs over 30 ps
+    hold round 4 (swaps): 8 endpoints within 1 ps of hold at FF, 12 buffers to RVT, worst now 0.9 ps
+      4 buffers put back, their paths within 5.0 ps of setup at SS
+    after the swaps
+      slow setup 45.1 ps, hold 21.3 ps (port budgets of the slow corner)
+      fast setup 243.9 ps, hold 1.1 ps (port budgets of the fast corner)
+
+The trim made the same 91 swaps as in run 12s, so neither reference register
+sat below a swapped cell here. Setup at SS after the hold rounds is +45.1 ps
+(run 12s: +4.7 ps), with hold at FF at +1.1 ps: the loss in run 12s came from
+RVT swaps judged only at FF. No final database, GDS or sign-off run was made
+from this stage.
