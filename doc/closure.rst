@@ -262,7 +262,14 @@ row 2's FIFO entry gates and their root buffers to SLVT among them, and its
 flat session left 3 pairs over 30 ps at SS (51.3 ps) and 20 at FF (48.6 ps):
 row 2's ``near_full``, behind a delay buffer of the tree stage, and
 ``u_flow.tile_stall``. The hold rounds after it took setup at SS to +4.7 ps in
-the stage. That version has not yet run to a final database.
+the stage: each round read the SDC with the fast corner's budgets and swapped
+buffers to RVT on hold paths at FF without looking at setup at SS. Each round
+now reads setup at SS again with the slow corner's budgets and puts back the
+swaps on any path left within 5 ps; the trim also leaves alone the clock cells
+above the two registers that the budgets refer to, since a swap there moves
+every port budget at once. On the same database (run pea_array-12v, ECO stage
+only) the stage then ended at +45.1 ps setup at SS and +1.1 ps hold at FF,
+with the same 91 swaps and 4 RVT swaps put back.
 
 A first step that adds delay buffers and feeds leaves from further up, and
 then routes the changed nets again, was tried on run 11's routed database (run

@@ -220,7 +220,12 @@ proc ::boundary_report {boundary_leaves boundary_targets label} {
 # judges again every leaf still outside the threshold, from the state that
 # the passes before left: a leaf's own delay chain is taken out first and
 # its count chosen again, zero included.
+# A later pass takes only the leaves over 15 ps: one delay buffer is about
+# 24 ps at SS and 10 ps at FF, so most leaves stay a few ps outside the first
+# pass's threshold whatever the count, and judging them again took about 25 s
+# a leaf without a change (run pea_array-13c).
 set ::boundary_passes 3
+set ::boundary_pass_threshold 15e-12
 set boundary_added {}
 set ::boundary_chains {}
 set ::boundary_leaf_chain {}
@@ -243,7 +248,7 @@ dict for {leaf_net registers} $boundary_leaves {
     }
     set before [::boundary_leaf_offsets $registers $boundary_targets]
     set worse [::boundary_worse $before]
-    if {abs($worse) <= $::boundary_threshold} continue
+    if {abs($worse) <= ($pass == 1 ? $::boundary_threshold : $::boundary_pass_threshold)} continue
     # a chain from an earlier pass is taken out, and kept as the choice to beat
     set current {}
     if {[dict exists $::boundary_leaf_chain $leaf_net]} {
