@@ -680,10 +680,76 @@ proc ::trim_swaps {flat} {
         set registers [::trim_registers_below [$block findNet $leaf_net]]
         set probe "[[lindex [dict get $record registers] 0] getName]/CLK"
         lassign [::trim_swap_node [concat [list $leaf] [::trim_chain $leaf]] $probe $window $registers] shift score changes
+        dict set leaves $leaf_net window [::trim_less $window $shift]
         incr swapped [llength $changes]
         puts $::eco_report [format "  leaf %s: %s; shift %+.1f / %+.1f ps, %.1f ps outside the aim" $leaf_net \
             [expr {[llength $changes] ? [join $changes {, }] : "no swap helps"}] \
             [expr {[dict get $shift slow] * 1e12}] [expr {[dict get $shift fast] * 1e12}] [expr {[lindex $score 0] * 1e12}]]
     }
     puts $::eco_report "  step 2: $judged clock gates and leaves outside the aim, $swapped cells swapped"
+    ::trim_shared $leaves
+}
+
+# the leaf nets below a clock cell, through buffers and clock gates
+proc ::trim_nets_below {inst} {
+    set found {}
+    set stack [list [[$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+    while {[llength $stack]} {
+        set stack [lassign $stack current]
+        if {$current eq "NULL"} continue
+        lappend found [$current getName]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set below [$iterm getInst]
+            set master [[$below getMaster] getName]
+            if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend stack [[$below findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                lappend stack [[$below findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# step 3: a leaf still outside the aim takes a swap further up, at a buffer that
+# clocks other leaves too, where every boundary leaf below that buffer has room
+# for the shift. In run pea_array-12s u_flow.tile_stall stayed 31 ps late at SS
+# and 39 ps at FF after its leaf buffer went to SLVT, and the buffers above it
+# clock 7 to 13 leaves each, which step 2 leaves alone.
+proc ::trim_shared {leaves} {
+    set block [ord::get_db_block]
+    set swapped 0
+    set judged 0
+    set tried {}
+    dict for {leaf_net record} $leaves {
+        if {[lindex [::trim_miss [dict get $leaves $leaf_net window] {slow 0.0 fast 0.0}] 0] <= 0.0} continue
+        set leaf [::trim_leaf_buffer [$block findNet $leaf_net]]
+        if {$leaf eq ""} continue
+        incr judged
+        set chain [::trim_chain $leaf]
+        set changes {}
+        foreach above [::trim_ancestors $leaf 8] {
+            if {$above in $chain || [dict exists $tried [$above getName]]} continue
+            dict set tried [$above getName] 1
+            if {[dict exists $::trim_fixed [$above getName]]} continue
+            set below [lmap net [::trim_nets_below $above] {if {![dict exists $leaves $net]} continue; set net}]
+            set window [::trim_intersect [lmap net $below {dict get $leaves $net window}]]
+            if {[::trim_empty $window]} continue
+            set registers [::trim_registers_below [[$above findITerm Y] getNet]]
+            set probe "[[lindex [dict get $record registers] 0] getName]/CLK"
+            lassign [::trim_swap_node [list $above] $probe $window $registers] shift score change
+            if {![llength $change]} continue
+            incr swapped
+            lappend changes "[join $change] ([llength $below] boundary leaves below)"
+            foreach net $below {
+                dict set leaves $net window [::trim_less [dict get $leaves $net window] $shift]
+            }
+            if {[lindex [::trim_miss [dict get $leaves $leaf_net window] {slow 0.0 fast 0.0}] 0] <= 0.0} break
+        }
+        set left [lindex [::trim_miss [dict get $leaves $leaf_net window] {slow 0.0 fast 0.0}] 0]
+        puts $::eco_report [format "  leaf %s, shared buffers: %s; %.1f ps outside the aim" $leaf_net \
+            [expr {[llength $changes] ? [join $changes {, }] : "no swap helps"}] [expr {$left * 1e12}]]
+    }
+    puts $::eco_report "  step 3: $judged leaves outside the aim, $swapped shared buffers swapped"
 }
