@@ -359,3 +359,12 @@ Records of the runs that decided something are beside this file.
      - not run
      - not read
      - same 91 swaps and boundary skew as run 12s; 4 RVT swaps put back for setup; record ``pea_array-12-boundary-leaves.rst``
+   * - pea_array-12w
+     - run 12's routed database through the ECO stage at ``f303c3c`` (trim step 3: shared clock buffers); stopped after the stage
+     - +35.5 (ECO stage, after the hold rounds)
+     - 0
+     - +1.0 (ECO stage)
+     - not rerouted
+     - not run
+     - not read
+     - 6 shared buffers swapped after 91 single-leaf swaps; boundary skew in the stage's flat session 45.0 ps SS with 3 pairs over 30 ps, 46.0 ps FF with 8 over; left over: row 2's ``near_full``, ``u_flow.tile_stall`` at FF, ``u_core_reset.rst_n`` at SS; record ``pea_array-12-boundary-leaves.rst``

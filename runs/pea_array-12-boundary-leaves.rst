@@ -211,3 +211,27 @@ sat below a swapped cell here. Setup at SS after the hold rounds is +45.1 ps
 (run 12s: +4.7 ps), with hold at FF at +1.1 ps: the loss in run 12s came from
 RVT swaps judged only at FF. No final database, GDS or sign-off run was made
 from this stage.
+
+Shared clock buffers in the trim (run 12w)
+------------------------------------------
+
+Run 12's routed database through the ECO stage of commit ``f303c3c``, in the
+same build, stopped after the stage. The trim gains a third step: a leaf still
+outside the 20 ps aim after its own swaps takes a swap at a buffer further up
+that clocks other leaves too, where every boundary leaf below that buffer has
+room for the shift. From ``5_2_eco.txt``::
+
+    step 3: 37 leaves outside the aim, 6 shared buffers swapped
+    flat boundary skew (step2) at SS: worst 45.0 ps, 3 of 4248 pairs over 30 ps
+    flat boundary skew (step2) at FF: worst 46.0 ps, 8 of 4248 pairs over 30 ps
+    after the swaps
+      slow setup 35.5 ps, hold 21.3 ps (port budgets of the slow corner)
+      fast setup 241.3 ps, hold 1.0 ps (port budgets of the fast corner)
+
+``clkbuf_2_3_1_clk_core_regs`` to SLVT brought ``u_flow.tile_stall`` within
+30 ps at SS; at FF it stays 30.0 to 33.8 ps late against 8 tiles' ``stall_q``.
+Row 2's ``near_full`` stays 45.0 ps late at SS and 46.0 ps at FF: its leaf
+hangs behind a BUFx2 delay buffer that the tree stage chose, and no swap moves
+it that far. New over the limit at SS: ``u_core_reset.rst_n`` against two
+row 0 tiles' ``reset_q`` (31.5 and 30.7 ps early), below the buffers swapped
+for column 3's leaves. No final database was made from this stage.
