@@ -247,6 +247,30 @@ but the row FIFOs' control registers and row 2's FIFO entries stayed 24 to
 61 ps late at SS: the step found no feed from further up that brought their
 leaves earlier.
 
+The step judged each leaf once, in turn. A feed hangs a leaf from a buffer
+further up and so loads that buffer, which slows every leaf below it,
+including leaves judged before. Run 12's tree stage reported its own state
+after the step as 45.1 ps worst at SS (317 registers over 15 ps), and row 2's
+``near_full`` was the worst: judged 18.8 ps early, given a delay buffer, then
+made 45 ps late on the same estimate by later feeds above it. Read again on
+the tree stage's database and on the routed one (run 12), its register
+arrived 21.1 ps earlier routed than estimated and its tile pin 37.7 ps
+earlier, so the routed miss was the estimate's own. Over all of run 12's
+clock pins the routed arrival at SS was earlier than the estimate by
+33.6 ps (sd 2.9) at the 16 tile pins and by 23.8 ps (sd 5.5) at the 4,891
+top registers, the difference that the step's bias allows for.
+
+The step now judges in up to three passes: a later pass takes every leaf
+still more than 15 ps from its target, takes its own delay chain out and
+chooses the count again (none included), or feeds it from further up. On run
+12's placement (run pea_array-13c) the second pass changed 7 leaves and took
+the worst register from 45.1 to 34.1 ps at SS and from 41.4 to 28.8 ps at FF;
+the third changed none. ``near_full`` lost its delay buffer and took a feed
+(+12.1 ps left), ``u_flow.tile_stall`` took a feed (-10.5 ps). What is left
+over 15 ps is mostly row 2's FIFO entry leaves, 28 to 33 ps late behind their
+clock gates, where no feed reaches, and column 3's distribution leaves, 13 to
+16 ps early, between two counts of delay buffers (one is about 24 ps at SS).
+
 The routed ECO stage then trims what is left (``flow/pea_array/clock_trim.tcl``).
 It runs the same flat skew session as ``make boundary-skew`` on the extracted
 routed database, gives every boundary register the window of clock shift that
@@ -270,6 +294,16 @@ above the two registers that the budgets refer to, since a swap there moves
 every port budget at once. On the same database (run pea_array-12v, ECO stage
 only) the stage then ended at +45.1 ps setup at SS and +1.1 ps hold at FF,
 with the same 91 swaps and 4 RVT swaps put back.
+
+A third step of the trim takes each leaf still outside the aim and swaps a
+buffer further up that clocks other leaves too, where the windows of every
+boundary leaf below that buffer leave room for the shift. On the same database
+(run pea_array-12w) it swapped 6 such buffers: 3 pairs stayed over 30 ps at SS
+(45.0 ps, ``near_full``, and ``u_core_reset.rst_n`` against two row 0 tiles,
+31.5 ps early) and 8 at FF (46.0 ps, ``near_full`` and ``u_flow.tile_stall``).
+``u_core_reset.rst_n`` sits below four of the swapped buffers and moved
+18.6 ps earlier, outside the window that it was given: the step's check of the
+windows below a buffer did not hold there, and the cause is not yet found.
 
 A first step that adds delay buffers and feeds leaves from further up, and
 then routes the changed nets again, was tried on run 11's routed database (run
