@@ -741,7 +741,8 @@ proc ::trim_shared {leaves} {
             lassign [::trim_swap_node [list $above] $probe $window $registers] shift score change
             if {![llength $change]} continue
             incr swapped
-            lappend changes "[join $change] ([llength $below] boundary leaves below)"
+            lappend changes [format "%s (%d boundary leaves below, window %s, shift %+.1f / %+.1f ps)" [join $change] \
+                [llength $below] [::trim_window_text $window] [expr {[dict get $shift slow] * 1e12}] [expr {[dict get $shift fast] * 1e12}]]
             foreach net $below {
                 dict set leaves $net window [::trim_less [dict get $leaves $net window] $shift]
             }
