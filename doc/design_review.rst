@@ -213,8 +213,11 @@ run pea_array-09.
        SLVT. Its delay-cell round with incremental routing is off, because its
        detailed route covers the die.
      - sign-off on run pea_array-10b (SIGNOFF PASS, hold +0.076 ps; run 10 missed
-       by 1.7 ps; run 11 misses by 0.77 ps, because the ECO's slack bound was
-       given in seconds to a search that reads picoseconds, open)
+       by 1.7 ps; run 11 missed by 0.77 ps: the ECO's slack bound was given in
+       seconds to a search that reads picoseconds, and its port budgets referred
+       to another register than sign-off's); sign-off's slack check on runs
+       pea_array-11d (hold +1.03 ps) and 12 (setup +43.4 ps, hold +1.05 ps),
+       with each corner's own budgets in the ECO stage
    * - D5
      - One inverter drove the 226 um ``context_data[235]`` net (322.9 ps at SS), and
        the row 3 context nets reached 1,041.7 ps at the tile pins, which no check saw.
