@@ -737,14 +737,39 @@ proc ::trim_shared {leaves} {
             set window [::trim_intersect [lmap net $below {dict get $leaves $net window}]]
             if {[::trim_empty $window]} continue
             set registers [::trim_registers_below [[$above findITerm Y] getNet]]
-            set probe "[[lindex [dict get $record registers] 0] getName]/CLK"
+            set probe "[[lindex [dict get $leaves $leaf_net registers] 0] getName]/CLK"
+            # each boundary leaf below is read before and after, since the shift differs from leaf to leaf
+            set starts {}
+            foreach net $below {
+                dict set starts $net [::trim_arrival "[[lindex [dict get $leaves $net registers] 0] getName]/CLK"]
+            }
+            set original [[$above getMaster] getName]
             lassign [::trim_swap_node [list $above] $probe $window $registers] shift score change
             if {![llength $change]} continue
+            set shifts {}
+            set blocked {}
+            foreach net $below {
+                set now [::trim_arrival "[[lindex [dict get $leaves $net registers] 0] getName]/CLK"]
+                set own [dict create slow [expr {[dict get $now slow] - [dict get $starts $net slow]}] \
+                    fast [expr {[dict get $now fast] - [dict get $starts $net fast]}]]
+                dict set shifts $net $own
+                if {$net eq $leaf_net} continue
+                set was [lindex [::trim_miss [dict get $leaves $net window] {slow 0.0 fast 0.0}] 0]
+                set is [lindex [::trim_miss [dict get $leaves $net window] $own] 0]
+                if {$is > max($was, 0.0) + 0.5e-12} {
+                    lappend blocked $net
+                }
+            }
+            if {[llength $blocked]} {
+                ::replace_held $above [lindex [get_lib_cells */$original] 0]
+                lappend changes [format "%s put back, it took %s outside the aim" [$above getName] [join $blocked {, }]]
+                continue
+            }
             incr swapped
             lappend changes [format "%s (%d boundary leaves below, window %s, shift %+.1f / %+.1f ps)" [join $change] \
                 [llength $below] [::trim_window_text $window] [expr {[dict get $shift slow] * 1e12}] [expr {[dict get $shift fast] * 1e12}]]
             foreach net $below {
-                dict set leaves $net window [::trim_less [dict get $leaves $net window] $shift]
+                dict set leaves $net window [::trim_less [dict get $leaves $net window] [dict get $shifts $net]]
             }
             if {[lindex [::trim_miss [dict get $leaves $leaf_net window] {slow 0.0 fast 0.0}] 0] <= 0.0} break
         }
