@@ -82,7 +82,11 @@ proc ::trim_flat {tag spef} {
                 lassign [list $capture_pin [expr {$capture * 1e-12}] [expr {$launch * 1e-12}]] top arrival partner
             }
             dict set found $top $corner arrival $arrival
-            dict lappend found $top $corner.partners $partner
+            # (dict lappend takes one key only: with two it kept the last partner of each register alone,
+            # so that each window allowed for the pair nearest in skew, runs pea_array-12s to 12y)
+            set partners [expr {[dict exists $found $top $corner.partners] ? [dict get $found $top $corner.partners] : {}}]
+            lappend partners $partner
+            dict set found $top $corner.partners $partners
         }
         close $report
         if {$rows != $pairs} {
