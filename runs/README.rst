@@ -368,3 +368,21 @@ Records of the runs that decided something are beside this file.
      - not run
      - not read
      - 6 shared buffers swapped after 91 single-leaf swaps; boundary skew in the stage's flat session 45.0 ps SS with 3 pairs over 30 ps, 46.0 ps FF with 8 over; left over: row 2's ``near_full``, ``u_flow.tile_stall`` at FF, ``u_core_reset.rst_n`` at SS; record ``pea_array-12-boundary-leaves.rst``
+   * - pea_array-12z
+     - run 12's routed database through the ECO stage at ``2e29afb`` (trim windows from every partner of a register); stopped after the stage
+     - +6.7 (ECO stage, after the hold rounds)
+     - 0
+     - +1.2 (ECO stage)
+     - not rerouted
+     - not run
+     - not read
+     - 94 single-leaf and 2 shared swaps; boundary skew in the stage's flat session 45.0 ps SS with 3 pairs over 30 ps, 46.0 ps FF with 20 over; runs 12s to 12y had read one partner a register and their windows were too wide; record ``pea_array-12-boundary-leaves.rst``
+   * - pea_array-13c
+     - run 12's placement through the tree stage and global route at ``a26abff`` (boundary leaves in up to three passes); detailed route not run
+     - +30.3 (tree stage, estimated)
+     - 0
+     - -7.2 (tree stage, estimated, before global-route repair)
+     - 0 overflow
+     - not run
+     - not read
+     - at the estimate: worst boundary register 34.1 ps from its tiles at SS (run 12: 45.1), 28.8 ps at FF (41.4); 4,434 hold buffers; ``near_full`` 12.1 ps and ``tile_stall`` -10.5 ps from their targets; record ``pea_array-12-boundary-leaves.rst``

@@ -235,3 +235,64 @@ hangs behind a BUFx2 delay buffer that the tree stage chose, and no swap moves
 it that far. New over the limit at SS: ``u_core_reset.rst_n`` against two
 row 0 tiles' ``reset_q`` (31.5 and 30.7 ps early), below the buffers swapped
 for column 3's leaves. No final database was made from this stage.
+
+Windows from every partner (runs 12x to 12z)
+--------------------------------------------
+
+In run 12w the shared swaps moved ``u_core_reset.rst_n`` 18.6 ps earlier,
+outside the window that its 16 pairs allow at SS (-6.9 to +17.9 ps from the
+flat report). Run 12x (commit ``7771f69``) printed each shared swap's window,
+and run 12y (``b6d48ea``) read every boundary leaf below a shared swap before
+and after it: neither barred the swap, so the window itself was wrong. The
+trim's reading of the flat report built each register's partner list with
+``dict lappend found $top $corner.partners $partner``; ``dict lappend`` takes
+one key, so the partner went in as a new key of the register's record and
+each window held only the last partner listed, the pair nearest in skew.
+Every window of runs 12s to 12y was therefore too wide. With the list built
+properly (run 12z, commit ``2e29afb``; the same database and stage)::
+
+    step 2: 62 clock gates and leaves outside the aim, 94 cells swapped
+    step 3: 37 leaves outside the aim, 2 shared buffers swapped
+    flat boundary skew (step2) at SS: worst 45.0 ps, 3 of 4248 pairs over 30 ps
+    flat boundary skew (step2) at FF: worst 46.0 ps, 20 of 4248 pairs over 30 ps
+    after the swaps
+      slow setup 6.7 ps, hold 21.3 ps (port budgets of the slow corner)
+      fast setup 231.1 ps, hold 1.2 ps (port budgets of the fast corner)
+
+Over 30 ps: ``near_full`` of row 2 (45.0 ps at SS, 46.0 ps at FF),
+``u_flow.tile_stall`` against 14 tiles' ``stall_q`` at FF (up to 39.3 ps) and
+against 2 at SS (31.5 ps), and row 0's FIFO ``count`` bits at FF (32.3 ps).
+With the true windows no shared swap can bring ``tile_stall`` earlier without
+taking another leaf out of its own. Setup at SS fell to +6.7 ps in the hold
+rounds, above the 5 ps that they keep. The routed trim alone does not close
+boundary skew on this database; the tree stage's later passes (run
+pea_array-13c) address ``near_full`` and ``tile_stall`` before routing.
+
+Boundary leaves in passes (run 13c)
+-----------------------------------
+
+Run 12's placement (``3_place.odb``, identical to run 11's) from the tree
+stage at commit ``a26abff``, with run 11's tile. The boundary step judges its
+leaves in up to three passes; a later pass takes each leaf more than 15 ps
+from its target, takes its own delay chain out and chooses again. From the
+tree stage's log::
+
+    boundary leaves, pass 1: 164 leaves changed: 2735 registers measured, worst 45.1 ps from its tiles at slow, 317 over 15 ps
+    boundary leaves, pass 1: 164 leaves changed: 2735 registers measured, worst 41.4 ps from its tiles at fast, 283 over 15 ps
+    boundary leaves, pass 2: 7 leaves changed: 2735 registers measured, worst 34.1 ps from its tiles at slow, 292 over 15 ps
+    boundary leaves, pass 2: 7 leaves changed: 2735 registers measured, worst 28.8 ps from its tiles at fast, 275 over 15 ps
+    boundary leaves, pass 3: 0 leaves changed: 2735 registers measured, worst 34.1 ps from its tiles at slow, 292 over 15 ps
+    boundary leaf clknet_leaf_37_clk_core_regs (1 registers, pass 2): +23.4 / +30.7 ps at SS / FF without its 1 delay buffers, feed 3, worse corner now +12.1 ps
+    boundary leaf clknet_leaf_20_clk_core_regs (1 registers, pass 2): +18.2 / +22.2 ps at SS / FF, feed 2, worse corner now -10.5 ps
+    slow setup 30.333291555409453, hold 14.601264700155214
+    fast setup 255.70223818360574, hold -7.2397921280850435
+
+Pass 1 is run 12's step exactly. The second pass took ``near_full``'s leaf
+(``clknet_leaf_37``) out of its delay buffer and fed it from further up, and
+fed ``tile_stall``'s leaf, which the first pass's later feeds had made late.
+What stays over 15 ps is row 2's FIFO entry leaves, 28 to 33 ps late behind
+their clock gates, and column 3's distribution leaves, 13 to 16 ps early. The
+step took about 30 minutes for the first pass and 10 for each later one.
+Global route ended with no overflow. Detailed routing was not started: the
+release run's detailed route and sign-off needed the memory (24 GB for one
+detailed route of the top), and the session had no time for it after them.
