@@ -302,8 +302,17 @@ boundary leaf below that buffer leave room for the shift. On the same database
 (45.0 ps, ``near_full``, and ``u_core_reset.rst_n`` against two row 0 tiles,
 31.5 ps early) and 8 at FF (46.0 ps, ``near_full`` and ``u_flow.tile_stall``).
 ``u_core_reset.rst_n`` sits below four of the swapped buffers and moved
-18.6 ps earlier, outside the window that it was given: the step's check of the
-windows below a buffer did not hold there, and the cause is not yet found.
+18.6 ps earlier, outside the window that its pairs allow. The cause was in
+the trim's reading of the flat report: ``dict lappend`` with two keys kept
+only the last partner of each register, so every window allowed for the pair
+nearest in skew alone, in runs 12s to 12y. With the list built properly (run
+pea_array-12z) the trim made 94 single-leaf and 2 shared swaps and left 3 pairs
+over 30 ps at SS (45.0 ps) and 20 at FF (46.0 ps): ``near_full`` of row 2,
+``u_flow.tile_stall`` against the tiles' ``stall_q`` (up to 39.3 ps at FF) and
+row 0's FIFO ``count`` bits (32.3 ps at FF). On this database no swap that
+keeps the other leaves in their windows brings them nearer; their cure is the
+tree stage's later passes above, which run 13c has taken to global route but
+not yet through routing.
 
 A first step that adds delay buffers and feeds leaves from further up, and
 then routes the changed nets again, was tried on run 11's routed database (run
