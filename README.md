@@ -12,25 +12,25 @@ It is implemented on ASAP7 with OpenROAD-flow-scripts.
 
 ![pea_array routed, run 11, M2 to M7](runs/pictures/pea_array-routed.png)
 
-Run 11 is the release run: one `make signoff` from an empty build in a clean
-clone at commit `b6fbc4c`, with `--release` on both sign-off runs
-(`runs/pea_array-11-release-run.rst`). The tile `pe_tile` gives **SIGNOFF
-PASS** under `--release` (`runs/pe_tile-signoff-11-release.txt`, entry text of
-one fault corrected at `f906e25`). The top `pea_array` is not signed off in
-run 11: hold at FF misses by 0.77 ps on three input-port paths, because the
-routed ECO stage stopped at zero, and boundary skew, an own check, misses its
-30 ps. The top's last SIGNOFF PASS is run 10b's, a resumed run
-(`runs/pea_array-signoff-10b.txt`). The release notes are in
-`doc/release_notes.rst`.
+Run 13 is the latest run from an empty build: one `make signoff JOBS=10
+SIGNOFF_FLAGS=--record` in a clean clone beside the checkout at commit
+`11e83dc` (`runs/pea_array-13-signoff-run.rst`). The tile `pe_tile` gives
+**SIGNOFF PASS** with the lock compared (`runs/pe_tile-signoff-13.txt`). The
+top `pea_array` fails sign-off's `rebuilt` check, since its committed Liberty
+views were run 11's and each routed top differs; they are now run 13's. Its
+other sign-off groups, slack included, pass (the timing group's verdict is
+recorded in `runs/pea_array-13-signoff-run.rst`). Its flat timing passes in both modes;
+boundary skew, an own check, misses its 30 ps (51.3 ps at SS with 3 pairs
+over, 48.6 ps at FF with 20). The release notes are in `doc/release_notes.rst`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array +23.1 ps in run 10b sign-off, +23.6 ps flat in run 11 (sign-off passes setup in run 11) | pe_tile-11 (`b6fbc4c`); pea_array-10b (`1883a4e`); `make flat-timing` in pea_array-11 (`b6fbc4c`) |
-| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array +0.076 ps (run 10b); run 11 misses by 0.77 ps on 3 input-port paths; +1.03 ps on run 11's database with the corrected ECO budgets (11d, `--only slack`) | pe_tile-11; pea_array-10b, pea_array-11 and 11d sign-off |
-| Flat timing across the hierarchy | slack >= 0 | run 11: setup +23.6 ps SS, hold -1.0 ps FF on 4 endpoints (func), one of them across a tile boundary; run 10b passes | `make flat-timing` on pea_array-11 and 10b |
-| Registers across tile boundaries | within 30 ps | worst 61.4 ps SS (276 of 4,248 pairs over), 52.1 ps FF (132 over), missed; no tile-to-tile pair over (14.8 ps); run 11: 62.5 / 53.3 ps | `make boundary-skew` on pea_array-12 (`7015c45`) and 11 (`b6fbc4c`) |
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array: sign-off slack passes, flat +45.1 ps (func) | pe_tile-13 (`11e83dc`); pea_array-13 sign-off and `make flat-timing` (`11e83dc`) |
+| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array: sign-off slack passes, flat +0.8 ps in both modes | pe_tile-13; pea_array-13 sign-off and `make flat-timing` (`11e83dc`) |
+| Flat timing across the hierarchy | slack >= 0 | pass in both modes: setup +45.1 ps SS (func), +434.6 ps (shift); hold +0.8 ps FF on 88,759 endpoints, 3,832 across a tile boundary | `make flat-timing` on pea_array-13 (`11e83dc`) |
+| Registers across tile boundaries | within 30 ps | missed: 51.3 ps SS (3 of 4,248 pairs over), 48.6 ps FF (20 over); run 12: 61.4 / 52.1 ps before the routed trim | `make boundary-skew` on pea_array-13 (`11e83dc`) |
 | Tile pins plus insertion against the top's mean | within 30 ps | -1.4 to +8.6 ps SS, -9.7 to -1.0 ps TT, -13.2 to -5.4 ps FF (run 10: -9.4 to +30.5 ps SS) | `make top-tile-offsets` on pea_array-11 |
 | Tile latency, every instance, both modes | <= 9 cycles | 9 | `pea_array_tb:latency`, `pe_tile_tb` |
 | Context latency, every instance | <= 6 cycles | 4 | `pea_array_tb:latency` |
@@ -85,10 +85,11 @@ Verilator, Icarus Verilog and KLayout, and Python 3.
 ## Rebuilding and the hand-off views
 
 Everything is rebuilt from the committed files. In a clone whose `build/` is
-empty, `make signoff JOBS=10 SIGNOFF_FLAGS="--record --release"` builds the
+empty, `make signoff JOBS=10 SIGNOFF_FLAGS=--record` (or `--release` for a release
+run; `signoff` refuses the two together) builds the
 tile from its RTL to GDS, writes its flow and hand-off views, runs `signoff` and
 the own checks on it, then builds the top on the tile's views and does the same.
-It takes about four and a half hours on 15 cores and needs about 25 GB of memory
+It takes about five and a half hours on 15 cores (run 13: about 5 h 50 min) and needs about 25 GB of memory
 at the top's detailed route and 16 GB in the top's sign-off run. A release run
 needs the clone to sit beside the specification's lock folder, so that
 `signoff` can compare the locked limits.
@@ -124,6 +125,21 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
 
 ## Status
 
+- Run 13 (`runs/pea_array-13-signoff-run.rst`): one `make signoff` from an
+  empty build at `11e83dc`, lock compared. `pe_tile`: SIGNOFF PASS, 29 checks.
+  `pea_array`: the flow and tree stage repeat run 12 exactly; the ECO stage
+  keeps setup at SS under the slow corner's budgets through its hold rounds.
+  Sign-off fails `rebuilt` (the committed top views were run 11's; now
+  replaced by run 13's); its other groups, slack included, pass. `make flat-timing` passes in both modes
+  (hold +0.8 ps at FF). `make boundary-skew` fails: 3 pairs over 30 ps at SS
+  (row 2's `near_full`, 51.3 ps), 20 at FF (`near_full`, `u_flow.tile_stall`).
+- After run 13: the routed trim read one partner per register (a `dict
+  lappend` misuse), so its windows were too wide; fixed (`2e29afb`, run 12z).
+  On run 12's database the trim alone then leaves 3 pairs at SS and 20 at FF.
+  The tree stage now judges boundary leaves in up to three passes; on run 12's
+  placement (run 13c) that takes the estimate's worst register from 45.1 to
+  34.1 ps at SS and moves `near_full` and `tile_stall`. Run 13c has reached
+  global route only; neither change has been through a routed sign-off run.
 - Run 11 (`runs/pea_array-11-release-run.rst`) is the release run: `make
   signoff JOBS=10` from an empty build in a clean clone beside the checkout at
   commit `b6fbc4c`, with the lock compared and `--release` on both sign-off
