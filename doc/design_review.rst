@@ -184,10 +184,11 @@ run pea_array-09.
        and -1.6 ps at FF. The trunk's branches keep to separate lines, which
        removed run 10's 24 ps row spread (run 11: tile offsets -1.4 to +8.6 ps at
        SS). Boundary leaves are balanced to their tiles on the placement
-       estimate. Boundary skew stays over 30 ps (open: 62.5 ps at SS, 53.3 ps at
-       FF in run 11).
+       estimate, then trimmed by threshold-voltage swaps on the routed
+       database. Boundary skew stays over 30 ps (open: 51.3 ps at SS with 3
+       pairs over, 48.6 ps at FF with 20, run 13).
      - ``make top-tile-offsets`` and ``make boundary-skew`` on runs pea_array-10,
-       10b and 11
+       10b, 11 and 13
    * - D2
      - Flat timing failed input ports into port registers (-16.1 ps at FF) and read
        tile outputs into top registers 9.3 ps worse than sign-off's views.
@@ -195,8 +196,9 @@ run pea_array-09.
      - The flat check takes the port budgets from the top's own registers, as
        sign-off does. The top's repair keeps 10 ps more hold at registers fed from
        tile outputs. The correlation table is in :doc:`closure`.
-     - ``make timing-correlation``, ``make flat-timing`` on run pea_array-10b
-       (pass, no tile-boundary endpoint failing)
+     - ``make timing-correlation``, ``make flat-timing`` on runs pea_array-10b
+       and 13 (pass in both modes, no tile-boundary endpoint failing; run 13:
+       hold +0.8 ps at FF)
    * - D3
      - The tile's budgets of 600 ps in and 300 ps out let one crossing take more
        than one period.
@@ -238,4 +240,6 @@ run pea_array-09.
      - run pea_array-10 (tile SIGNOFF PASS; the top's sign-off run was ended by
        the out-of-memory killer and has no verdict), run pea_array-10b (top
        SIGNOFF PASS on a resumed run), run pea_array-11 (release run: tile
-       SIGNOFF PASS under ``--release``, top fails hold by 0.77 ps; open)
+       SIGNOFF PASS under ``--release``, top fails hold by 0.77 ps), run
+       pea_array-13 (tile SIGNOFF PASS; top 29 checks passing, ``rebuilt``
+       failing on run 11's committed views; open)

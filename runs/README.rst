@@ -377,6 +377,15 @@ Records of the runs that decided something are beside this file.
      - not run
      - not read
      - 94 single-leaf and 2 shared swaps; boundary skew in the stage's flat session 45.0 ps SS with 3 pairs over 30 ps, 46.0 ps FF with 20 over; runs 12s to 12y had read one partner a register and their windows were too wide; record ``pea_array-12-boundary-leaves.rst``
+   * - pea_array-13
+     - ``make signoff`` from an empty build at ``11e83dc`` (clean clone, lock compared); top identical to run 12 to the routed database
+     - +45.1 (sign-off), +45.1 flat
+     - 0
+     - +1.09 (sign-off), +0.8 flat, both modes
+     - 0
+     - sign-off DRC, LVS and routing pass
+     - 4019.6 (sign-off's cell area)
+     - tile SIGNOFF PASS (29); top SIGNOFF FAIL, 29 passing, ``rebuilt`` failing on run 11's committed views (``--only rebuilt`` passes with run 13's); flat timing passes; boundary skew 51.3 ps SS (3 over), 48.6 ps FF (20 over); record ``pea_array-13-signoff-run.rst``
    * - pea_array-13c
      - run 12's placement through the tree stage and global route at ``a26abff`` (boundary leaves in up to three passes); detailed route not run
      - +30.3 (tree stage, estimated)

@@ -16,10 +16,11 @@ Run 13 is the latest run from an empty build: one `make signoff JOBS=10
 SIGNOFF_FLAGS=--record` in a clean clone beside the checkout at commit
 `11e83dc` (`runs/pea_array-13-signoff-run.rst`). The tile `pe_tile` gives
 **SIGNOFF PASS** with the lock compared (`runs/pe_tile-signoff-13.txt`). The
-top `pea_array` fails sign-off's `rebuilt` check, since its committed Liberty
-views were run 11's and each routed top differs; they are now run 13's. Its
-other sign-off groups, slack included, pass (the timing group's verdict is
-recorded in `runs/pea_array-13-signoff-run.rst`). Its flat timing passes in both modes;
+top `pea_array` gives SIGNOFF FAIL with 29 checks passing and one failing,
+`rebuilt`: its committed Liberty views were run 11's, and each routed top
+differs. They are now run 13's, and `--only rebuilt` passes on run 13's build
+(`runs/pea_array-signoff-13.txt`); no full sign-off run has been made with
+them. Its flat timing passes in both modes;
 boundary skew, an own check, misses its 30 ps (51.3 ps at SS with 3 pairs
 over, 48.6 ps at FF with 20). The release notes are in `doc/release_notes.rst`.
 
@@ -27,8 +28,8 @@ over, 48.6 ps at FF with 20). The release notes are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array: sign-off slack passes, flat +45.1 ps (func) | pe_tile-13 (`11e83dc`); pea_array-13 sign-off and `make flat-timing` (`11e83dc`) |
-| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array: sign-off slack passes, flat +0.8 ps in both modes | pe_tile-13; pea_array-13 sign-off and `make flat-timing` (`11e83dc`) |
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile +90.0 ps; array +45.1 ps (sign-off), +45.1 ps flat (func) | pe_tile-13 (`11e83dc`); pea_array-13 sign-off and `make flat-timing` (`11e83dc`) |
+| Hold at FF, func and shift | slack >= 0 | tile +6.5 ps; array +1.09 ps (sign-off), +0.8 ps flat in both modes | pe_tile-13; pea_array-13 sign-off and `make flat-timing` (`11e83dc`) |
 | Flat timing across the hierarchy | slack >= 0 | pass in both modes: setup +45.1 ps SS (func), +434.6 ps (shift); hold +0.8 ps FF on 88,759 endpoints, 3,832 across a tile boundary | `make flat-timing` on pea_array-13 (`11e83dc`) |
 | Registers across tile boundaries | within 30 ps | missed: 51.3 ps SS (3 of 4,248 pairs over), 48.6 ps FF (20 over); run 12: 61.4 / 52.1 ps before the routed trim | `make boundary-skew` on pea_array-13 (`11e83dc`) |
 | Tile pins plus insertion against the top's mean | within 30 ps | -1.4 to +8.6 ps SS, -9.7 to -1.0 ps TT, -13.2 to -5.4 ps FF (run 10: -9.4 to +30.5 ps SS) | `make top-tile-offsets` on pea_array-11 |
@@ -89,7 +90,7 @@ empty, `make signoff JOBS=10 SIGNOFF_FLAGS=--record` (or `--release` for a relea
 run; `signoff` refuses the two together) builds the
 tile from its RTL to GDS, writes its flow and hand-off views, runs `signoff` and
 the own checks on it, then builds the top on the tile's views and does the same.
-It takes about five and a half hours on 15 cores (run 13: about 5 h 50 min) and needs about 25 GB of memory
+It takes about six hours on 15 cores (run 13: 6 h 6 min) and needs about 25 GB of memory
 at the top's detailed route and 16 GB in the top's sign-off run. A release run
 needs the clone to sit beside the specification's lock folder, so that
 `signoff` can compare the locked limits.
@@ -129,8 +130,9 @@ are stated in `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top
   empty build at `11e83dc`, lock compared. `pe_tile`: SIGNOFF PASS, 29 checks.
   `pea_array`: the flow and tree stage repeat run 12 exactly; the ECO stage
   keeps setup at SS under the slow corner's budgets through its hold rounds.
-  Sign-off fails `rebuilt` (the committed top views were run 11's; now
-  replaced by run 13's); its other groups, slack included, pass. `make flat-timing` passes in both modes
+  Sign-off: 29 checks pass (setup +45.1 ps, hold +1.09 ps), `rebuilt` fails
+  (the committed top views were run 11's; replaced by run 13's, and `--only
+  rebuilt` then passes). `make flat-timing` passes in both modes
   (hold +0.8 ps at FF). `make boundary-skew` fails: 3 pairs over 30 ps at SS
   (row 2's `near_full`, 51.3 ps), 20 at FF (`near_full`, `u_flow.tile_stall`).
 - After run 13: the routed trim read one partner per register (a `dict
