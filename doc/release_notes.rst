@@ -11,6 +11,16 @@ tile's or the top's flow.
 Verdicts
 --------
 
+Release 1.0 is not yet made: boundary skew, an own check, is open, and
+``signoff run --release`` admits no open item. The latest run from an empty
+build is run 13 (``make signoff JOBS=10 SIGNOFF_FLAGS=--record`` at
+``11e83dc``, ``runs/pea_array-13-signoff-run.rst``): ``pe_tile`` SIGNOFF PASS
+with 29 checks (``runs/pe_tile-signoff-13.txt``); ``pea_array`` SIGNOFF FAIL
+with 29 checks passing and ``rebuilt`` failing on run 11's committed views,
+which run 13's now replace (``runs/pea_array-signoff-13.txt``); flat timing
+passes in both modes; boundary skew 51.3 ps at SS (3 pairs over 30 ps) and
+48.6 ps at FF (20 over). The table below is run 11's.
+
 =============  ============================================  =====================================================
 Level          Verdict                                       Record
 =============  ============================================  =====================================================
