@@ -211,14 +211,14 @@ on the global-routed database with the global-route estimate, and on the routed
 database with its extraction. The miss is the estimate's (register minus tile
 pin) less the extraction's, over the 4,248 pairs of the check:
 
-=====================================  ==============  ==============
+======================================  ==============  ==============
 Estimate (run 11), miss against routed  SS mean / sd    FF mean / sd
-=====================================  ==============  ==============
+======================================  ==============  ==============
 Placement, clock wires at M5            +3.7 / 11.5 ps  +1.8 / 9.0 ps
 Placement, clock wires at M6            -6.7 / 7.2 ps   -7.3 / 5.1 ps
 Placement, clock wires at M7            -8.4 / 5.8 ps   -7.7 / 4.4 ps
 Global route                            -6.0 / 19.2 ps  -2.1 / 16.1 ps
-=====================================  ==============  ==============
+======================================  ==============  ==============
 
 The worst single miss was 42.5 ps at M5, 21.7 ps at M7 and 67.6 ps on the
 global-route estimate. Stage by stage, the placement estimate matched the
@@ -471,8 +471,8 @@ accumulate loop at 62% utilization, the fan-out of the context register and the
 stall inside the tile, the fan-out of the context and the stall to 16 tiles at
 the top, and the fixed latencies, which leave no stage free to absorb a long
 path. This section gives the worst path of each class on the signed-off tile of
-run pe_tile-10 and on the signed-off top of run pea_array-10b, which holds run
-10's tile.
+run pe_tile-10 and on the routed top of run pea_array-13f, which holds run 11's
+tile (identical to run pe_tile-10's).
 
 Setup is at SS and hold at FF, in ``func`` mode, from OpenSTA sessions with one
 corner loaded a session, the flow's SDC (``flow/pe_tile/pe_tile_func.sdc``,
@@ -480,23 +480,35 @@ corner loaded a session, the flow's SDC (``flow/pe_tile/pe_tile_func.sdc``,
 ``6_final.spef``. Three views are used:
 
 * tile: the routed tile alone;
-* top: the routed top with the tile's Liberty views, which is how sign-off
-  times it (its worst slacks, +23.1 ps setup and +0.1 ps hold, agree with
-  sign-off's +23.1 ps and +0.076 ps);
+* top: the routed top with the tile's Liberty views of the build
+  (``build/pe_tile/views``), which is how sign-off times it (its worst slacks,
+  +36.87 ps setup and +1.38 ps hold, agree within 0.01 ps with the +36.87 ps
+  and +1.385 ps of run pea_array-13e's sign-off, whose database differs from
+  run 13f's by the three cell swaps of the slew round);
 * flat: the routed top with the tile's netlist and SPEF in each of the 16
   instances.
 
-Placed figures come from each level's ``3_place.odb`` (run pe_tile-10, and run
-pea_array-10, whose placement run 10b keeps), with parasitics estimated from
-placement and ideal clocks. Sign-off's own timing reports list the five worst
-paths of each path group. In the tile, the five worst setup paths all run from
-the context pins into ``s0_ctx``, the worst being ``ctx_valid`` to
-``s0_ctx[10]`` (+90.0 ps), and the sessions give the same figure. The tile's
-second worst hold path in sign-off, +6.7 ps from ``s0_ctx[9]`` into
-``stall_q``, is a scan hop into the SI pin, which these classes leave out
-because they count data inputs only. The top's worst paths in sign-off, from
-``row_out_ready[0]`` and into the row 0 output registers, fall in none of
-these classes.
+The top and flat figures of run pea_array-13f are written by
+``flow/pea_array/risk_paths.tcl``, one view and corner a session, with the
+build folder as a parameter. ``make top-risk-paths RISK_BUILD=build`` runs its
+five sessions (top at SS and FF, placed at SS, flat at SS and FF) and writes
+the path lines, each path in full and the list of unannotated drivers to
+``build/own_checks/pea_array/risk_paths/``. The script fails on a missing
+input, a tile that is not linked and a connected driver without parasitics.
+
+Placed figures come from each level's ``3_place.odb`` (run pe_tile-10, and for
+the top the placement that runs 11 to 13f share, which gives the same placed
+figures as run pea_array-10's), with parasitics estimated from placement and
+ideal clocks. Sign-off's own timing reports list the five worst paths of each
+path group. In the tile, the five worst setup paths all run from the context
+pins into ``s0_ctx``, the worst being ``ctx_valid`` to ``s0_ctx[10]``
+(+90.0 ps), and the sessions give the same figure. The tile's second worst
+hold path in sign-off, +6.7 ps from ``s0_ctx[9]`` into ``stall_q``, is a scan
+hop into the SI pin, which these classes leave out because they count data
+inputs only. The top's worst paths in run 13e's sign-off, from
+``row_out_ready[2]`` into row 2's output registers (setup) and from
+``row_in_data[89]`` into row 2's input register ``in_data_q[25]`` (hold), fall
+in none of these classes.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -506,7 +518,7 @@ addend ``s4_acc_addend``, and the select between the sum and ``s4_acc_preset``.
 The carry from PE0's slice runs into PE1's within each pair.
 
 ==============  ======  =====================================================  ========
-View            Check   Worst path (run pe_tile-10, flat run pea_array-10b)    Slack
+View            Check   Worst path (run pe_tile-10, flat run pea_array-13f)    Slack
 ==============  ======  =====================================================  ========
 tile            setup   ``g_pair[0]`` ``s4_acc_addend[4]`` to ``s5_acc[37]``   +306.8 ps
 tile            setup   loop, ``g_pair[0]`` ``s5_acc[5]`` to ``s5_acc[37]``    +320.4 ps
@@ -520,7 +532,9 @@ tile, placed    setup   loop, ``g_pair[1]`` ``s5_acc[8]`` to ``s5_acc[36]``    +
 The worst loop path passes 13 cells (532 ps from QN to D at SS). Its capture
 register sits on another leaf of the pair's S5 gated tree than its launch
 register and is clocked 30 ps earlier. All 16 instances give the same slack in
-the flat view, since both ends of the path are inside one tile.
+the flat view of run pea_array-13f, at SS and at FF, since both ends of the
+path are inside one tile. As in the tile, the flat loop paths keep the
+figures of +320.4 ps at SS and +52.1 ps at FF.
 
 .. image:: ../runs/pictures/pe_tile-09-accumulate.png
 
@@ -544,7 +558,7 @@ for each stage and PE, and the next flop of its scan chain. The 32 bits of
 index) 66. The reset register ``reset_q`` reaches 2,443 endpoints.
 
 ==============  ======  =========================================================  ========
-View            Check   Worst path (run pe_tile-10, flat run pea_array-10b)        Slack
+View            Check   Worst path (run pe_tile-10, flat run pea_array-13f)        Slack
 ==============  ======  =========================================================  ========
 tile            setup   ``ctx_valid`` port to ``s0_ctx[10]``                       +90.0 ps
 tile            setup   ``s0_ctx[5]`` to ``g_lane[0]`` ``s1_b[13]``                +374.7 ps
@@ -556,8 +570,8 @@ tile            hold    ``stall`` port to ``stall_q``                           
 tile            hold    ``s0_ctx[2]`` to ``s1_round_en``                           +29.7 ps
 tile            hold    ``reset_q`` to ``g_lane[3]`` ``s3_product[30]``            +40.4 ps
 tile            hold    ``stall_q`` to the S6 clock gate of pair 1                 +140.7 ps
-flat            setup   ``s0_ctx`` and ``stall_q`` of the worst instances          +374.7 / +398.1 ps
-flat            hold    ``s0_ctx`` and ``stall_q`` of the worst instances          +29.7 / +139.6 ps
+flat            setup   ``s0_ctx`` and ``stall_q`` of the worst instances          +374.7 / +398.4 ps
+flat            hold    ``s0_ctx`` and ``stall_q`` of the worst instances          +29.7 / +139.5 ps
 tile, placed    setup   ``s0_ctx``, ``stall_q``, ``reset_q`` to their loads        +390.4 / +577.9 / +375.1 ps
 ==============  ======  =========================================================  ========
 
@@ -577,34 +591,41 @@ groups in the same places.
 
 No register was cloned. Each of the three registers drives its loads through a
 buffer tree built by repair, and the placed tile showed +375 ps or more
-through each of them, which the routed tile keeps above +300 ps.
+through each of them, which the routed tile keeps above +300 ps. In the flat
+view of run pea_array-13f, ``reset_q`` keeps +302.8 ps at SS and +39.2 ps at
+FF.
 
 Context and stall to the 16 tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One register each drives the stall (``u_flow.tile_stall``, 16 tile pins
-through 12 buffers), the context valid (``u_dist.context_valid``, 16 pins
-through 13 buffers) and the tiles' reset (``u_core_reset.rst_n``, 221 endpoints
-through 38 buffers), in run pea_array-10b. The context data needs no fan-out:
-each of the 512 distribution registers ``u_dist.g_column[c].column_data``
-drives one pin of one tile, but from the strip between its SRAM and row 0.
+through 14 buffers and one inverter), the context valid
+(``u_dist.context_valid``, 16 pins through 9 buffers and one inverter) and the
+tiles' reset (``u_core_reset.rst_n``, 16 tile pins and 150 other loads through
+37 buffers and one inverter), in run pea_array-13f. Besides the tile pins, the
+stall and the context valid trees each reach two loads at the top. The context
+data needs no fan-out: each of the 512 distribution registers
+``u_dist.g_column[c].column_data`` drives one pin of one tile, but from the
+strip between its SRAM and row 0.
 
 ===========  =====  =================================================================  ====================================
-View         Check  Worst path (run pea_array-10b, placed run pea_array-10)            Slack
+View         Check  Worst path (run pea_array-13f, placed run pea_array-11)            Slack
 ===========  =====  =================================================================  ====================================
-top          setup  ``column_data[105]`` of column 2 to ``u_tile_r3_c2/ctx_data[9]``   +296.7 ps
-top          setup  ``context_valid`` to ``u_tile_r3_c0/ctx_valid``                    +292.6 ps
-top          setup  ``tile_stall`` to ``u_tile_r3_c0/stall``                           +251.2 ps
-top          setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/rst_core_n``                 +247.8 ps
-top          hold   column 3 ``column_data[30]`` to ``g_column3.u_tile_r0_c3``         +53.0 ps
+top          setup  ``column_data[120]`` of column 3 to                                +291.9 ps
+                    ``g_column3.u_tile_r3_c3/ctx_data[24]``
+top          setup  ``context_valid`` to ``u_tile_r3_c0/ctx_valid``                    +257.4 ps
+top          setup  ``tile_stall`` to ``u_tile_r3_c0/stall``                           +316.4 ps
+top          setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/rst_core_n``                 +275.8 ps
+top          hold   column 3 ``column_data[30]`` to ``g_column3.u_tile_r0_c3``         +68.2 ps
                     ``ctx_data[30]``
-top          hold   ``context_valid``, ``tile_stall``, ``rst_n`` to the tiles          +84.6 / +145.6 / +141.7 ps
-flat         setup  ``column_data[105]`` of column 2 to ``u_tile_r3_c2/s0_ctx[9]``     +239.7 ps
-flat         setup  ``context_valid`` to ``u_tile_r3_c0/s0_ctx[10]``                   +255.1 ps
-flat         setup  ``tile_stall`` to ``u_tile_r3_c0/stall_q``                         +207.5 ps
-flat         setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/reset_q``                    +223.2 ps
-flat         hold   ``column_data`` to ``g_column3.u_tile_r0_c3/s0_ctx[30]``           +47.0 ps
-flat         hold   ``tile_stall`` to ``u_tile_r0_c2/stall_q``, ``rst_n`` to a tile    +147.6 / +136.5 ps
+top          hold   ``context_valid``, ``tile_stall``, ``rst_n`` to the tiles          +113.5 / +121.0 / +123.4 ps
+flat         setup  ``column_data[120]`` of column 3 to                                +226.1 ps
+                    ``g_column3.u_tile_r3_c3/s0_ctx[24]``
+flat         setup  ``context_valid`` to ``u_tile_r3_c0/s0_ctx[10]``                   +219.2 ps
+flat         setup  ``tile_stall`` to ``u_tile_r3_c0/stall_q``                         +270.8 ps
+flat         setup  ``rst_n`` to ``g_column3.u_tile_r3_c3/reset_q``                    +248.9 ps
+flat         hold   ``column_data`` to ``g_column3.u_tile_r0_c3/s0_ctx[30]``           +64.0 ps
+flat         hold   ``context_valid``, ``tile_stall``, ``rst_n`` into the tiles        +114.5 / +124.6 / +121.1 ps
 top, placed  setup  context data, valid, stall and reset to the tile pins              +386.2 / +204.7 / +279.5 / +239.2 ps
 ===========  =====  =================================================================  ====================================
 
@@ -612,42 +633,50 @@ The context data of tile row 3 no longer limits timing, but it keeps the
 slowest edges of this class. In run pea_array-09 its 128 nets were driven from
 the north strip without a repeater, up to 282 um from their pins, and reached
 a transition of 1,041.7 ps at a tile pin at SS. From run pea_array-10 the flow
-runs ``repair_design -max_wire_length 150`` after placement, and in run
-pea_array-10b every row 3 context net carries a chain of two repeaters (247 of
-the 256 are BUFx6f). The last repeater of each net is placed beside tile row
-1, in the channel below it or between its tiles (y 157.9 to 225.7 um), a
-median of 131 um and at most 154 um from its pin. No repeater sits in the
-channel above row 3. Rows 1 and 2 keep their repeaters at the north edge of
-their own row, and row 0 is driven from the strip.
+runs ``repair_design -max_wire_length 150`` after placement. In run
+pea_array-13f each row 3 context net leaves its distribution register through
+an inverter and then carries two buffers (97 nets) or three (31 nets). The
+last buffer is a BUFx6f on 121 nets and an RVT BUFx12f on 7. It is placed
+beside tile row 1 (y 158.1 to 225.9 um): 103 between its tiles, 24 in the
+channel below it and one in the channel above. It lies a median of 130.5 um
+and at most 153.3 um from its pin (Manhattan distance). None of these last
+buffers sits in the channel above row 3 (y 74.8 to 84.8 um). Each net of rows
+0 to 2 ends in an INVx1 beside its pin, 2.5 to 13.3 um away in the median.
+Those of rows 1 and 2 sit at the north edge of their own row, behind up to two
+buffers in row 1 and three to five in row 2, and those of row 0 in the strip.
 
 The last hop over the tiles of row 2 still sets a slow edge at the row 3 pins.
-Measured on run pea_array-10b at SS, the worst is 267.7 ps at
-``g_column3.u_tile_r3_c3/ctx_data[31]`` (driven by ``wire4896``). Five pins
+Measured on run pea_array-13f at SS, the worst is 263.5 ps at
+``g_column3.u_tile_r3_c3/ctx_data[31]`` (driven by ``wire4896``). Three pins
 exceed the tile's own 250 ps and none exceeds 320 ps. The median in row 3 is
-131.1 ps, against 23.2 to 44.2 ps in rows 0 to 2. At FF the worst is 248.7 ps.
-The worst signal slew that sign-off reports in the top, 303.7 ps at SS against
-320 ps, is at the input of ``wire4924``, the last repeater of
-``u_tile_r3_c2/ctx_data[15]``. The context valid, stall and test mode pins,
-which reached 323.7 ps, 280.7 ps and 407.1 ps in run 09, now stay below
-125 ps.
+113.4 ps, against 23.0 to 44.1 ps in rows 0 to 2. At FF the worst is 244.8 ps.
+The worst signal slew in the top view, 315.6 ps at SS against 320 ps, is at
+the input of ``wire4968``, the last buffer of ``u_tile_r3_c1/ctx_data[14]``,
+whose driver ``wire4969`` the slew round of the ECO stage made SLVT (321.6 ps
+in run 13e's sign-off). The context valid, stall and test mode pins, which
+reached 323.7 ps, 280.7 ps and 407.1 ps in run 09, stay below 116 ps at SS, as
+do the reset pins.
 
 The tile's Liberty view still gives ``ctx_data`` constant setup and hold
 constraints and no transition limit, so sign-off sees neither the transition
-nor its effect inside the tile. The worst row 3 path keeps +239.7 ps in the
-flat view and +296.7 ps in the Liberty view (run 09: +32.2 ps and +155.5
-ps), and it is the worst S0 path of the array.
+nor its effect inside the tile. The worst row 3 path keeps +226.1 ps in the
+flat view and +291.9 ps in the Liberty view (run 09: +32.2 ps and +155.5
+ps). The worst S0 path of the array is now the context valid, at +219.2 ps
+flat into ``u_tile_r3_c0/s0_ctx[10]``.
 
-.. image:: ../runs/pictures/pea_array-10b-context-drivers.png
+.. image:: ../runs/pictures/pea_array-13f-context-drivers.png
 
-Run pea_array-10b. Tiles are blue and the SRAMs red. The SRAM output registers
+Run pea_array-13f. Tiles are blue and the SRAMs red. The SRAM output registers
 (teal) and the column distribution registers (green) sit in the north strip.
 The drivers of the context nets at the tile pins are marked by 4 um squares,
 orange for rows 0 to 2 and black for row 3, to make them visible at this
-scale. In run pea_array-09 the row 3 drivers stood in the north strip.
+scale. Every marked driver is the same instance as in run pea_array-10b and
+lies within 3.2 um of its place there, so the picture matches run 10b's. In
+run pea_array-09 the row 3 drivers stood in the north strip.
 
 No register was cloned. The stall, context valid and reset registers keep at
-least +207.5 ps at SS in every view, and at least +84.6 ps at FF. Cloning
-would not help the row 3 context data, since each net has one load. A
+least +219.2 ps at SS in the routed views, and at least +113.5 ps at FF.
+Cloning would not help the row 3 context data, since each net has one load. A
 repeater in the channel above row 3 would shorten the last hop, but it has not
 been tried.
 
@@ -661,51 +690,58 @@ stage, and each stage must close in one cycle.
 The tile's stages at SS, from ``make stage-slack`` on the signed-off tile
 (``own_checks/pe_tile/stage_slack.txt`` of run 10's build, the table under
 Stage slack above), with the worst of the 16 instances in the flat view of run
-pea_array-10b:
+pea_array-13f:
 
 =====  =========  ==========  ===========  ==========  =====================================================
 Stage  Endpoints  Tile setup  Flat setup   Flat hold   Worst path in the tile
                   SS          SS           FF
 =====  =========  ==========  ===========  ==========  =====================================================
-S0     98         +90.0 ps    +239.7 ps    +47.0 ps    ``ctx_valid`` to ``s0_ctx[10]``
+S0     98         +90.0 ps    +219.2 ps    +64.0 ps    ``ctx_valid`` to ``s0_ctx[10]``
 S1     221        +374.7 ps   +374.7 ps    +26.4 ps    ``s0_ctx[5]`` to ``g_lane[0]`` ``s1_b[13]``
 S2     389        +132.4 ps   +132.4 ps    +11.6 ps    ``s1_b[3]`` to ``s2_alu[9]`` (lane 0)
 S3     281        +316.6 ps   +316.6 ps    +6.8 ps     ``s2_carry[4]`` to ``s3_product[30]`` (lane 0)
 S4     341        +295.9 ps   +295.9 ps    +16.4 ps    ``s3_product[1]`` (lane 2) to ``s4_acc_preset[13]`` (pair 1)
 S5     287        +306.8 ps   +306.8 ps    +10.8 ps    ``s4_acc_addend[4]`` to ``s5_acc[37]`` (pair 0)
 S6     141        +171.4 ps   +171.4 ps    +15.5 ps    ``s5_fuse`` to ``s6_result_low[5]`` (pair 0)
-S7     578        +303.2 ps   +302.5 ps    +15.9 ps    ``reset_q`` to a lane 1 register file entry
-S8     66         +346.9 ps   +346.2 ps    +16.2 ps    ``reset_q`` to ``op_out_data[31]``
+S7     578        +303.2 ps   +302.8 ps    +15.9 ps    ``reset_q`` to a lane 1 register file entry
+S8     66         +346.9 ps   +346.5 ps    +16.2 ps    ``reset_q`` to ``op_out_data[31]``
 =====  =========  ==========  ===========  ==========  =====================================================
 
-Flat hold counts data inputs only. The flat S0 setup figure is the row 3
-context path described above. It is 150 ps better than the tile's own S0
-figure, because the tile times its context pins against the 600 ps input
-budget, while flat timing sees the actual arrival.
+Flat hold counts data inputs only, and the flat endpoints are 16 times the
+tile's in every stage. The flat S0 setup figure is the context valid path into
+``u_tile_r3_c0/s0_ctx[10]``, and the row 3 context data follows at +226.1 ps.
+The flat S0 figure is 129 ps better than the tile's own, because the tile
+times its context pins against the 600 ps input budget, while flat timing sees
+the actual arrival. The flat S0 hold figure is the context data path of
+``g_column3.u_tile_r0_c3``. ``scripts/stage_slack.py``, which ``make
+stage-slack`` runs, gives the same tile figures in every stage on run 11's
+tile.
 
 The context path at the top, from the sequencer's address to the tiles, in run
-pea_array-10b:
+pea_array-13f:
 
 ============================================  ==========  ==========
 Segment                                       Setup SS    Hold FF
 ============================================  ==========  ==========
-any path into the SRAM pins                   +118.4 ps   +8.1 ps
-SRAM output to its output register            +430.3 ps   +107.7 ps
-output register to distribution register      +422.4 ps   +1.8 ps
-distribution register to the tile pins        +296.7 ps   +53.0 ps
-flow decision into ``decision_q``             +501.2 ps   +60.9 ps
-``decision_q`` to ``tile_stall``              +839.1 ps   +14.8 ps
-``advance`` to its 66 loads                   +230.8 ps   +30.2 ps
+any path into the SRAM pins                   +136.0 ps   +9.3 ps
+SRAM output to its output register            +432.2 ps   +107.8 ps
+output register to distribution register      +438.8 ps   +14.5 ps
+distribution register to the tile pins        +291.9 ps   +68.2 ps
+flow decision into ``decision_q``             +483.5 ps   +62.4 ps
+``decision_q`` to ``tile_stall``              +816.6 ps   +40.3 ps
+``advance`` to its loads                      +216.3 ps   +47.9 ps
 ============================================  ==========  ==========
 
-The worst SRAM setup path is the core reset into the address of SRAM 0, and
-the worst hold path is ``u_sequencer.address_q[5]`` into ``addr_in[5]`` of
-SRAM 2. Both involve the SRAM's typical-only model and are estimates.
+The worst SRAM setup path runs from the command request synchronizer
+(``u_command.u_request_sync.data_out``) into ``addr_in[7]`` of SRAM 0, and the
+worst hold path from ``u_sequencer.address_q[3]`` into ``addr_in[3]`` of SRAM
+2. Both involve the SRAM's typical-only model and are estimates. The
+``advance`` register reaches 36 loads through 9 buffers and one inverter.
 
 Worst slack by unit at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run pea_array-10b, top view, every endpoint including scan inputs. A path that
+Run pea_array-13f, top view, every endpoint including scan inputs. A path that
 starts or ends at a tile pin counts as tile boundary, and one that starts or
 ends at an SRAM pin as a context SRAM path, whichever unit its other end is in.
 Endpoints are counted at SS.
@@ -713,21 +749,22 @@ Endpoints are counted at SS.
 =========================  =========  ===========  ==========================================================  =========  ===========================================================
 Unit                       Endpoints  Setup SS     Worst setup path                                            Hold FF    Worst hold path
 =========================  =========  ===========  ==========================================================  =========  ===========================================================
-row input buffers          2,744      +217.8 ps    ``u_sequencer.pop_rows[1]`` to row 3 ``unreserved[2]``      +0.6 ps    ``row_in_data[123]`` to row 3 ``in_data_q[27]``
-row output FIFOs           2,594      +23.1 ps     ``row_out_ready[0]`` to row 0 ``row_out_data[25]``          +0.1 ps    row 0 ``g_entry[1].entry[2]`` to ``row_out_data[2]``
-sequencer                  353        +250.5 ps    ``inner_count[2]`` to ``inner_count[11]``                   +0.2 ps    ``outer_first[3]`` to ``address[3]``
-AHB                        1,351      +680.3 ps    ``u_command.verdict`` to ``ahb_hreadyout``                  +4.6 ps    ``ahb_hwrite`` to ``phase[1]``
-context SRAM paths         1,104      +118.4 ps    ``rst_n`` to SRAM 0 ``addr_in[7]``                          +8.1 ps    ``address_q[5]`` to SRAM 2 ``addr_in[5]``
-tile boundary              3,778      +240.2 ps    ``scan_in[14]`` to tile (3, 0) ``scan_in[2]``               +16.4 ps   tile (3, 3) ``res_out_valid`` to row 3 ``write_pointer[0]``
-context store registers    516        +201.1 ps    ``scan_in[16]`` to column 3 ``captured[68]`` (SI)           +8.3 ps    a scan hop between ``captured`` bits of column 2
-context distribution       1,030      +312.3 ps    ``advance`` to the column 3 clock gate                      +1.8 ps    column 2 ``captured[45]`` to ``column_data[45]``
-flow control               10         +187.5 ps    ``array_stall`` to ``stall_q``                              +10.6 ps   a scan hop from ``context_valid`` into ``tile_stall``
-crossings                  29         +697.9 ps    ``rst_n`` to ``u_command.armed``                            +12.6 ps   a scan hop into a reset synchronizer of ``u_status``
+row input buffers          2,744      +191.5 ps    ``u_sequencer.pop_rows[3]`` to row 3 ``row_in_ready``       +1.4 ps    ``row_in_data[89]`` to row 2 ``in_data_q[25]``
+row output FIFOs           2,593      +36.9 ps     ``row_out_ready[2]`` to row 2 ``row_out_data[31]``          +3.0 ps    row 1 ``g_entry[10].entry[0]`` to ``row_out_data[0]``
+sequencer                  353        +226.9 ps    ``inner_count[2]`` to ``inner_count[11]``                   +1.8 ps    a scan hop from column 2 ``captured[120]`` into ``outer_last[5]``
+AHB                        1,351      +682.8 ps    ``u_command.verdict`` to ``ahb_hreadyout``                  +5.5 ps    ``ahb_hwrite`` to ``phase[1]``
+context SRAM paths         1,104      +136.0 ps    ``u_request_sync.data_out`` to SRAM 0 ``addr_in[7]``        +9.3 ps    ``address_q[3]`` to SRAM 2 ``addr_in[3]``
+tile boundary              3,779      +232.8 ps    ``scan_in[10]`` to tile (2, 0) ``scan_in[2]``               +20.0 ps   tile (2, 3) ``res_out_data[25]`` to row 2 ``g_entry[14].entry[25]``
+context store registers    516        +190.0 ps    ``scan_in[16]`` to column 3 ``captured[68]`` (SI)           +8.6 ps    a scan hop between ``captured`` bits of column 2
+context distribution       1,030      +301.8 ps    ``advance`` to the column 3 clock gate                      +8.8 ps    a scan hop between ``column_data`` bits of column 3
+flow control               10         +155.2 ps    ``array_stall`` to ``stall_q``                              +15.6 ps   a scan hop from row 0 ``near_full`` into ``stall_q``
+crossings                  29         +725.9 ps    ``rst_n`` to ``u_command.armed``                            +10.4 ps   a scan hop into a reset synchronizer of ``u_status``
 =========================  =========  ===========  ==========================================================  =========  ===========================================================
 
-Every unit passes. The row output FIFOs hold both the worst setup path and the
-worst hold path of the block, and the hold figure (+0.076 ps in sign-off) is
-where the ECO stage's hold rounds stopped (see Delay cells after routing). The
-tile boundary, which missed hold by 2.2 ps in run pea_array-09, keeps +16.4 ps
-in the top view, and ``make flat-timing`` on run pea_array-10b finds no failing
-endpoint across it.
+Every unit passes. The row output FIFOs hold the worst setup path of the block
+and the row input buffers its worst hold path (+1.38 ps). The tile boundary,
+which missed hold by 2.2 ps in run pea_array-09, keeps +20.0 ps in the top
+view, and the flat view's worst hold anywhere is the same +1.38 ps input path.
+The 24 endpoints in none of these units (the reset synchronizers, three scan
+outputs and nine endpoints on unnamed cells) keep at least +332.4 ps at SS
+and +11.7 ps at FF.

@@ -14,29 +14,29 @@ Port                   Dir    Width   Clock        Budget         Function
 ``rst_core_n``         in     1       async                       core reset, active low
 ``clk_fabric``         in     1                                   fabric clock, 2.500 ns
 ``rst_fabric_n``       in     1       async                       fabric reset, active low
-``ahb_hsel``           in     1       clk_fabric  1.0 ns in       slave select
-``ahb_haddr``          in     12      clk_fabric  1.0 ns in       byte address
-``ahb_htrans``         in     2       clk_fabric  1.0 ns in       transfer type
-``ahb_hwrite``         in     1       clk_fabric  1.0 ns in       write
-``ahb_hsize``          in     3       clk_fabric  1.0 ns in       size; only 32-bit (2) is allowed
-``ahb_hwdata``         in     32      clk_fabric  1.0 ns in       write data
-``ahb_hready``         in     1       clk_fabric  1.0 ns in       bus ready
-``ahb_hrdata``         out    32      clk_fabric  1.0 ns out      read data
-``ahb_hreadyout``      out    1       clk_fabric  1.0 ns out      slave ready
-``ahb_hresp``          out    1       clk_fabric  1.0 ns out      0 OKAY, 1 ERROR
-``row_in_data``        in     128     clk_core    450 ps in       row r in bits 32r+31:32r
-``row_in_valid``       in     4       clk_core    450 ps in       one for each row
-``row_in_ready``       out    4       clk_core    400 ps out      one for each row
-``row_out_data``       out    128     clk_core    400 ps out      row r in bits 32r+31:32r
-``row_out_valid``      out    4       clk_core    400 ps out      one for each row
-``row_out_ready``      in     4       clk_core    450 ps in       one for each row
-``array_stall``        in     1       clk_core    450 ps in       holds the whole array
+``ahb_hsel``           in     1       clk_fabric   1.0 ns in      slave select
+``ahb_haddr``          in     12      clk_fabric   1.0 ns in      byte address
+``ahb_htrans``         in     2       clk_fabric   1.0 ns in      transfer type
+``ahb_hwrite``         in     1       clk_fabric   1.0 ns in      write
+``ahb_hsize``          in     3       clk_fabric   1.0 ns in      size; only 32-bit (2) is allowed
+``ahb_hwdata``         in     32      clk_fabric   1.0 ns in      write data
+``ahb_hready``         in     1       clk_fabric   1.0 ns in      bus ready
+``ahb_hrdata``         out    32      clk_fabric   1.0 ns out     read data
+``ahb_hreadyout``      out    1       clk_fabric   1.0 ns out     slave ready
+``ahb_hresp``          out    1       clk_fabric   1.0 ns out     0 OKAY, 1 ERROR
+``row_in_data``        in     128     clk_core     450 ps in      row r in bits 32r+31:32r
+``row_in_valid``       in     4       clk_core     450 ps in      one for each row
+``row_in_ready``       out    4       clk_core     400 ps out     one for each row
+``row_out_data``       out    128     clk_core     400 ps out     row r in bits 32r+31:32r
+``row_out_valid``      out    4       clk_core     400 ps out     one for each row
+``row_out_ready``      in     4       clk_core     450 ps in      one for each row
+``array_stall``        in     1       clk_core     450 ps in      holds the whole array
 ``scan_en``            in     1       static                      scan shift enable
 ``test_mode``          in     1       static                      test mode: reset synchronizers bypassed
-``scan_in``            in     19      clk_core,   4.0 ns in shift see scan chains below
-                                      clk_fabric
-``scan_out``           out    19      clk_core,   4.0 ns out      see scan chains below
-                                      clk_fabric  shift
+``scan_in``            in     19      clk_core,    4.0 ns in      see scan chains below
+                                      clk_fabric   shift
+``scan_out``           out    19      clk_core,    4.0 ns out     see scan chains below
+                                      clk_fabric   shift
 =====================  =====  ======  ===========  =============  ==========================================
 
 Port budgets count from the mean clock arrival at the registers. Every top

@@ -32,23 +32,23 @@ shift arcs. The earlier views came from the placed tile with an ideal clock, bec
 script never set ``clock_tree_built``. The whole sign-off run passed every check but
 ``record``, which has no row for the tile in ``runs/signoff.csv`` yet.
 
-=============================  ===========  ===========  ===========  =========
-Figure                         Run 04 tree  Run 05 grt   Run 05 final Target
-=============================  ===========  ===========  ===========  =========
-Worst setup slack (SS)         +63.8 ps     +49.5 ps     +58.7 ps     >= 0
-Total negative slack           0            0            0            0
-Worst hold slack (FF)          +3.6 ps      +6.0 ps      +3.9 ps      >= 0
+=============================  ===========  ===========  ============  =========
+Figure                         Run 04 tree  Run 05 grt   Run 05 final  Target
+=============================  ===========  ===========  ============  =========
+Worst setup slack (SS)         +63.8 ps     +49.5 ps     +58.7 ps      >= 0
+Total negative slack           0            0            0             0
+Worst hold slack (FF)          +3.6 ps      +6.0 ps      +3.9 ps       >= 0
 Global route overflow                       0
-Router violations                                        0            0
-DRC markers beyond stock                                 0            0
+Router violations                                        0             0
+DRC markers beyond stock                                 0             0
 Cells (taps excluded)          17,210       17,228       17,228
 Cell area with taps            2425.4 um2   2426.8 um2   2426.8 um2
-Utilization                    61.8%        61.8%        61.8%        62%
-SLVT share                     0.5%         0.5%         0.5%         <= 32%
-Port registers from the mean                             17.5 ps      <= 30 ps
-Clock pin slew (TT)                                      25.9 ps      <= 60 ps
-Static IR drop                                           0.25%        <= 0.5%
-=============================  ===========  ===========  ===========  =========
+Utilization                    61.8%        61.8%        61.8%         62%
+SLVT share                     0.5%         0.5%         0.5%          <= 32%
+Port registers from the mean                             17.5 ps       <= 30 ps
+Clock pin slew (TT)                                      25.9 ps       <= 60 ps
+Static IR drop                                           0.25%         <= 0.5%
+=============================  ===========  ===========  ============  =========
 
 The routed figures are sign-off's, which agree with the flow's own report to 0.1 ps. Hold at FF
 fell from +6.0 ps at global route to +3.9 ps after detailed routing, on scan hops (QN to SI)

@@ -28,24 +28,24 @@ the final netlist (``build/pe_tile_signoff_06``), and all 20 passed. The DRC dec
 the 49 windows in a run, so a second draw (``--seed 2``) was run as well, with no marker
 beyond the stock rules in either.
 
-=============================  ===========  ===========  =========
-Figure                         Run 05       Run 06       Target
-=============================  ===========  ===========  =========
+=============================  ===========  ============  =========
+Figure                         Run 05       Run 06        Target
+=============================  ===========  ============  =========
 Hold buffers at global route   18           189
 Worst hold slack at grt (FF)   +6.0 ps      +8.9 ps
-Worst setup slack (SS)         +58.7 ps     +58.5 ps     >= 0
-Worst hold slack (FF)          +3.9 ps      +6.8 ps      >= 0
-Hold, SS and TT                +17.8, +9.0  +22.7, +12.1 >= 0
-Router violations              0            0            0
-DRC markers beyond stock       0            0            0
+Worst setup slack (SS)         +58.7 ps     +58.5 ps      >= 0
+Worst hold slack (FF)          +3.9 ps      +6.8 ps       >= 0
+Hold, SS and TT                +17.8, +9.0  +22.7, +12.1  >= 0
+Router violations              0            0             0
+DRC markers beyond stock       0            0             0
 Cells placed (taps excluded)   17,228       17,399
-Utilization                    61.8%        62.2%        62%
-SLVT share                     0.5%         0.5%         <= 32%
-Port registers from the mean   17.5 ps      17.3 ps      <= 30 ps
-Clock pin slew (TT)            25.9 ps      26.0 ps      <= 60 ps
-Static IR drop                 0.25%        0.25%        <= 0.5%
+Utilization                    61.8%        62.2%         62%
+SLVT share                     0.5%         0.5%          <= 32%
+Port registers from the mean   17.5 ps      17.3 ps       <= 30 ps
+Clock pin slew (TT)            25.9 ps      26.0 ps       <= 60 ps
+Static IR drop                 0.25%        0.25%         <= 0.5%
 Power (workload, TT)           11.45 mW     11.49 mW
-=============================  ===========  ===========  =========
+=============================  ===========  ============  =========
 
 The worst slack of each stage at SS, from the flow's report on the routed tile:
 

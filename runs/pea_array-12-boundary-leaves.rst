@@ -62,13 +62,13 @@ The tile's flops behind each port, timed alone (``tile_port_latency.tcl`` on
 run 11's routed tile, ideal clock edge; mean over the tile's 2,404 registers
 186.7 ps at SS, 108.2 ps at FF):
 
-==================================  ==========  ==========
-Registers behind                    SS          FF
-==================================  ==========  ==========
-``res_out_*``, ``op_out_*``         180.4-181.5 105.0-106.0
-``ctx_*``, ``op_in_*``, ``res_in_*`` 191.2-193.1 110.5-112.7
-``stall``, ``rst_core_n``           201.6-202.1 119.8-120.1
-==================================  ==========  ==========
+=====================================  ===========  ===========
+Registers behind                       SS           FF
+=====================================  ===========  ===========
+``res_out_*``, ``op_out_*``            180.4-181.5  105.0-106.0
+``ctx_*``, ``op_in_*``, ``res_in_*``   191.2-193.1  110.5-112.7
+``stall``, ``rst_core_n``              201.6-202.1  119.8-120.1
+=====================================  ===========  ===========
 
 A routed restructuring of the clock (runs 12t and 12u)
 ------------------------------------------------------

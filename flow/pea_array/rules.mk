@@ -105,3 +105,20 @@ top-tile-offsets: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 		|| { tail -5 $(TOP_OFFSETS)/6_tile_offsets_$$corner.log; exit 1; }; \
 		cat $(TOP_OFFSETS)/6_tile_offsets_$$corner.txt; \
 	done
+
+# worst paths of the known timing risks, one view and corner a session; RISK_BUILD names the build folder
+RISK_BUILD ?= build
+RISK_OUT ?= $(RISK_BUILD)/own_checks/pea_array/risk_paths
+RISK_SESSIONS = top:SS top:FF placed:SS flat:SS flat:FF
+
+.PHONY: top-risk-paths
+
+top-risk-paths:
+	mkdir -p $(RISK_OUT)
+	for session in $(RISK_SESSIONS); do \
+		view=$${session%:*}; corner=$${session#*:}; tool=openroad; test $$view = flat && tool=sta; \
+		RISK_BUILD=$(RISK_BUILD) RISK_VIEW=$$view RISK_CORNER=$$corner RISK_OUT=$(RISK_OUT)/$${view}_$$corner.txt \
+			FLOW_HOME=$(FLOW_HOME) $$tool -no_splash -no_init -threads 4 -exit flow/pea_array/risk_paths.tcl \
+			> $(RISK_OUT)/$${view}_$$corner.log 2>&1 || { grep -e '^FAIL' -e '^Error' $(RISK_OUT)/$${view}_$$corner.log; exit 1; }; \
+		grep '^PATH' $(RISK_OUT)/$${view}_$$corner.txt; \
+	done
