@@ -6,7 +6,8 @@ Stage slack
 
 The table gives the worst setup slack of each pipeline stage of the signed-off
 tile (run pe_tile-10, SS corner, func mode, with the extracted SPEF), as
-printed by ``make stage-slack`` in that run. A stage is named by the prefix of
+printed by ``make stage-slack`` in that run. The release run 14 rebuilt the
+same tile and printed the same table. A stage is named by the prefix of
 its registers. The output registers carry their port names after synthesis and
 are counted as S8.
 
@@ -472,7 +473,13 @@ stall inside the tile, the fan-out of the context and the stall to 16 tiles at
 the top, and the fixed latencies, which leave no stage free to absorb a long
 path. This section gives the worst path of each class on the signed-off tile of
 run pe_tile-10 and on the routed top of run pea_array-13f, which holds run 11's
-tile (identical to run pe_tile-10's).
+tile (identical to run pe_tile-10's). The release run 14 rebuilt both levels
+from empty with the same databases stage by stage (the flow's checksum of the
+top's placement is that of runs 11 to 13, of its tree stage that of run 13c,
+of its global and detailed routes those of run 13d, and of its ECO stage that
+of run 13f), and
+``make top-risk-paths`` on its build prints exactly the same lines in all five
+sessions, so every figure below is also run 14's.
 
 Setup is at SS and hold at FF, in ``func`` mode, from OpenSTA sessions with one
 corner loaded a session, the flow's SDC (``flow/pe_tile/pe_tile_func.sdc``,

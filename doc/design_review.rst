@@ -187,11 +187,10 @@ run pea_array-09.
        estimate, then trimmed by threshold-voltage swaps on the routed
        database. The inner clock nets are routed at double spacing (coupling
        on one net moved row 2's FIFO gates by 12 ps in run 13c). Boundary skew
-       passes on run 13e: 22.5 ps at SS, 29.3 ps at FF, no pair over 30 ps
-       (run 13: 51.3 and 48.6 ps). Not yet through a ``make signoff`` from an
-       empty build.
+       passes in run 14, the release run: 22.5 ps at SS and 29.3 ps at FF, no
+       pair over 30 ps (run 13: 51.3 and 48.6 ps).
      - ``make top-tile-offsets`` and ``make boundary-skew`` on runs pea_array-10,
-       10b, 11, 13 and 13e
+       10b, 11, 13, 13e and 14
    * - D2
      - Flat timing failed input ports into port registers (-16.1 ps at FF) and read
        tile outputs into top registers 9.3 ps worse than sign-off's views.
@@ -199,9 +198,9 @@ run pea_array-09.
      - The flat check takes the port budgets from the top's own registers, as
        sign-off does. The top's repair keeps 10 ps more hold at registers fed from
        tile outputs. The correlation table is in :doc:`closure`.
-     - ``make timing-correlation``, ``make flat-timing`` on runs pea_array-10b
-       and 13 (pass in both modes, no tile-boundary endpoint failing; run 13:
-       hold +0.8 ps at FF)
+     - ``make timing-correlation``, ``make flat-timing`` on runs pea_array-10b,
+       13 and 14 (pass in both modes, no tile-boundary endpoint failing; run 14:
+       setup +36.9 ps at SS, hold +1.4 ps at FF)
    * - D3
      - The tile's budgets of 600 ps in and 300 ps out let one crossing take more
        than one period.
@@ -222,20 +221,23 @@ run pea_array-09.
        seconds to a search that reads picoseconds, and its port budgets referred
        to another register than sign-off's); sign-off's slack check on runs
        pea_array-11d (hold +1.03 ps) and 12 (setup +43.4 ps, hold +1.05 ps),
-       with each corner's own budgets in the ECO stage
+       with each corner's own budgets in the ECO stage; the release run 14
+       (setup +36.9 ps, hold +1.39 ps)
    * - D5
      - One inverter drove the 226 um ``context_data[235]`` net (322.9 ps at SS), and
        the row 3 context nets reached 1,041.7 ps at the tile pins, which no check saw.
      - serious
      - ``repair_design -max_wire_length 150`` after placement.
-     - sign-off electrical on runs pea_array-10 and 10b, ``make top-tile-offsets``
-       (worst tile input edge 267.7 ps at SS)
+     - sign-off electrical on runs pea_array-10, 10b and 14 (run 14: worst
+       signal slew 315.6 ps at SS against 320 ps), ``make top-tile-offsets`` (run 14: worst tile input
+       edge 263.5 ps at SS)
    * - D6
      - A tile's ``s2_emit`` reset mutant survives the top's control draw.
      - minor
      - Equivalence at the tile's ports under the specified reset, proved by
        induction.
-     - ``make mutant-proof``
+     - ``make mutant-proof`` (in CI); the release run 14's control draw counts
+       it as its one survivor and passes with 19 of 20 caught
    * - D7
      - No single ``make signoff`` from an empty build had passed both levels.
      - serious
@@ -245,4 +247,5 @@ run pea_array-09.
        SIGNOFF PASS on a resumed run), run pea_array-11 (release run: tile
        SIGNOFF PASS under ``--release``, top fails hold by 0.77 ps), run
        pea_array-13 (tile SIGNOFF PASS; top 29 checks passing, ``rebuilt``
-       failing on run 11's committed views; open)
+       failing on run 11's committed views), run 14 (release run at
+       ``8076c05``: both levels SIGNOFF PASS under ``--release``, own checks pass)

@@ -5,9 +5,9 @@ Integration notes
 the hardened tile ``pe_tile``. The chip places four copies of it. Ports,
 registers and their behaviour are specified in :doc:`interface`, and this page
 gives what is needed to place and connect the block. Unless a table names
-another source, figures come from run pea_array-10b (the routed top, its
-sign-off run and its own checks) and from the tile's sign-off run of run
-pe_tile-10, whose tile run 10b holds. Both runs give SIGNOFF PASS.
+another source, figures come from run 14, the release run: one ``make
+signoff`` from an empty build at the release commit, whose two levels give
+SIGNOFF PASS under ``--release``, and ``make views`` on the same build.
 
 Views
 -----
@@ -66,20 +66,22 @@ checks). Each corner therefore has a late view for setup and a ``_min`` view
 for hold, both with the clock-to-output tables replaced by the arrivals
 measured in the writing session at each load. The tile is written with the
 range of clock and data edges that the trunk delivers at its pins, and the
-top's session stops if a tile pin lies outside that range. On run
-pea_array-09's build the comparison then passes at all three corners:
+top's session stops if a tile pin lies outside that range. On run 14's build
+the comparison passes at all three corners:
 
-==========  ==============  =============  ======================
-Corner      Setup, worst    Hold, worst    Hold checks over 1 ps
+==========  ==============  =============  ========================
+Corner      Setup, worst    Hold, worst    Port checks over 1 ps
             view excess     view excess
-==========  ==============  =============  ======================
-slow        +0.2 ps         +0.2 ps        0 of 402
-typical     +0.1 ps         +0.1 ps        0 of 402
-fast        +0.1 ps         +0.1 ps        0 of 402
-==========  ==============  =============  ======================
+==========  ==============  =============  ========================
+slow        +0.1 ps         +0.2 ps        0 of 402 of each kind
+typical     +0.1 ps         +0.2 ps        0 of 402 of each kind
+fast        +0.0 ps         +0.1 ps        0 of 402 of each kind
+==========  ==============  =============  ========================
 
-The views are pessimistic by up to 18.0 ps for setup and 16.6 ps for hold, at
-``scan_out`` at SS, because of the edge range. A reader that takes one Liberty
+The views are pessimistic by up to 22.3 ps for setup and 14.9 ps for hold, at
+``scan_out`` at SS, because of the edge range. With the SDC's derates, flat
+timing loses up to 182.2 ps of setup and 40.2 ps of hold at SS against the
+views, which the chip's own on-chip variation must cover. A reader that takes one Liberty
 file per corner, such as the top's own flow and its sign-off run, still times
 hold at the tile outputs on the late arcs (about 7 ps optimistic), which the
 top's flow covers with its hold margin at the tile boundary.
@@ -95,7 +97,7 @@ left between copies.
 Pins lie on three edges. The south edge has none. Positions are measured from
 the die's lower left corner and are written for every port by
 ``flow/pea_array/floorplan.py`` into the floorplan of each build (run
-pea_array-10b: ``floorplan/floorplan.tcl``). Each row's stream pins lie beside
+14: ``floorplan/floorplan.tcl``). Each row's stream pins lie beside
 its row of tiles, the inputs level with the upper half of the row and the
 outputs with the lower half, so the west and east pins of one row are not at
 matched heights.
@@ -143,7 +145,7 @@ M8, M9      supply mesh only: straps 1.6 um wide at 10 um pitch for each    supp
             rail, VDD and VSS 5 um apart; M9 vertical, M8 horizontal
 ==========  ==============================================================  =======================
 
-Run pea_array-10b routed 420,621 um of signal wire, none of it on M8 or M9.
+Run 14 routed 421,251 um of signal wire, none of it on M8 or M9.
 Chip signals are not expected to cross the block. Between the M8 and M9
 straps there are gaps of 3.4 um, but no routing over the block was checked.
 
@@ -171,42 +173,43 @@ view and are estimates.
 =========  ======  ===============  ======  =====================================
 Level      Rail    Drop             Share   Source
 =========  ======  ===============  ======  =====================================
-pe_tile    VDD     0.24% (1.69 mV)  0.5%    run pe_tile-10 sign-off
-pe_tile    VSS     0.26% (1.81 mV)  0.5%    run pe_tile-10 sign-off
-pea_array  VDD     1.17% (8.19 mV)  2.5%    run pea_array-10b sign-off
-pea_array  VSS     1.43% (10.0 mV)  2.5%    run pea_array-10b sign-off
+pe_tile    VDD     0.24% (1.69 mV)  0.5%    run 14, tile sign-off
+pe_tile    VSS     0.26% (1.81 mV)  0.5%    run 14, tile sign-off
+pea_array  VDD     1.14% (7.97 mV)  2.5%    run 14, top sign-off
+pea_array  VSS     1.69% (11.8 mV)  2.5%    run 14, top sign-off
 =========  ======  ===============  ======  =====================================
 
-Together the two levels use 1.41% on VDD and 1.69% on VSS. That leaves 1.59%
-(11.1 mV) on VDD and 1.31% (9.2 mV) on VSS for the bumps, the package and the
+Together the two levels use 1.38% on VDD and 1.95% on VSS. That leaves 1.62%
+(11.3 mV) on VDD and 1.05% (7.4 mV) on VSS for the bumps, the package and the
 chip's grid above the block. The worst point of the top is on a port-leaf
-clock buffer on both rails (``port_leaf_16_1`` for VDD, ``port_leaf_13_1`` for
-VSS), and that of the tile on a clock buffer of a lane's S3 tree.
+clock buffer on both rails (``port_leaf_16_1`` for VDD, ``port_leaf_b74_1``
+for VSS), and that of the tile on a clock buffer of a lane's S3 tree.
 
 Power
 -----
 
-The power of one array at the sustained workload is taken from run
-pea_array-10b sign-off: TT corner, ``func`` mode, the array testbench's
+The power of one array at the sustained workload is taken from run 14's top
+sign-off: TT corner, ``func`` mode, the array testbench's
 ``workload`` test, with activity from a simulation without cell delays, so
-glitch power is left out. The tile's figure is that of run pe_tile-10 sign-off
-on the tile's own workload test.
+glitch power is left out. The tile's figure is that of run 14's tile
+sign-off on the tile's own workload test.
 
 =========================================================  ==========
 Part                                                       Power (mW)
 =========================================================  ==========
 16 tiles at 11.49 mW each, from the tile's own workload    183.89
 run
-the top's own cells (clock network 5.80 mW of it)          9.68
+the top's own cells (clock network 5.89 mW of it)          9.78
 four context SRAMs at the 3 mW assumed at 1.0 GHz          12.00
 four context SRAMs as the kit's typical Liberty view       11.35
 gives them (2.84 mW each)
-total reported by sign-off                                 216.91
+total reported by sign-off                                 217.02
 =========================================================  ==========
 
 The sign-off total counts each SRAM twice, once at the 3 mW of the assumption
-and once as its Liberty view. With the 3 mW alone one array takes 205.6 mW, and
-four arrays take 822 mW. The SRAM figures are estimates, because the kit's SRAM
+and once as its Liberty view. With the 3 mW alone one array takes 205.7 mW, and
+four arrays take 823 mW. The leakage of one array is 0.91 mW, of which the
+16 tiles take 0.34 mW. The SRAM figures are estimates, because the kit's SRAM
 model is a typical-only abstract.
 
 Clocks
@@ -219,8 +222,7 @@ stable by a handshake, and is bounded by a 1.0 ns ``set_max_delay
 between the two clocks.
 
 Insertion delay is the mean clock arrival at the port registers (the registers
-next to the pins), measured from the clock pin by sign-off on run
-pea_array-10b. The chip's clock tree should deliver its own interface
+next to the pins), measured from the clock pin by sign-off on run 14. The chip's clock tree should deliver its own interface
 registers at the same time, because the port budgets below count from that
 arrival.
 
@@ -228,15 +230,17 @@ arrival.
 Clock           Period    Setup        Hold         Insertion delay        Port registers from
                           uncertainty  uncertainty  SS / TT / FF (ps)      the mean, SS / TT / FF
 ==============  ========  ===========  ===========  =====================  ======================
-``clk_core``    1.000 ns  30 ps        8 ps         535.6 / 416.1 / 350.5  47.9 / 41.1 / 40.7 ps
-``clk_fabric``  2.500 ns  75 ps        8 ps         151.6 / 117.7 / 99.1   18.3 / 16.7 / 16.1 ps
+``clk_core``    1.000 ns  30 ps        8 ps         532.3 / 413.5 / 348.6  26.6 / 30.3 / 30.5 ps
+``clk_fabric``  2.500 ns  75 ps        8 ps         147.8 / 114.7 / 96.4   15.1 / 14.2 / 13.8 ps
 ==============  ========  ===========  ===========  =====================  ======================
 
-The worst clock-pin slew in the block is 54.6 ps at TT, at the first stage of
+The worst clock-pin slew in the block is 55.4 ps at TT, at the first stage of
 the core reset synchronizer. Inside each tile the core clock adds its own
-insertion delay of 201.6 ps at SS, 146.5 ps at TT and 114.9 ps at FF (run
-pe_tile-10 sign-off). The top's trunk drives the tile clock pins early by that
-amount. In the ``shift`` mode both clocks run at
+insertion delay of 201.6 ps at SS, 146.5 ps at TT and 114.9 ps at FF (run 14,
+tile sign-off). The top's trunk drives the tile clock pins early by that
+amount. With ideal ports and no derates, ``make views`` gives the 16 tile pins
+at 297.7 to 314.6 ps at SS, 238.3 to 251.8 ps at TT and 207.5 to 219.1 ps at
+FF from ``clk_core`` (``summary.txt``). In the ``shift`` mode both clocks run at
 10.000 ns.
 
 Port budgets
@@ -264,14 +268,16 @@ budgets only so that no port is left unconstrained. ``rst_core_n`` and
 ``rst_fabric_n`` are asynchronous in ``func``, each bounded at 1.0 ns to the
 first stage of its synchronizer and not checked for hold.
 
-In run pea_array-10b the ports keep little in hand. The worst setup path of
-the block starts at a port, with +23.1 ps at SS from ``row_out_ready[0]`` to a
-row 0 output register. The worst hold paths from inputs at FF are +0.6 ps on
-``row_in_data[123]``, +2.2 ps on ``row_in_valid[2]``, +2.8 ps on
-``row_out_ready[3]`` and +4.6 ps on ``ahb_hwrite``. ``array_stall`` reaches
-its register with +187.5 ps at SS and +67.1 ps at FF. Every output keeps at
-least +294.5 ps of setup at SS and +42.1 ps of hold at FF. The port registers
-lie within 47.9 ps of the mean clock arrival at SS, against a limit of 50 ps.
+In run 14 the ports keep little in hand. The worst setup path of the block
+starts at a port, with +36.9 ps at SS from ``row_out_ready[2]`` to a row 2
+output register. The worst hold paths from inputs at FF are +1.4 ps on
+``row_in_data[89]``, +4.7 ps on ``row_in_valid[2]``, +5.5 ps on
+``ahb_hwrite``, +5.8 ps on ``ahb_haddr[9]`` and +8.3 ps on
+``row_out_ready[3]``. ``array_stall`` reaches its register with +155.2 ps at
+SS and +85.8 ps at FF. Every output keeps at least +315.7 ps of setup at SS
+and +43.9 ps of hold at FF. The port registers lie within 30.5 ps of the mean
+clock arrival at every corner, against a limit of 50 ps. These figures are
+sign-off's, read from the timing tables of its ``func`` runs at SS and FF.
 
 Reset sequence
 --------------
@@ -324,37 +330,29 @@ that the resets are controlled from the ports. In ``func`` both are 0.
 ===============  =====================================  ==========  ==============
 
 ``scan_out`` has the same bit numbering. Every chain shifted out after exactly
-its length in the scan shift simulation of run pea_array-10 (``make
-scan-sim``). Run 10b's ECO stage swaps cells of the same footprint and leaves
-the chains as they are. No chain ends on a synchronizer's first stage. Only the ``func``
+its length in the scan shift simulation of run 14 (``make scan-sim`` on the
+final netlist of each level). No chain ends on a synchronizer's first stage. Only the ``func``
 and ``shift`` modes are constrained, so a capture mode at speed has no timing.
 
 Not closed
 ----------
 
-The figures of these notes come from run pea_array-10b, which gives SIGNOFF
-PASS with 29 checks passing, on run 10's tile, which also gives SIGNOFF PASS,
-unless a section names another run. These items remain open:
+Run 14 closes every target of both levels. These items remain as caveats:
 
-* No single ``make signoff`` from an empty build has yet given SIGNOFF PASS at
-  both levels. Run 13, the latest such run (commit ``11e83dc``), gave it for
-  the tile; the top failed only ``rebuilt`` on older committed views.
-* Register pairs across tile boundaries: ``make boundary-skew`` missed 30 ps in
-  run 13 (51.3 ps at SS with 3 of 4,248 pairs over, 48.6 ps at FF with 20).
-  With the inner clock nets routed at double spacing and the routed trim of
-  commit ``c80d16e``, run 13e (run 13c's tree stage, routed and trimmed at
-  those commits) passes: 22.5 ps at SS, 29.3 ps at FF, no pair over. Run 13e
-  is a resumed run, not a build from empty.
-* Hold at FF at the top keeps about 1 ps in sign-off (+1.09 ps in run 13, on
-  input-port paths into the row input registers); the ECO stage keeps 1 ps in
-  hand and stops there.
-* The 128 ``ctx_data`` nets of tile row 3 reach their pins through two
-  repeaters each, the last of them beside row 1. Their transition at the tile
-  pins reaches 267.7 ps at SS, with five pins over the tile's own 250 ps. Neither
+* Hold at FF at the top keeps +1.39 ps in sign-off, on input-port paths into
+  row 2's input registers. The ECO stage's hold rounds stop once every path
+  keeps 1 ps.
+* Boundary skew passes with 22.5 ps at SS and 29.3 ps at FF, close to its
+  30 ps at FF.
+* The 128 ``ctx_data`` nets of tile row 3 reach their pins through an
+  inverter and two or three buffers each, the last of them beside row 1. Their
+  transition at the tile pins reaches 263.5 ps at SS, with three pins over the
+  tile's own 250 ps (``make top-tile-offsets`` on run 14's build). Neither
   sign-off's slew check nor the tile's Liberty view covers the tile pins,
   since the view gives those pins no transition limit and constant setup and
-  hold constraints. Timed flat, the worst such path keeps +239.7 ps of setup
+  hold constraints. Timed flat, the worst such path keeps +226.1 ps of setup
   at SS.
 * The power figure counts the SRAMs twice, as described under Power.
 * IR drop, power and every path through a context SRAM rest on the kit's
   typical-only SRAM model and are estimates.
+* No block was placed against another array, so abutment is unchecked.

@@ -422,3 +422,21 @@ Records of the runs that decided something are beside this file.
      - not run
      - not read
      - slew round: 10 input pins over 304 ps, 3 drivers to SLVT; ``wire4968/A`` 321.6 to 315.6 ps; then final, GDS and views: ``make boundary-skew`` (22.5 / 29.3 ps) and ``make flat-timing`` pass; the committed top views are this run's (``f0001cc``); no sign-off run; record ``pea_array-12-boundary-leaves.rst``
+   * - pe_tile-14
+     - GDS, in the release run
+     - +90.0 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - sign-off DRC deck, routing check and LVS pass
+     - 2408.6
+     - identical to runs 10 and 13; SIGNOFF PASS under ``--release`` (30 checks, five faults); own checks pass (``pe_tile-signoff-14-release.txt``)
+   * - pea_array-14
+     - ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build at ``8076c05`` (clean clone, lock compared), GDS, views, sign-off and own checks; 4 h 27 min
+     - +36.9 (sign-off and flat)
+     - 0
+     - +1.39 (sign-off), +1.4 flat (func), +1.8 (shift)
+     - 0
+     - 0 router violations; sign-off DRC, LVS and routing pass
+     - 4032.2 (sign-off's cell area)
+     - release run: both levels SIGNOFF PASS under ``--release`` (top 32 checks, three faults); every stage's database equals that of runs 13c, 13d and 13f; ``make flat-timing`` and ``make boundary-skew`` (22.5 ps SS, 29.3 ps FF) pass; record ``pea_array-14-release-run.rst``
