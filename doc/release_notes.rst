@@ -74,3 +74,7 @@ Known weaknesses
 - The sign-off command counts the ``s2_emit`` mutant, which ``make
   mutant-proof`` proves equivalent at the tile's ports, as a survivor when its
   draw picks it.
+- The first line of the ECO stage's slew round in run 14's log carries a stray
+  fragment of a cell name (``BUFx6f_ASAP``) between the old and the new cell.
+  Its cause was not traced. Sign-off reads the swapped driver's load pin at
+  315.6 ps.
