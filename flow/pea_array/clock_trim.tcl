@@ -54,7 +54,7 @@ proc ::trim_flat {tag spef} {
     file delete -force $out
     set command [list $::trim_python scripts/flat_timing.py --check skew --top-netlist $netlist --top-spef $spef \
         --tile-netlist $::env(TILE_RESULTS)/6_final.v --tile-spef $::env(TILE_RESULTS)/6_final.spef \
-        --func-sdc $::env(TOP_SDC) --config flow/pea_array/config.mk --skew-limit 30 --out $out \
+        --func-sdc $::env(TOP_SDC) --config [expr {[info exists ::env(TOP_CONFIG)] ? $::env(TOP_CONFIG) : "flow/pea_array/config.mk"}] --skew-limit 30 --out $out \
         --threads $::env(NUM_CORES)]
     # the check exits 1 while pairs are over the limit; its reports are read either way
     catch {exec {*}$command > $::env(LOG_DIR)/5_2_trim_$tag.log 2>@1}

@@ -55,10 +55,23 @@ proc ::context_region {name box members} {
     utl::info FLW 541 "region $name: [llength $members] instances in ([join [lmap v $box {ord::dbu_to_microns $v}] {, }])"
 }
 
+# A column's context SRAM is one macro (u_ram, pea_array) or two halves side by
+# side (u_low and u_high, pea_array_compact); the box below spans all of them.
 for {set column 0} {1} {incr column} {
-    set sram [$block findInst "u_store.g_column\\\[$column\\\].u_sram.u_ram"]
-    if {$sram eq "NULL"} break
-    set sram_box [$sram getBBox]
+    set macros {}
+    foreach part {u_ram u_low u_high} {
+        set inst [$block findInst "u_store.g_column\\\[$column\\\].u_sram.$part"]
+        if {$inst ne "NULL"} {
+            lappend macros $inst
+        }
+    }
+    if {[llength $macros] == 0} break
+    set sram [lindex $macros 0]
+    set boxes [lmap inst $macros {$inst getBBox}]
+    set sram_x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set sram_x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set sram_y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set sram_y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
 
     set captured {}
     set distributed {}
@@ -77,11 +90,17 @@ for {set column 0} {1} {incr column} {
     }
 
     # the SRAM's pins are all on one vertical edge, west or east as it is mirrored
-    set pin_box [[$sram findITerm "rd_out\[0\]"] getBBox]
-    if {[$pin_box xMin] < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
-        set output_box [list [expr {[$sram_box xMin] - $halo - $width}] [$sram_box yMin] [expr {[$sram_box xMin] - $halo}] [$sram_box yMax]]
+    # two halves: their pin edges face each other, and the registers take the strip between
+    if {[llength $macros] == 2} {
+        lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] west east
+        set output_box [list [expr {[[$west getBBox] xMax] + $halo}] $sram_y0 [expr {[[$east getBBox] xMin] - $halo}] $sram_y1]
     } else {
-        set output_box [list [expr {[$sram_box xMax] + $halo}] [$sram_box yMin] [expr {[$sram_box xMax] + $halo + $width}] [$sram_box yMax]]
+        set pin_box [[$sram findITerm "rd_out\[0\]"] getBBox]
+        if {[$pin_box xMin] < ($sram_x0 + $sram_x1) / 2} {
+            set output_box [list [expr {$sram_x0 - $halo - $width}] $sram_y0 [expr {$sram_x0 - $halo}] $sram_y1]
+        } else {
+            set output_box [list [expr {$sram_x1 + $halo}] $sram_y0 [expr {$sram_x1 + $halo + $width}] $sram_y1]
+        }
     }
     ::context_region "context_output_$column" $output_box $captured
 
@@ -90,11 +109,11 @@ for {set column 0} {1} {incr column} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "pe_tile"} continue
         set box [$inst getBBox]
-        if {[$box xMax] > [$sram_box xMin] && [$box xMin] < [$sram_box xMax]} {
+        if {[$box xMax] > $sram_x0 && [$box xMin] < $sram_x1} {
             lappend column_tiles $box
         }
     }
     set tile_box [lindex $column_tiles 0]
     ::context_region "context_column_$column" [list [$tile_box xMin] [expr {$grid_top + $halo}] \
-        [$tile_box xMax] [expr {[$sram_box yMin] - $halo}]] $distributed
+        [$tile_box xMax] [expr {$sram_y0 - $halo}]] $distributed
 }

@@ -25,6 +25,12 @@ PAD_SIDE = 16.0
 MESH_PITCH = 10.0
 MESH_WIDTH = 1.6
 
+# pea_array_compact (--pairs): each context SRAM is two 256x64 halves side by
+# side, the west half mirrored, with one register strip between their pin edges
+PAIR_WIDTH = 47.6
+ROW_HALO = 1.08
+FABRIC_PIN_PITCH = 0.72
+
 
 def read_lef_macros(path):
     macros = {}
@@ -70,8 +76,8 @@ def edge_of(rect, width, height):
 
 
 class Floorplan:
-    def __init__(self, tile, sram, site):
-        self.tile, self.sram = tile, sram
+    def __init__(self, tile, sram, site, pairs=False):
+        self.tile, self.sram, self.pairs = tile, sram, pairs
         self.site_width, self.row_height = site
         tile_width, tile_height = tile["size"]
         sram_width, sram_height = sram["size"]
@@ -117,7 +123,10 @@ class Floorplan:
         # the sequencer and staging buffer in the control block.
         sram_bottom = snap_up(grid_bottom + self.grid_height + self.channel_y + SRAM_HALO, TRACK)
         self.srams = {}
-        for column in range(COLUMNS):
+        self.regions = {}
+        if pairs:
+            self.place_pairs(sram_bottom)
+        for column in range(COLUMNS if not pairs else 0):
             left, _ = self.tiles[0, column]
             if column < COLUMNS / 2:
                 self.srams[column] = (left, sram_bottom, "MY")
@@ -127,7 +136,45 @@ class Floorplan:
         self.chains = sum(1 for name in tile["pins"] if name.startswith("scan_in["))
         self.pins = {}
         self.place_edge_pins()
-        self.place_north_pins()
+        if pairs:
+            self.place_compact_north_pins()
+        else:
+            self.place_north_pins()
+
+    # pea_array_compact: two halves a column, each upright, the west half
+    # mirrored (pins on its east edge) and the east half as drawn (pins on its
+    # west edge), so that both pin edges face the register strip between them.
+    # The pairs of the outer columns are centred over their columns; those of
+    # columns 1 and 2 sit at their columns' outer edges, which leaves the
+    # pocket between them for the core side of the control block. The fabric
+    # side of the control block takes the north end of the west margin, above
+    # row 0's input FIFO, beside the AHB pins.
+    def place_pairs(self, sram_bottom):
+        tile_width, _ = self.tile["size"]
+        sram_width, sram_height = self.sram["size"]
+        self.pair_width = PAIR_WIDTH
+        self.strip = PAIR_WIDTH - 2 * sram_width
+        pair_left = {}
+        for column in range(COLUMNS):
+            left, _ = self.tiles[0, column]
+            if column in (0, COLUMNS - 1):
+                offset = (tile_width - PAIR_WIDTH) / 2
+            elif column < COLUMNS / 2:
+                offset = 0.0
+            else:
+                offset = tile_width - PAIR_WIDTH
+            pair_left[column] = left + snap_down(offset, TRACK)
+            self.srams[column, "low"] = (pair_left[column], sram_bottom, "MY")
+            self.srams[column, "high"] = (pair_left[column] + PAIR_WIDTH - sram_width, sram_bottom, "R0")
+        grid_left, _ = self.tiles[0, 0]
+        _, row0_bottom = self.tiles[0, 0]
+        grid_top = row0_bottom + self.tile["size"][1]
+        top = self.height - self.inset_y
+        self.regions["fabric"] = (self.inset_x, grid_top, grid_left, top)
+        # the core region starts at the SRAMs' row halo, above the distribution strip's region
+        self.regions["core"] = (pair_left[COLUMNS // 2 - 1] + PAIR_WIDTH, sram_bottom - ROW_HALO,
+                                pair_left[COLUMNS // 2], top)
+        self.sram_top = sram_bottom + sram_height
 
     def die_area(self):
         return (0.0, 0.0, self.width, self.height)
@@ -217,6 +264,51 @@ class Floorplan:
                 self.add_pin(name, NORTH_PIN_LAYER, snap_near(middle + step * pitch, 0.012, 0.048), top)
         self.north_pin_pitch = pitch
 
+    # pea_array_compact: the core group stays at the middle of the die, over
+    # the pocket between the pairs of columns 1 and 2, and the fabric group
+    # (its clock, reset and chain, and the AHB-Lite port) stands over the
+    # fabric region at the north end of the west margin, at FABRIC_PIN_PITCH
+    # or closer where the edge up to column 0's pair is shorter than the group.
+    def place_compact_north_pins(self):
+        west_chain, east_chain, fabric_chain = range(ROWS * self.chains, ROWS * self.chains + TOP_CHAINS)
+        ahb_inputs = (["ahb_hsel", "ahb_hwrite", "ahb_hready"]
+                      + [f"ahb_htrans[{bit}]" for bit in range(2)]
+                      + [f"ahb_hsize[{bit}]" for bit in range(3)]
+                      + [f"ahb_haddr[{bit}]" for bit in range(12)]
+                      + [f"ahb_hwdata[{bit}]" for bit in range(32)])
+        ahb_outputs = (["ahb_hreadyout", "ahb_hresp"]
+                       + [f"ahb_hrdata[{bit}]" for bit in range(32)])
+        top = self.height
+        core_west = [None, None, "scan_en", "test_mode", f"scan_in[{west_chain}]", f"scan_out[{west_chain}]"]
+        core_east = [None, None, "rst_core_n", "array_stall", f"scan_in[{east_chain}]", f"scan_out[{east_chain}]"]
+        middle = snap_near(self.width / 2, 0.012, 0.048)
+        self.add_pin("clk_core", NORTH_PIN_LAYER, middle, top)
+        for step, name in enumerate(core_west, start=1):
+            if name:
+                self.add_pin(name, NORTH_PIN_LAYER, snap_near(middle - step * NORTH_PIN_PITCH, 0.012, 0.048), top)
+        for step, name in enumerate(core_east, start=1):
+            if name:
+                self.add_pin(name, NORTH_PIN_LAYER, snap_near(middle + step * NORTH_PIN_PITCH, 0.012, 0.048), top)
+        self.core_pin_pitch = NORTH_PIN_PITCH
+
+        # the fabric clock in the middle of its group, inputs to its west and outputs to its east
+        west = list(reversed(ahb_inputs)) + [f"scan_in[{fabric_chain}]", "rst_fabric_n", None, None]
+        east = [None, None, f"scan_out[{fabric_chain}]"] + ahb_outputs
+        sram_west = min(x for (x, _, _) in self.srams.values())
+        x0, x1 = NORTH_PIN_CLEARANCE, sram_west - NORTH_PIN_CLEARANCE
+        count = len(west) + 1 + len(east)
+        pitch = min(FABRIC_PIN_PITCH, snap_down((x1 - x0) / count, TRACK))
+        centre = snap_near(x0 + (len(west) + 0.5) * (x1 - x0) / count, 0.012, 0.048)
+        self.add_pin("clk_fabric", NORTH_PIN_LAYER, centre, top)
+        for step, name in enumerate(reversed(west), start=1):
+            if name:
+                self.add_pin(name, NORTH_PIN_LAYER, snap_near(centre - step * pitch, 0.012, 0.048), top)
+        for step, name in enumerate(east, start=1):
+            if name:
+                self.add_pin(name, NORTH_PIN_LAYER, snap_near(centre + step * pitch, 0.012, 0.048), top)
+        self.north_pin_pitch = pitch
+        self.fabric_pin_span = (centre - len(west) * pitch, centre + len(east) * pitch)
+
     # supply mesh and bumps
     # Bumps of each rail stand on a square grid of BUMP_PITCH, the ground grid
     # offset by half a pitch both ways, and the pair is centred on the die.
@@ -280,7 +372,10 @@ def write_tcl(plan, path):
     for (row, column), (x, y) in sorted(plan.tiles.items()):
         lines.append(f"dict set ::floorplan tile {{{row} {column}}} {tcl_list((x, y, 'R0'))}")
     for column, (x, y, orientation) in sorted(plan.srams.items()):
-        lines.append(f"dict set ::floorplan sram {column} {tcl_list((x, y, orientation))}")
+        key = f"{{{column[0]} {column[1]}}}" if isinstance(column, tuple) else column
+        lines.append(f"dict set ::floorplan sram {key} {tcl_list((x, y, orientation))}")
+    for name, box in sorted(plan.regions.items()):
+        lines.append(f"dict set ::floorplan region {name} {tcl_list(box)}")
     for name, (layer, x, y) in sorted(plan.pins.items()):
         if layer == EDGE_PIN_LAYER:
             size = (PIN_DEPTH, 0.024)
@@ -334,7 +429,17 @@ def write_summary(plan, path):
     for (row, column), (x, y) in sorted(plan.tiles.items()):
         rows.append((f"tile ({row}, {column})", f"{x:.3f}, {y:.3f}"))
     for column, (x, y, orientation) in sorted(plan.srams.items()):
-        rows.append((f"sram {column}", f"{x:.3f}, {y:.3f} {orientation}"))
+        label = f"sram {column[0]} {column[1]}" if isinstance(column, tuple) else f"sram {column}"
+        rows.append((label, f"{x:.3f}, {y:.3f} {orientation}"))
+    if plan.pairs:
+        rows.append(("pair width, strip", f"{plan.pair_width:.3f}, {plan.strip:.3f}"))
+        rows.append(("core pin pitch", f"{plan.core_pin_pitch:.3f}"))
+        rows.append(("fabric pins x", f"{plan.fabric_pin_span[0]:.3f} to {plan.fabric_pin_span[1]:.3f}"))
+    for name, (x0, y0, x1, y1) in sorted(plan.regions.items()):
+        rows.append((f"region {name}", f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}), "
+                                       f"{x1 - x0:.3f} x {y1 - y0:.3f} = {(x1 - x0) * (y1 - y0):.1f} um2"))
+    if plan.pairs:
+        rows.append(("die area", f"{plan.width * plan.height:.1f} um2"))
     Path(path).write_text("".join(f"{name:24s} {value}\n" for name, value in rows))
 
 
@@ -345,10 +450,12 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--sources")
+    parser.add_argument("--pairs", action="store_true",
+                        help="pea_array_compact: two fakeram_256x64 halves for each context SRAM")
     args = parser.parse_args()
 
     tile = read_lef_macros(args.tile_lef)["pe_tile"]
-    sram = read_lef_macros(args.sram_lef)["fakeram_256x128"]
+    sram = read_lef_macros(args.sram_lef)["fakeram_256x64" if args.pairs else "fakeram_256x128"]
     site = read_site(args.cell_lef, "asap7sc7p5t")
     tile_width, tile_height = tile["size"]
     for name, (layer, rect) in tile["pins"].items():
@@ -358,7 +465,7 @@ def main():
         if side and edge_of(rect, tile_width, tile_height) != side:
             raise SystemExit(f"tile pin {name} is not on the {side} edge")
 
-    plan = Floorplan(tile, sram, site)
+    plan = Floorplan(tile, sram, site, pairs=args.pairs)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_tcl(plan, out / "floorplan.tcl")

@@ -4,16 +4,20 @@ set block [ord::get_db_block]
 set rows [dict get $::floorplan rows]
 set columns [dict get $::floorplan columns]
 
+# the context SRAMs are one fakeram_256x128 a column in pea_array and two
+# fakeram_256x64 halves a column in pea_array_compact; the floorplan has a
+# place for each
 set tiles {}
 set srams {}
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
+    switch -glob [[$inst getMaster] getName] {
         pe_tile { lappend tiles $inst }
-        fakeram_256x128 { lappend srams $inst }
+        fakeram_* { lappend srams $inst }
     }
 }
-if {[llength $tiles] != $rows * $columns || [llength $srams] != $columns} {
-    utl::error FLW 501 "expected [expr {$rows * $columns}] tiles and $columns SRAMs, found [llength $tiles] and [llength $srams]"
+set sram_places [dict size [dict get $::floorplan sram]]
+if {[llength $tiles] != $rows * $columns || [llength $srams] != $sram_places} {
+    utl::error FLW 501 "expected [expr {$rows * $columns}] tiles and $sram_places SRAMs, found [llength $tiles] and [llength $srams]"
 }
 
 # tile grid positions
@@ -76,9 +80,12 @@ dict for {position inst} $grid {
     $inst setPlacementStatus FIRM
 }
 
-# SRAMs, one above each column
+# SRAMs above each column: one, or two halves named u_low and u_high
 foreach inst $srams {
     set column [lindex [regexp -all -inline {\d+} [$inst getName]] end]
+    if {[regexp {\.u_(low|high)$} [$inst getName] -> half]} {
+        set column [list $column $half]
+    }
     if {$column eq "" || ![dict exists $::floorplan sram $column]} {
         utl::error FLW 503 "cannot tell the column of [$inst getName]"
     }

@@ -62,8 +62,15 @@ define_pdn_grid -name tile -macro -cells pe_tile -voltage_domains CORE \
     -halo $macro_strap_halo
 add_pdn_connect -grid tile -layers {M5 M6}
 
-# context SRAMs: M5 straps across their M4 supply pins
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE \
+# context SRAMs: M5 straps across their M4 supply pins (fakeram_256x128 in
+# pea_array, fakeram_256x64 in pea_array_compact)
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram_* [[$inst getMaster] getName]]} {
+        lappend sram_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
     -halo $macro_strap_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}

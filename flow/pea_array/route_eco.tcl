@@ -541,13 +541,16 @@ if {$delay_cells} {
 # whose transition at SS is over the aim below is swapped to its SLVT twin,
 # which keeps footprint and pins, and kept where the pin's transition falls,
 # setup at SS keeps ::eco_setup_keep_ps and hold at FF stays above zero on the
-# paths through the driver. The tile's pins and the SRAMs' are left out, since
-# their limits are the tile's budget and the SRAM model's.
-set ::eco_slew_aim_ps 304.0
+# paths through the driver. In pea_array the tile's pins and the SRAMs' are
+# left out, since their limits are the tile's budget and the SRAM model's.
+# pea_array_compact limits every net to 250 ps in its SDC, tile pins included,
+# and sets its own aim and list (ECO_SLEW_AIM_PS, ECO_SLEW_SKIP).
+set ::eco_slew_aim_ps [expr {[info exists ::env(ECO_SLEW_AIM_PS)] ? $::env(ECO_SLEW_AIM_PS) : 304.0}]
+set ::eco_slew_skip [expr {[info exists ::env(ECO_SLEW_SKIP)] ? $::env(ECO_SLEW_SKIP) : "pe_tile fakeram_256x128"}]
 proc ::eco_slew_round {} {
     ::eco_budgets slow
     sta::find_timing_cmd 0
-    set cells [get_cells -filter "ref_name != pe_tile && ref_name != fakeram_256x128"]
+    set cells [get_cells -filter [join [lmap master $::eco_slew_skip {set master "ref_name != $master"}] " && "]]
     set over {}
     set read 0
     foreach pin [get_pins -of_objects $cells -filter "direction == input"] {

@@ -1,8 +1,22 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
-TOP_WORK ?= build/pea_array
-TOP_RESULTS = $(TOP_WORK)/results/asap7/pea_array/base
+# TOP_DESIGN=pea_array_compact builds the derivative on the same rules, with
+# its own configuration (flow/pea_array_compact) and folder
+TOP_DESIGN ?= pea_array
+TOP_WORK ?= build/$(TOP_DESIGN)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/$(TOP_DESIGN)/base
+TOP_CONFIG_MK = flow/$(TOP_DESIGN)/config.mk
+ifeq ($(TOP_DESIGN),pea_array_compact)
+TOP_SRAM = fakeram_256x64
+TOP_FLOORPLAN_ARGS = --pairs
+TOP_COMPACT_SCRIPTS = flow/pea_array_compact/post_global_place.tcl flow/pea_array_compact/control_regions.tcl \
+	flow/pea_array_compact/place_repair.tcl
+else
+TOP_SRAM = fakeram_256x128
+TOP_FLOORPLAN_ARGS =
+TOP_COMPACT_SCRIPTS =
+endif
 TOP_TILE_VIEWS ?= build/pe_tile/views
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
@@ -18,34 +32,35 @@ TOP_FILL = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # twelve threads from run pea_array-10 on: detailed routing took 83 minutes at eight
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/pea_array/config.mk WORK_HOME=$(TOP_WORK) \
+	DESIGN_CONFIG=$(TOP_CONFIG_MK) WORK_HOME=$(TOP_WORK) \
 	TILE_VIEWS=$(TOP_TILE_VIEWS) NUM_CORES=12 FILL_CELLS="$(TOP_FILL)"
 
 TOP_FLOORPLAN_SCRIPTS = flow/pea_array/pin_place.tcl flow/pea_array/macro_place.tcl \
 	flow/pea_array/tapcell.tcl flow/pea_array/pdn.tcl flow/common/scan_swap.tcl
-TOP_PLACE_SCRIPTS = flow/pea_array/post_global_place.tcl flow/pea_array/context_regions.tcl flow/pea_array/scan_stitch.tcl flow/pea_array/place_repair.tcl
+TOP_PLACE_SCRIPTS = flow/pea_array/post_global_place.tcl flow/pea_array/context_regions.tcl flow/pea_array/scan_stitch.tcl flow/pea_array/place_repair.tcl \
+	$(TOP_COMPACT_SCRIPTS)
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-cts top-global-route top-route top-fill top-final top-gds \
 	top-picture top-routed-picture top-power-sources top-tile-offsets
 
 $(TOP_WORK)/floorplan/floorplan.tcl: flow/pea_array/floorplan.py $(TOP_TILE_VIEWS)/pe_tile.lef
 	$(PYTHON_EXE) flow/pea_array/floorplan.py --tile-lef $(TOP_TILE_VIEWS)/pe_tile.lef \
-		--sram-lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef \
+		--sram-lef $(TOP_PLATFORM)/lef/$(TOP_SRAM).lef $(TOP_FLOORPLAN_ARGS) \
 		--cell-lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		--out $(TOP_WORK)/floorplan
 
 top-power-sources: $(TOP_WORK)/floorplan/floorplan.tcl
 	$(PYTHON_EXE) flow/pea_array/floorplan.py --tile-lef $(TOP_TILE_VIEWS)/pe_tile.lef \
-		--sram-lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef \
+		--sram-lef $(TOP_PLATFORM)/lef/$(TOP_SRAM).lef $(TOP_FLOORPLAN_ARGS) \
 		--cell-lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		--out $(TOP_WORK)/floorplan --sources flow/pea_array/power_sources.toml
+		--out $(TOP_WORK)/floorplan --sources flow/$(TOP_DESIGN)/power_sources.toml
 
 top-synth:
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE) *_ASAP7_75t_SL' synth
 
 # each stage reruns whole when anything it reads has changed
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/floorplan/floorplan.tcl \
-		$(TOP_FLOORPLAN_SCRIPTS) flow/pea_array/config.mk
+		$(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONFIG_MK)
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
@@ -85,21 +100,21 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_BOXES=$(TOP_WORK)/picture/boxes.txt \
 		openroad -no_splash -exit flow/pea_array/layout_boxes.tcl
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/layout_picture.py \
-		--boxes $(TOP_WORK)/picture/boxes.txt --out $(TOP_WORK)/picture/pea_array_place.png --pixels 640
+		--boxes $(TOP_WORK)/picture/boxes.txt --out $(TOP_WORK)/picture/$(TOP_DESIGN)_place.png --pixels 640
 
 top-routed-picture: $(TOP_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/gds_picture.py --gds $< \
-		--lyp $(TOP_PLATFORM)/KLayout/asap7.lyp --out runs/pictures/pea_array-routed.png \
+		--lyp $(TOP_PLATFORM)/KLayout/asap7.lyp --out runs/pictures/$(TOP_DESIGN)-routed.png \
 		--pixels 640 --layers M2 M3 M4 M5 M6 M7
 
 # offset of each tile clock pin plus the tile's insertion against the top's register mean, one corner a session
-TOP_OFFSETS = $(TOP_WORK)/reports/asap7/pea_array/base
+TOP_OFFSETS = $(TOP_WORK)/reports/asap7/$(TOP_DESIGN)/base
 TOP_TILE_REPORT ?= build/signoff/pe_tile/report.json
 top-tile-offsets: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	for corner in slow typical fast; do \
 		OFFSET_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM) TILE_VIEWS=$(TOP_TILE_VIEWS) \
 		OFFSET_DB=$(TOP_RESULTS)/6_final.odb OFFSET_SPEF=$(TOP_RESULTS)/6_final.spef \
-		OFFSET_SDC=flow/pea_array/pea_array_func.sdc TILE_SIGNOFF_REPORT=$(TOP_TILE_REPORT) \
+		OFFSET_SDC=flow/$(TOP_DESIGN)/$(TOP_DESIGN)_func.sdc TILE_SIGNOFF_REPORT=$(TOP_TILE_REPORT) \
 		OFFSET_REPORT=$(TOP_OFFSETS)/6_tile_offsets_$$corner.txt \
 		openroad -no_splash -no_init -threads 2 -exit flow/pea_array/tile_offsets.tcl > $(TOP_OFFSETS)/6_tile_offsets_$$corner.log 2>&1 \
 		|| { tail -5 $(TOP_OFFSETS)/6_tile_offsets_$$corner.log; exit 1; }; \
@@ -108,10 +123,13 @@ top-tile-offsets: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 
 # worst paths of the known timing risks, one view and corner a session; RISK_BUILD names the build folder
 RISK_BUILD ?= build
-RISK_OUT ?= $(RISK_BUILD)/own_checks/pea_array/risk_paths
+RISK_OUT ?= $(RISK_BUILD)/own_checks/$(TOP_DESIGN)/risk_paths
 RISK_SESSIONS = top:SS top:FF placed:SS flat:SS flat:FF
 
 .PHONY: top-risk-paths
+
+# risk_paths.tcl takes the design from the environment and falls back to pea_array without it
+top-risk-paths: export RISK_DESIGN = $(TOP_DESIGN)
 
 top-risk-paths:
 	mkdir -p $(RISK_OUT)
