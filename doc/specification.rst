@@ -13,7 +13,8 @@ The design has two levels. ``pe_tile`` holds four PEs and is hardened once.
 holds the context sequencer, four context SRAMs, the AHB-Lite control port and
 the row stream buffers. Ports, registers and timing seen at the boundary are
 listed in :doc:`interface`. The reference model in ``model/`` implements every
-rule below and is the arbiter of results.
+rule below and is the arbiter of results. A derivative top with a smaller
+outline is described in `Derivative pea_array_compact`_.
 
 Sizes and parameters
 --------------------
@@ -497,3 +498,302 @@ one clock domain and none ends on a synchronizer's first stage. The tile's K
 chains run west to east. The top joins each tile's chains to its eastern
 neighbour's, giving one top chain for each tile chain in each row, and the top's
 own core and fabric registers form separate chains.
+
+Derivative pea_array_compact
+----------------------------
+
+``pea_array_compact`` is ``pea_array`` with each context SRAM built from two
+``fakeram_256x64`` macros in place of one ``fakeram_256x128``. Release 1.0 of
+``pea_array`` has a die of 479.196 x 399.330 um (191,357 um2) around a tile
+grid that covers 67,185 um2. Its height is set by the 84 um SRAM in the north
+strip, and the 1.2:1 outline then sets the width, so the west and east margins
+are 95.022 um wide and hold little beyond the row FIFOs. The halves are 42 um
+tall, which lowers the north strip by 42 um and shrinks the die by 20%.
+
+The function, the ports and their budgets, the clocks, the ``func`` and
+``shift`` modes, both latencies and every limit of this specification are
+those of ``pea_array``. The tile is the released ``pe_tile``, unchanged, and is
+read through the same LEF and Liberty views. The top module keeps the name
+``pea_array``. The derivative has its own design file
+(``designs/pea_array_compact.json``), flow configuration
+(``flow/pea_array_compact/``) and sign-off configuration
+(``signoff/pea_array_compact.toml``), and ``make signoff-compact`` builds the
+tile and the derivative in the way that ``make signoff`` builds release 1.0.
+The RTL of release 1.0 is unchanged, and the flow scripts that both tops
+share select the pairs only for the derivative
+(``TOP_DESIGN=pea_array_compact``). ``pea_array_tb`` runs on the derivative
+unchanged.
+
+The geometry below is that written for the derivative by
+``flow/pea_array/floorplan.py --pairs`` (``floorplan/summary.txt`` and
+``floorplan/floorplan.tcl`` of its build). None of it is a placed or routed
+result.
+
+=========================  =======================  ==============================
+Item                       ``pea_array``            ``pea_array_compact``
+=========================  =======================  ==============================
+Context SRAM of a column   one ``fakeram_256x128``  two ``fakeram_256x64``
+SRAM height                84 um                    42 um
+North strip                99.984 um                57.984 um
+Die                        479.196 x 399.330 um     428.652 x 357.210 um
+Die area                   191,357 um2              153,118.8 um2
+West and east margins      95.022 um                69.750 um
+Control block              between columns 1 and 2  split by clock domain
+North pins                 one group at 0.72 um     fabric 0.72 um, core 0.96 um
+Transition limit           320 ps (Liberty)         250 ps (SDC)
+SRAM power counted         4 x 3 mW                 8 x 3 mW
+Bumps                      72 VDD, 72 VSS           56 VDD, 56 VSS
+=========================  =======================  ==============================
+
+Context SRAM halves
+~~~~~~~~~~~~~~~~~~~
+
+Each column's context SRAM of 256 words of 128 bits is held in two
+``fakeram_256x64`` macros (16.72 x 42.0 um) inside the ``ctx_sram`` wrapper.
+The derivative's design file reads ``rtl/top/ctx_sram_compact.sv`` in place of
+``rtl/top/ctx_sram.sv``. The wrapper's ports (``clk``, ``chip_enable``,
+``write_enable``, ``address[7:0]``, ``write_data[127:0]``,
+``read_data[127:0]``) are unchanged, so no other RTL differs.
+
+=====  =======================================  =========  =================
+Half   Instance                                 Word bits  Contexts of tiles
+=====  =======================================  =========  =================
+Low    ``u_store.g_column[c].u_sram.u_low``     63:0       (0, c) and (1, c)
+High   ``u_store.g_column[c].u_sram.u_high``    127:64     (2, c) and (3, c)
+=====  =======================================  =========  =================
+
+Both halves take the wrapper's clock, address, chip enable and write enable,
+and each takes its own 64 bits of write and read data. Like the 256x128, the
+256x64 has no write mask, so a commit writes all 128 bits of one address in
+one cycle. The kit's timing and power views of the two macros differ only in
+word width and area. A read therefore returns the whole word at the same edge
+as in ``pea_array``, and the context path keeps its latency of 4 advancing
+cycles.
+
+Outline
+~~~~~~~
+
+The outline is derived as in ``pea_array`` with the 42 um macros in the north
+strip. The height is rounded up to the 0.27 um row grid and the width to the
+0.054 um site grid.
+
+=====================  ===============  ================================================
+Size                   Value (um)       Derivation
+=====================  ===============  ================================================
+Tile                   64.800 x 64.800  released ``pe_tile``
+Channel                9.984            tile pitch of 74.8 um rounded down to 74.784 on
+                                        the 0.048 um M4 and M5 track pitch
+Tile grid              289.152          3 x 74.784 + 64.800
+North strip            57.984           channel to row 0 (9.984), halo (3), macro (42),
+                                        halo (3)
+South margin           10.000           one channel
+Height                 357.210          10.000 + 289.152 + 57.984 = 357.136, rounded up
+                                        to 1,323 rows
+Width                  428.652          1.2 x 357.210, exactly 7,938 sites
+West and east margins  69.750           (428.652 - 289.152) / 2
+=====================  ===============  ================================================
+
+The die is 428.652 x 357.210 um, or 153,118.8 um2, which is 20.0% less than
+release 1.0. The sign-off goal is a die area of at most 155,000 um2, which
+leaves eight rows (2.16 um) of height in hand, since 1,331 rows give 154,976
+um2 and 1,332 rows give 155,210 um2.
+
+Tile (r, c) has its lower left corner at x = 69.744 + 74.784c, y = 10.032 +
+74.784(3 - r), so row 0 lies from y 234.384 to 299.184 um and row 3 from
+10.032 to 74.832 um. The west and east pins keep the heights that they have in
+``pea_array``, and the east pins move with the east edge to x 428.652 um.
+
+SRAM pairs
+~~~~~~~~~~
+
+The two halves of a column sit side by side as a pair. The low half is on the
+west and mirrored (``MY``), so that its pins are on its east edge, and the
+high half is on the east as drawn (``R0``), with its pins on its west edge.
+Both pin edges face the column's SRAM output registers, which are placed in
+the strip between them. The pair is 47.6 um wide, two macros of 16.72 um and
+a strip of 14.16 um, which holds the 12 um register strip of ``pea_array``
+and a 1.08 um halo on each side. Every macro is upright and never turned,
+because its M4 pins can be reached only across a vertical edge.
+
+The pairs of columns 0 and 3 are centred over their columns. The pairs of
+columns 1 and 2 sit at their columns' outer edges, which leaves the pocket
+between them for the core side of the control block. Every half lies from y
+312.192 to 354.192 um.
+
+======  ==============  ==============  ==========================================
+Column  Low half x      High half x     Place of the pair
+======  ==============  ==============  ==========================================
+0       78.336 (MY)     109.216 (R0)    centred (8.592 um from the column's west edge)
+1       144.528 (MY)    175.408 (R0)    at the column's west edge
+2       236.496 (MY)    267.376 (R0)    at the column's east edge (0.016 um inside)
+3       302.688 (MY)    333.568 (R0)    centred (8.592 um from the column's west edge)
+======  ==============  ==============  ==========================================
+
+Each column's distribution registers stay in the strip between its pair and
+row 0, within the column, as in ``pea_array``.
+
+Control regions
+~~~~~~~~~~~~~~~
+
+The lower strip leaves too little room between the pairs of columns 1 and 2
+for the whole control block and for the 99 north pins at 0.72 um. The control
+block is therefore split by clock domain into two regions. Every register and
+clock gate on ``clk_fabric`` goes to the fabric region at the north end of the
+west margin, above row 0's input FIFO and under the AHB-Lite pins. The core
+side of the control block goes to the core region, the pocket between the
+pairs of columns 1 and 2 under ``clk_core``. After global placement each
+group is moved into its box in the order that global placement gave it, and
+the detailed placer legalizes it there. The boxes are not fences, since the
+detailed placer would then bar from them the logic and the clock and repair
+buffers that serve the same registers.
+
+=======  ========================================  ===============  ==========
+Region   Box (um)                                  Size (um)        Area (um2)
+=======  ========================================  ===============  ==========
+Fabric   (2.160, 299.184) to (69.744, 355.050)     67.584 x 55.866  3775.6
+Core     (192.128, 311.112) to (236.496, 355.050)  44.368 x 43.938  1949.4
+=======  ========================================  ===============  ==========
+
+The fabric region spans from the west edge of the core area to the west edge
+of the tile grid, and from the top of row 0 to the top of the core area. The
+core region spans from the east edge of column 1's pair to the west edge of
+column 2's pair, and from the SRAMs' row halo (1.08 um below them), which
+keeps it clear of the distribution strip's region, to the top of the core area.
+
+======  ==============  ===========================================================
+Region  Clock           Logic
+======  ==============  ===========================================================
+Fabric  ``clk_fabric``  ``u_ahb``: AHB-Lite slave, staging buffer, settings and
+                        status
+Fabric  ``clk_fabric``  ``u_fabric_reset``
+Fabric  ``clk_fabric``  ``u_command``: acknowledge synchronizer
+Fabric  ``clk_fabric``  ``u_status``: running, done and core reset synchronizers
+Core    ``clk_core``    ``u_command``: request synchronizer, armed flag,
+                        acknowledge and verdict
+Core    ``clk_core``    ``u_status``: delayed core reset state
+                        (``core_rst_late_n``)
+Core    ``clk_core``    ``u_sequencer``
+Core    ``clk_core``    ``u_flow``
+Core    ``clk_core``    ``u_core_reset``
+======  ==============  ===========================================================
+
+The placed utilization of each region, the area of the standard cells inside
+it over its own area, must be at most 60%. The staging buffer and the
+sequencer settings now cross the north strip from the fabric region to the
+SRAM halves and the core region, over up to about 330 um. They are held to
+the 1.0 ns bound that the SDC puts on every path between the two clocks.
+``clk_fabric`` enters above the fabric region, and every sink of its tree is in
+that region. ``clk_core`` enters at the middle of the north edge above the core
+region, and the trunk to the tile clock pins is built as in ``pea_array``.
+
+North pins
+~~~~~~~~~~
+
+The north pins form two groups on M5, each with its clock in the middle and
+two empty slots on each side of the clock. The fabric group of 90 pins stands
+over the fabric region at a 0.72 um pitch, with the AHB-Lite inputs west of
+``clk_fabric`` and the outputs east of it. It ends 5.6 um short of column 0's
+low half, so that its five easternmost pins (``ahb_hrdata[31:27]``) lie just
+east of the west margin. The core group of 9 pins stands at the
+middle of the die, over the core region, at a 0.96 um pitch. Every pin is
+0.024 um wide and 0.240 um deep.
+
+======  ====================  ===================================================
+Group   x (um)                Pins, west to east
+======  ====================  ===================================================
+Fabric  5.772 to 28.092       ``ahb_hwdata[31]`` to ``ahb_hwdata[0]``
+Fabric  28.812 to 36.732      ``ahb_haddr[11]`` to ``ahb_haddr[0]``
+Fabric  37.452 to 38.892      ``ahb_hsize[2]`` to ``ahb_hsize[0]``
+Fabric  39.612 to 40.332      ``ahb_htrans[1]``, ``ahb_htrans[0]``
+Fabric  41.052 to 42.492      ``ahb_hready``, ``ahb_hwrite``, ``ahb_hsel``
+Fabric  43.212 to 43.932      ``scan_in[18]``, ``rst_fabric_n``
+Fabric  46.092                ``clk_fabric``
+Fabric  48.252                ``scan_out[18]``
+Fabric  48.972 to 49.692      ``ahb_hreadyout``, ``ahb_hresp``
+Fabric  50.412 to 72.732      ``ahb_hrdata[0]`` to ``ahb_hrdata[31]``
+Core    208.572 to 211.452    ``scan_out[16]``, ``scan_in[16]``, ``test_mode``,
+                              ``scan_en``
+Core    214.332               ``clk_core``
+Core    217.212 to 220.092    ``rst_core_n``, ``array_stall``, ``scan_in[17]``,
+                              ``scan_out[17]``
+======  ====================  ===================================================
+
+The fabric group takes 94 slots between 5 um from the west edge and 5 um short
+of column 0's low half, 68.336 um in all. At the nominal 0.96 um it would need
+90.2 um, so the generator closes it to 0.72 um, the largest multiple of the
+0.048 um track pitch that fits. The fabric scan chain (bit 18) has both ports
+beside ``clk_fabric``, and the top's core chains (bits 16 and 17) beside
+``clk_core``.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+Both SDCs of the derivative set a transition limit of 250 ps on every net
+(``set_max_transition 250 [current_design]``), where ``pea_array`` has only the
+320 ps of the cell libraries. The tile was closed with 250 ps as its own
+limit, but its Liberty views carry no transition limit and give ``ctx_data``
+constant setup and hold, so neither repair nor sign-off at the top saw the
+edge at a tile pin. In release 1.0 (run 14) the row 3 context nets reached
+263.5 ps at ``u_tile_r3_c3/ctx_data[31]`` at SS, with three pins over 250 ps.
+With the limit in the top's SDC, repair and the electrical check of sign-off
+hold every tile input pin to the edge for which the tile was closed.
+
+The distribution registers stay in the strip above row 0, so the 128
+``ctx_data`` nets of tile row 3 again run about 225 to 236 um to their pins.
+In run pea_array-13f their last repeater sat beside row 1, up to 153.3 um
+from its pin. In the derivative the last repeater of every row 3 context net
+must be placed in the channel above row 3 (y 74.832 to 84.816 um), so that
+the final segment crosses no tile.
+
+SRAM power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's view of the 256x64 gives its clock pin 1.345 pJ on each rising and
+each falling edge and 128.9 uW of leakage, the same as the view of the
+256x128. One half therefore draws 2 x 1.345 pJ x 1.0 GHz + 0.129 mW = 2.82 mW
+at 1.0 GHz. Each half is counted at 3 mW, like a whole context SRAM, so the
+eight halves count 24 mW against the 12 mW of the four macros of
+``pea_array``. Counting a half at 1.5 mW would put 12 mW on the SRAMs where
+the views give 22.6 mW, and would understate both the power and the current
+in the IR-drop analysis. A half holds half the bits of a 256x128 at the same
+energy, so the derivative's power and IR-drop figures are upper estimates. They
+also rest on the typical-only SRAM view.
+
+The IR-drop share of the top stays at 2.5%. The power grid is built by the
+scripts of ``pea_array`` for the new outline, with 56 VDD and 56 VSS bumps at
+the same 50 um pitch.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check must hold the placed derivative and its flow settings to
+the figures of this section, as listed below. A macro, region, pin or chain
+that the check cannot find fails it.
+
+===================  ==========================================================
+Item                 Requirement
+===================  ==========================================================
+Outline              die 428.652 x 357.210 um, with no cell between the core
+                     area and the die edge
+Tiles                16 ``pe_tile`` in ``R0`` at the grid positions above
+SRAM halves          eight ``fakeram_256x64`` at the places and orientations
+                     of the pair table, low halves ``MY`` and high halves
+                     ``R0``
+Fabric region        every register and clock gate on ``clk_fabric`` inside
+                     the fabric region's box
+Core region          every ``clk_core`` register of ``u_command``,
+                     ``u_sequencer``, ``u_flow``, ``u_core_reset`` and
+                     ``u_status`` inside the core region's box
+Region utilization   at most 60% in each control region
+North pins           on M5 at the north edge, the fabric group at a 0.72 um
+                     pitch over x 5.772 to 72.732 um, the core group at a
+                     0.96 um pitch with ``clk_core`` within 1 um of the middle
+West and east pins   on M4 at the west and east edges, at the heights of
+                     ``pea_array``
+Routing layers       signals on M1 to M7, M8 and M9 for the supply alone
+Scan chains          19 chains, each in one clock domain, with bit 18 on
+                     ``clk_fabric``
+===================  ==========================================================
+
+The die area goal of at most 155,000 um2, the transition limit and the power
+count are checked by sign-off.
