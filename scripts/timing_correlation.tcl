@@ -41,7 +41,7 @@ if {$view eq "flat" && $::env(CORRELATION_BUDGETS) eq "top"} {
     set kept {}
     foreach pin [all_registers_with_macros {*}$args] {
       set name [get_full_name $pin]
-      if {[get_property [$pin instance] ref_name] eq "fakeram_256x128"} {
+      if {[string match fakeram_* [get_property [$pin instance] ref_name]]} {
         continue
       }
       if {[lsearch -exact $tiles [lindex [split $name /] 0]] >= 0} {

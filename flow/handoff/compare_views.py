@@ -19,7 +19,8 @@ PROBLEM = re.compile(r"^(Error|\[ERROR)|^FAIL |^Warning \d+: .*(not found|no val
 
 
 def write_harness(netlist, harness):
-    """A module with the top's ports that holds one instance of the view."""
+    """A module with the top's ports that holds one instance of the view. The top module and the view's cell are
+    pea_array in the release and in pea_array_compact alike."""
     text = Path(netlist).read_text()
     header = re.search(r"^module pea_array \((.*?)\);\n(.*?)\n(?! (input|output|inout) )", text, re.S | re.M)
     if not header:

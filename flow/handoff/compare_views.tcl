@@ -16,7 +16,18 @@ if {$side eq "view"} {
   set tile_corners [list $corner]
   source flow/pe_tile/libraries.tcl
   read_liberty [lindex [glob $libraries/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*] 0]
-  read_liberty $libraries/fakeram_256x128.lib
+
+  # the context SRAM masters that the netlist instantiates (256x128, or the 256x64 halves)
+  set source [open $::env(COMPARE_TOP_NETLIST)]
+  set found [regexp -all -inline -line {^\s*fakeram_\w+} [read $source]]
+  close $source
+  set srams [lsort -unique [lmap sram $found {string trim $sram}]]
+  if {![llength $srams]} {
+    puts "FAIL no fakeram instance in $::env(COMPARE_TOP_NETLIST)"
+  }
+  foreach sram $srams {
+    read_liberty $libraries/$sram.lib
+  }
   read_verilog $::env(COMPARE_TILE_NETLIST)
   read_verilog $::env(COMPARE_TOP_NETLIST)
   link_design pea_array
@@ -83,8 +94,10 @@ port_slacks PORT
 if {$side eq "flat"} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+  foreach sram $srams {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram]
+  }
   port_slacks DERATED
 }
 puts "DONE $side $corner"

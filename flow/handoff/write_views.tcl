@@ -1,16 +1,28 @@
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_DIR)
 set process [dict get {slow SS typical TT fast FF} $corner]
+# views are named after their folder (pea_array or pea_array_compact), the cell after the top module
+set level [file tail $out]
 
 # kit cells, context SRAM and the tile's late and hold views of the same corner
 # one corner a session: with several loaded, every view takes the slow clock-to-output
+# VIEWS_SRAM names the SRAM master (fakeram_256x128, or fakeram_256x64 in pea_array_compact). It is read ahead of
+# the database, since a later read changes the order of the arcs in the written model.
 set tile_corners [list $corner]
 source flow/pe_tile/libraries.tcl
 read_liberty [lindex [glob $libraries/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*] 0]
-read_liberty $libraries/fakeram_256x128.lib
+read_liberty $libraries/$::env(VIEWS_SRAM).lib
 read_liberty -max $::env(VIEWS_TILE_LIB)
 read_liberty -min $::env(VIEWS_TILE_MIN_LIB)
 read_db $::env(VIEWS_DB)
+set cell [[ord::get_db_block] getName]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match fakeram_* [$master getName]] && [$master getName] ne $::env(VIEWS_SRAM)} {
+      error "$::env(VIEWS_DB) holds [$master getName], not $::env(VIEWS_SRAM)"
+    }
+  }
+}
 
 set tiles [get_cells -quiet -filter "ref_name == pe_tile" *]
 if {![llength $tiles] || ![llength [get_lib_cells -quiet pe_tile_$corner/pe_tile]]} {
@@ -30,7 +42,7 @@ set dropped [regsub -all -line {^set_driving_cell .*$} $constraints {} constrain
 if {$dropped != 1} {
   error "expected one set_driving_cell line in $::env(VIEWS_SDC), found $dropped"
 }
-set views_sdc $out/pea_array_views_$corner.sdc
+set views_sdc $out/${level}_views_$corner.sdc
 set file [open $views_sdc w]
 puts $file $constraints
 close $file
@@ -45,12 +57,12 @@ report_worst_slack -min
 # write_timing_model sets the derates aside by itself, so they are left out here for good
 unset_timing_derate
 source flow/handoff/clock_insertion.tcl
-set table [open $out/pea_array_clocks_$corner.txt w]
+set table [open $out/${level}_clocks_$corner.txt w]
 foreach clock {clk_core clk_fabric} {
-  puts $table [insertion_row pea_array $corner $clock registers [register_clock_pins $clock]]
+  puts $table [insertion_row $level $corner $clock registers [register_clock_pins $clock]]
 }
 set tile_pins [get_pins -of_objects $tiles -filter "name == clk_core"]
-puts $table [insertion_row pea_array $corner clk_core tile_pins $tile_pins]
+puts $table [insertion_row $level $corner clk_core tile_pins $tile_pins]
 close $table
 
 # edges at every tile pin within the bounds that the tile's views were written for
@@ -102,9 +114,9 @@ if {$outside} {
   error "$outside tile pins have edges outside the bounds that the tile's views were written for"
 }
 
-write_timing_model -library_name pea_array_$corner -cell_name pea_array $out/pea_array_${corner}_model.lib
+write_timing_model -library_name ${level}_$corner -cell_name $cell $out/${level}_${corner}_model.lib
 source flow/handoff/port_arrivals.tcl
-write_port_arrivals $out/pea_array_${corner}_model.lib $::env(VIEWS_SPEF) $out/pea_array_${corner}_arrivals.txt
+write_port_arrivals $out/${level}_${corner}_model.lib $::env(VIEWS_SPEF) $out/${level}_${corner}_arrivals.txt
 
 # abstract with the M8 straps as supply pins too
 # pdngen made pins of the M9 straps alone, so the M8 straps of each rail become a second pin here, in this
@@ -129,5 +141,5 @@ if {$corner eq "slow"} {
     }
     puts "$name: $straps M8 straps added as pin shapes"
   }
-  write_abstract_lef -bloat_occupied_layers $out/pea_array.lef
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

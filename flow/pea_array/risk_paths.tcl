@@ -16,6 +16,14 @@ proc stop {message} {
   exit 1
 }
 
+# pea_array, or its derivative pea_array_compact with the SRAM halves, both with the top module pea_array
+set design [expr {[info exists ::env(RISK_DESIGN)] && $::env(RISK_DESIGN) ne "" ? $::env(RISK_DESIGN) : "pea_array"}]
+set sram_masters {pea_array fakeram_256x128 pea_array_compact fakeram_256x64}
+if {![dict exists $sram_masters $design]} {
+  stop "no design $design (pea_array or pea_array_compact)"
+}
+set sram_master [dict get $sram_masters $design]
+
 if {"$view $corner" ni {{top SS} {top FF} {flat SS} {flat FF} {placed SS}}} {
   stop "no view $view at $corner (top and flat at SS or FF, placed at SS)"
 }
@@ -32,11 +40,11 @@ set check [expr {$corner eq "SS" ? "setup" : "hold"}]
 
 # inputs
 set flow [file dirname [file dirname [file normalize [info script]]]]
-set top_results $build/pea_array/results/asap7/pea_array/base
+set top_results $build/$design/results/asap7/$design/base
 set tile_results $build/pe_tile/results/asap7/pe_tile/base
 set library_corner [dict get {SS slow FF fast} $corner]
 set tile_liberty $build/pe_tile/views/pe_tile_$library_corner.lib
-set sdc $flow/pea_array/pea_array_func.sdc
+set sdc $flow/$design/${design}_func.sdc
 set inputs [dict get [dict create \
   top [list $top_results/6_final.odb $top_results/6_final.spef $tile_liberty] \
   placed [list $top_results/3_place.odb $tile_liberty] \
@@ -50,14 +58,16 @@ file mkdir [file dirname $output_file]
 set output [open $output_file w]
 set paths_file [file rootname $output_file]_paths.rpt
 close [open $paths_file w]
-puts $output "risk paths of $build, view $view at $corner, written by flow/pea_array/risk_paths.tcl"
+set label [expr {$design eq "pea_array" ? $build : "$build ($design)"}]
+puts $output "risk paths of $label, view $view at $corner, written by flow/pea_array/risk_paths.tcl"
 
 # libraries
 set tile_corners [list $library_corner]
 source $flow/pe_tile/libraries.tcl
 set process [dict get {slow SS fast FF} $library_corner]
 read_liberty [lindex [glob $libraries/asap7sc7p5t_INVBUF_RVT_${process}_nldm_*.lib*] 0]
-read_liberty $libraries/fakeram_256x128.lib
+# the design's SRAM master, read ahead of the design
+read_liberty $libraries/$sram_master.lib
 
 # design
 if {$view eq "flat"} {
@@ -71,14 +81,17 @@ if {$view eq "flat"} {
 
 set tiles [lmap instance [get_cells -quiet -filter "ref_name == pe_tile" *] {get_full_name $instance}]
 if {![llength $tiles]} {
-  stop "no instance of pe_tile in pea_array"
+  stop "no instance of pe_tile in $design"
 }
 foreach name $tiles {
   if {$view eq "flat" ? ![llength [get_cells -quiet $name/*]] : [[get_cells $name] liberty_cell] eq "NULL"} {
     lappend failures "$name is not linked to the tile's [expr {$view eq "flat" ? "netlist" : "Liberty view"}]"
   }
 }
-set srams [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
+set srams [get_cells -quiet -filter "ref_name =~ fakeram_*" *]
+if {![llength $srams]} {
+  lappend failures "no context SRAM in $design"
+}
 foreach sram $srams {
   if {[$sram liberty_cell] eq "NULL"} {
     lappend failures "[get_full_name $sram] has no Liberty view"
@@ -309,9 +322,9 @@ if {$view eq "top"} {
 
   # worst slack by unit, where a tile or SRAM pin at either end decides the unit
   proc unit_of {start end} {
-    foreach master {pe_tile fakeram_256x128} unit {"tile boundary" "context SRAM paths"} {
+    foreach master {pe_tile fakeram_*} unit {"tile boundary" "context SRAM paths"} {
       foreach pin [list $start $end] {
-        if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] eq $master} {
+        if {![$pin is_top_level_port] && [string match $master [get_property [$pin instance] ref_name]]} {
           return $unit
         }
       }

@@ -110,6 +110,7 @@ top-routed-picture: $(TOP_RESULTS)/6_final.gds
 # offset of each tile clock pin plus the tile's insertion against the top's register mean, one corner a session
 TOP_OFFSETS = $(TOP_WORK)/reports/asap7/$(TOP_DESIGN)/base
 TOP_TILE_REPORT ?= build/signoff/pe_tile/report.json
+top-tile-offsets: export OFFSET_SRAM = $(TOP_SRAM)
 top-tile-offsets: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	for corner in slow typical fast; do \
 		OFFSET_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM) TILE_VIEWS=$(TOP_TILE_VIEWS) \

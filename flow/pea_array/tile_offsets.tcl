@@ -11,10 +11,16 @@ foreach vt {LVT SLVT} {
 foreach group {INVBUF SEQ} {
     read_liberty [lindex [glob $libraries/asap7sc7p5t_${group}_RVT_${name}_nldm_*.lib*] 0]
 }
-read_liberty $libraries/fakeram_256x128.lib
+# OFFSET_SRAM names the SRAM master (fakeram_256x128, or fakeram_256x64 in pea_array_compact)
+read_liberty $libraries/$::env(OFFSET_SRAM).lib
 read_liberty $::env(TILE_VIEWS)/pe_tile_$corner.lib
 
 read_db $::env(OFFSET_DB)
+foreach instance [get_cells -quiet -filter "ref_name =~ fakeram_*" *] {
+    if {[$instance liberty_cell] eq "NULL"} {
+        error "[get_full_name $instance] has no Liberty view"
+    }
+}
 read_spef $::env(OFFSET_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(OFFSET_SDC)
