@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 CI_OUT = build/ci
 
 .PHONY: all model cases cases-check bench mutants ci-tile ci-views ci-top-synth early floorplan-check ci \
-	signoff signoff-tile signoff-top views clean-ci
+	signoff signoff-tile signoff-top signoff-compact views clean-ci
 
 all: ci
 
@@ -47,6 +47,9 @@ mutants:
 	$(SIGNOFF) signoff/pe_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/pe_tile.function -j $(JOBS)
 	$(SIGNOFF) signoff/pea_array.toml --only lock,design,bench,mutants --out $(CI_OUT)/pea_array.function -j $(JOBS)
 
+mutants-compact:
+	$(SIGNOFF) signoff/pea_array_compact.toml --only lock,design,bench,mutants --out $(CI_OUT)/pea_array_compact.function -j $(JOBS)
+
 # the tile through global placement in its own folder, then views of that placement for the top's synthesis
 CI_TILE = $(CI_OUT)/pe_tile
 CI_TILE_DB = $(CI_TILE)/results/asap7/pe_tile/base/3_3_place_gp.odb
@@ -77,7 +80,55 @@ floorplan-check: ci-tile
 		--config flow/pe_tile/config.mk --floorplan $(CI_TILE)/floorplan/floorplan.json \
 		--chains $(CI_TILE)/results/asap7/pe_tile/base/scan_chains.txt
 
-ci: cases-check mutants early floorplan-check mutant-proof
+# the derivative pea_array_compact on the same tile views: synthesis, early run, floorplan and global placement
+CI_COMPACT = $(CI_OUT)/pea_array_compact
+CI_COMPACT_RESULTS = $(CI_COMPACT)/results/asap7/pea_array_compact/base
+CI_COMPACT_DB = $(CI_COMPACT_RESULTS)/3_3_place_gp.odb
+CI_COMPACT_MAKE = $(MAKE) --no-print-directory TOP_DESIGN=pea_array_compact TOP_WORK=$(CI_COMPACT) TOP_TILE_VIEWS=$(CI_VIEWS)
+
+.PHONY: mutants-compact ci-compact-synth early-compact ci-compact-place floorplan-check-compact ci-compact
+
+ci-compact-synth: ci-views
+	$(CI_COMPACT_MAKE) top-synth
+
+early-compact: ci-compact-synth
+	$(SIGNOFF) signoff/pea_array_compact.toml -D tile_views=$(CI_VIEWS) --early $(CI_COMPACT_RESULTS)/1_2_yosys.v \
+		--out $(CI_OUT)/pea_array_compact.early -j $(JOBS)
+
+# The check reads the regions that the post-placement hook sets, so placement stops after global placement and
+# its hook, as the tile's does. Resizing and detailed placement would add minutes and change nothing it reads.
+ci-compact-place: ci-compact-synth
+	$(CI_COMPACT_MAKE) top-floorplan
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/pea_array_compact/config.mk \
+		WORK_HOME=$(CI_COMPACT) TILE_VIEWS=$(CI_VIEWS) NUM_CORES=12 FILL_CELLS="$(TOP_FILL)" \
+		DONT_USE_CELLS='$(TOP_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+floorplan-check-compact: ci-compact-place
+	openroad -python -no_splash -exit flow/pea_array_compact/check_floorplan.py \
+		--db $(CI_COMPACT_DB) --floorplan $(CI_COMPACT)/floorplan/floorplan.tcl \
+		--config flow/pea_array_compact/config.mk \
+		--sdc flow/pea_array_compact/pea_array_compact_func.sdc flow/pea_array_compact/pea_array_compact_shift.sdc
+
+ci-compact: early-compact floorplan-check-compact
+
+# The derivative's checks run beside those of the release, at a lower priority, so that CI stays near 20
+# minutes: its function checks from the start, beside the tile's placement, and its synthesis, early run and
+# placement once the tile views exist. The sub-makes after that point take the tile and its views as made,
+# so that none rebuilds them under another.
+ci: cases-check
+	mkdir -p $(CI_OUT)
+	status=0; \
+	nice -n 10 $(MAKE) --no-print-directory mutants-compact > $(CI_OUT)/pea_array_compact.function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-views || status=1; \
+	if [ $$status = 0 ]; then \
+		nice -n 10 $(MAKE) --no-print-directory -o ci-tile -o ci-views ci-compact > $(CI_OUT)/pea_array_compact.log 2>&1 & compact=$$!; \
+		$(MAKE) --no-print-directory -o ci-tile -o ci-views mutants early floorplan-check mutant-proof || status=1; \
+		wait $$compact || { status=1; echo "ci: pea_array_compact synthesis, early run or floorplan check failed"; }; \
+		cat $(CI_OUT)/pea_array_compact.log; \
+	fi; \
+	wait $$function || { status=1; echo "ci: pea_array_compact function checks failed"; }; \
+	cat $(CI_OUT)/pea_array_compact.function.log; \
+	exit $$status
 
 # every level from its sources to GDS, then the sign-off command and the own checks
 # A level's checks all run, failing or not, and the target fails at the end if any failed.
@@ -110,11 +161,11 @@ top-build:
 	exit $$status
 
 top-signoff-run:
-	$(SIGNOFF) signoff/pea_array.toml -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) signoff/$(TOP_DESIGN).toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # the top's scan simulation takes the better part of an hour, so the own checks run beside the sign-off run
 top-own-checks:
-	$(MAKE) --no-print-directory -j1 -k scan-sim reset-check cell-mix flat-timing boundary-skew OWN_LEVEL=pea_array
+	$(MAKE) --no-print-directory -j1 -k scan-sim reset-check cell-mix flat-timing boundary-skew OWN_LEVEL=$(TOP_DESIGN)
 
 # the hand-off views come before the checks, since sign-off compares the committed ones with them
 signoff-top: top-build
@@ -133,6 +184,10 @@ signoff:
 	test -f build/signoff/pe_tile/report.json || exit 1; \
 	$(MAKE) --no-print-directory -j1 signoff-top || status=1; \
 	exit $$status
+
+# release 1.1: the tile and the derivative pea_array_compact, as signoff builds release 1.0
+signoff-compact:
+	$(MAKE) --no-print-directory signoff TOP_DESIGN=pea_array_compact
 
 clean-ci:
 	rm -rf $(CI_OUT)

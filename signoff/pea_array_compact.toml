@@ -233,6 +233,13 @@ built = "build/handoff/pea_array_compact/pea_array_compact_typical_min.lib"
 committed = "views/pea_array_compact/pea_array_compact_fast_min.lib"
 built = "build/handoff/pea_array_compact/pea_array_compact_fast_min.lib"
 
+# the reset check holds ahb_hresp to 0 through a reset that follows an ERROR response
+[[fault]]
+name = "top_hresp_reset"
+build = "patch -p1 < tests/faults/top_hresp_reset.patch"
+command = "make reset-check OWN_LEVEL=pea_array_compact"
+says = "ahb_hresp is 1 at edge"
+
 # both flat checks read the routed top and take a quarter of an hour or more, so they run with --release only
 [[fault]]
 name = "tile_context_pin_load"
