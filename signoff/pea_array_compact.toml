@@ -236,7 +236,7 @@ built = "build/handoff/pea_array_compact/pea_array_compact_fast_min.lib"
 # the reset check holds ahb_hresp to 0 through a reset that follows an ERROR response
 [[fault]]
 name = "top_hresp_reset"
-build = "patch -p1 < tests/faults/top_hresp_reset.patch"
+patch = "tests/faults/top_hresp_reset.patch"
 command = "make reset-check OWN_LEVEL=pea_array_compact"
 says = "ahb_hresp is 1 at edge"
 

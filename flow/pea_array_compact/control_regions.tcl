@@ -1,16 +1,18 @@
 # control block regions of pea_array_compact
 # The pocket between the pairs of columns 1 and 2 holds about 2,000 um2, too
-# little for the whole control block, so the block is split by clock domain
-# (doc/specification.rst, section "Derivative pea_array_compact"). Every
-# register and clock gate on clk_fabric (the AHB-Lite slave with its staging
-# buffer, the fabric reset synchronizer and the fabric sides of the command
-# handshake and the status synchronizers) goes to the fabric region at the
-# north end of the west margin, beside the AHB pins. The core side of the
+# little for the whole control block, so the block is split by clock domain.
+# Every register and clock gate on clk_fabric (the AHB-Lite slave with its
+# staging buffer, the fabric reset synchronizer and the fabric sides of the
+# command handshake and the status synchronizers) goes to the fabric region at
+# the north end of the west margin, beside the AHB pins. The core side of the
 # control block (command handshake, sequencer, flow control, core reset and
 # status synchronizers on clk_core) goes to the core region, the pocket under
-# clk_core. Like the context regions, these are set after global placement:
-# each group keeps the order that global placement gave it within its box, and
-# the detailed placer keeps it there. The floorplan gives both boxes.
+# clk_core. Each group is moved into its box after global placement, in the
+# order that global placement gave it, and legalized there. The boxes are not
+# made fences: the detailed placer bars every other cell from a fence, and in
+# the first run it failed (DPL-0036) on the logic and buffers that global
+# placement had put among those registers. Later stages only legalize, so the
+# registers stay in their boxes, which the floorplan check holds them to.
 source $::env(FLOORPLAN_GEOMETRY)
 set block [ord::get_db_block]
 
@@ -75,7 +77,57 @@ if {[llength $fabric] < 600 || [llength $core] < 150} {
     utl::error FLW 552 "control regions: [llength $fabric] fabric and [llength $core] core registers, at least 600 and 150 expected"
 }
 
-foreach {name members} [list control_fabric $fabric control_core $core] {
-    set box [lmap value [dict get $::floorplan region [string range $name 8 end]] {ord::microns_to_dbu $value}]
-    ::context_region $name $box $members
+# boxes shrunk onto whole sites and rows, as for the context regions
+# The registers are spread 2.16 um inside each box. Spread to its edges, 14 of
+# the staging registers came out of legalization up to 1.3 um outside it.
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+lassign [$row getOrigin] origin_x origin_y
+set inset [ord::microns_to_dbu 2.16]
+foreach {name members} [list fabric $fabric core $core] {
+    lassign [lmap value [dict get $::floorplan region $name] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set x0 [expr {$x0 + $inset}]
+    set y0 [expr {$y0 + $inset}]
+    set x1 [expr {$x1 - $inset}]
+    set y1 [expr {$y1 - $inset}]
+    set x0 [expr {$origin_x + int(ceil(double($x0 - $origin_x) / $site_width)) * $site_width}]
+    set y0 [expr {$origin_y + int(ceil(double($y0 - $origin_y) / $row_height)) * $row_height}]
+    set x1 [expr {$origin_x + int(floor(double($x1 - $origin_x) / $site_width)) * $site_width}]
+    set y1 [expr {$origin_y + int(floor(double($y1 - $origin_y) / $row_height)) * $row_height}]
+
+    set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+    set left [tcl::mathfunc::min {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set x_span [expr {max([tcl::mathfunc::max {*}$xs] - $left, 1)}]
+    set y_span [expr {max([tcl::mathfunc::max {*}$ys] - $bottom, 1)}]
+    foreach inst $members x $xs y $ys {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x0 + int(double($x - $left) / $x_span * ($x1 - $x0 - [$master getWidth]))}] \
+            [expr {$y0 + int(double($y - $bottom) / $y_span * ($y1 - $y0 - [$master getHeight]))}]
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 553 "control $name: [llength $members] instances into ([join [lmap v [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $v}] {, }])"
 }
+
+# logic beside its registers
+# Only the registers are moved above, so the logic that feeds them stays where
+# global placement left it, near the SRAM columns. In the first placement a
+# staging register's input logic sat a median 190 um from it, the north strip
+# was crossed twice, and global routing began 48,915 over capacity. With every
+# moved register held, a second global placement from the present positions
+# draws that logic back. The placer's incremental mode places only unplaced
+# cells, so it would leave this logic where it is.
+# The context registers stay movable inside their own regions: with none
+# movable there, the placer diverged (GPL-0304).
+set held [concat $fabric $core]
+foreach inst $held {
+    $inst setPlacementStatus FIRM
+}
+global_placement -skip_initial_place -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 554 "global placement again around [llength $held] held registers"
