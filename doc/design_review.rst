@@ -7,7 +7,9 @@ plan as it then stood, the fix now in :doc:`specification`, and the test or run
 that covers it. Bench runs are named ``BENCH:RUN`` (for example
 ``pea_array_tb:holds``). Rows R1 to R9 and L1 to L7 come from the first review,
 rows C1 to C6 from the second, and rows D1 to D7 from the sign-off findings of
-run pea_array-09.
+run pea_array-09. Rows K1 to K3 come from the review of the plan of the
+derivative ``pea_array_compact``, and rows P1 to P4 from a review of the
+derivative as first placed (run pea_array_compact-01).
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +251,68 @@ run pea_array-09.
        pea_array-13 (tile SIGNOFF PASS; top 29 checks passing, ``rebuilt``
        failing on run 11's committed views), run 14 (release run at
        ``8076c05``: both levels SIGNOFF PASS under ``--release``, own checks pass)
+   * - K1
+     - With 47.6 um SRAM pairs centred on their columns, the pocket between the
+       pairs of columns 1 and 2 is 27.2 x 43.9 um, which holds neither the control
+       block nor the 99 north pins at 0.72 um, and the north strip cannot grow.
+     - serious
+     - The control block is split by clock domain. The fabric side and the AHB-Lite
+       pins move to the north end of the west margin (67.6 x 55.9 um), the core side
+       stays in the pocket that the pairs of columns 1 and 2 leave at their
+       columns' outer edges (44.4 x 43.9 um). The specification states both regions
+       and the pin pitches.
+     - ``flow/pea_array_compact/check_floorplan.py`` (in CI on the derivative's
+       global placement); placement and routing of run pea_array_compact-01
+   * - K2
+     - Each 256x64 half counted at 1.5 mW understates the SRAM load, since the kit's
+       view draws 1.345 pJ a clock and 129 uW in either size (2.82 mW at 1.0 GHz).
+     - moderate
+     - Each half is counted at 3 mW in the locked limits, and the derivative's power
+       and IR drop are stated as upper estimates.
+     - sign-off's power and ir checks on the derivative
+   * - K3
+     - The 250 ps edge at every tile input pin does not follow from the plan: the
+       row 3 context nets run 225 to 236 um again, and release 1.0 reached 263.5 ps
+       at ``u_tile_r3_c3/ctx_data[31]``, which the tile's views do not limit.
+     - serious
+     - The derivative's SDCs set ``set_max_transition 250``, and each row 3 context
+       pin gets a repeater of its own in the channel above row 3 (128 BUFx4f,
+       ``flow/pea_array_compact/place_repair.tcl``).
+     - sign-off's electrical check on the derivative
+   * - P1
+     - Only the control registers were moved into their regions. Their input logic
+       stayed near the SRAM columns (staging registers a median 190 um from the cell
+       that feeds them), so each staging bit crossed the north strip twice, and
+       global routing began 48,915 over capacity.
+     - serious
+     - A second global placement with the moved registers held draws their logic
+       back (HPWL after legalization from 557,405 to 317,922 um, overflow after two
+       rounds from 48,915 to 2,065).
+     - placement of run pea_array_compact-01 (third pass); global and detailed
+       routing of that run
+   * - P2
+     - The fabric must see an executed command's acknowledge no later than the core
+       reset that follows it, but both paths were held only by the 1.0 ns bound
+       between the clocks, and the split puts the acknowledge 120 um or more from
+       its synchronizer.
+     - minor
+     - The derivative's SDC holds the acknowledge to 500 ps, which keeps the order
+       by at least half a core period.
+     - sign-off's slack check on the derivative (placed estimate 226.7 ps);
+       ``pea_array_tb:reset_commit`` in RTL
+   * - P3
+     - The SRAM's extra derate covers its clock-to-output delay, not the 50 ps setup
+       and hold of its inputs, which come from the same typical-only view.
+     - minor
+     - None in either top. The SRAM's input paths are listed in :doc:`closure` with
+       their margins, and its timing is stated as an estimate in
+       :doc:`integration`.
+     - sign-off's slack check at SS and FF
+   * - P4
+     - The 250 ps limit applies to the clock tree's pins too, and no own script
+       measures them.
+     - minor
+     - The limit is set on the design, as in the tile's SDCs, not with
+       ``-clock_path``. Sign-off's electrical check reads every pin of the routed
+       top against it, the clock tree's included.
+     - sign-off's electrical check on the derivative

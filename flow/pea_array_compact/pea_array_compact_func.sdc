@@ -102,6 +102,15 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
+# acknowledge ahead of the core reset
+# The fabric must see an executed command's acknowledge no later than the core
+# reset that follows it, whose status (u_status.core_rst_late_n) is registered
+# one core cycle after the reset. With the control block split by clock domain,
+# the acknowledge runs 120 um or more from the core region to its synchronizer
+# in the fabric region, so it is held to half a core period, which keeps the
+# order by at least 500 ps whatever the reset path's delay.
+set_max_delay -ignore_clock_latency 500 -from [get_cells {u_command.acknowledge*}] -to [get_clocks clk_fabric]
+
 # scan ports
 # The chains carry no data while scan_en is low, and the shift mode holds them
 # to their own budget. Here every scan port has the budget of the row streams,
