@@ -165,7 +165,16 @@ top-signoff-run:
 
 # the top's scan simulation takes the better part of an hour, so the own checks run beside the sign-off run
 top-own-checks:
-	$(MAKE) --no-print-directory -j1 -k scan-sim reset-check cell-mix flat-timing boundary-skew OWN_LEVEL=$(TOP_DESIGN)
+	$(MAKE) --no-print-directory -j1 -k scan-sim reset-check cell-mix flat-timing boundary-skew \
+		$(if $(filter pea_array_compact,$(TOP_DESIGN)),floorplan-check-routed) OWN_LEVEL=$(TOP_DESIGN)
+
+# the derivative's floorplan check on its routed database
+.PHONY: floorplan-check-routed
+floorplan-check-routed:
+	openroad -python -no_splash -exit flow/pea_array_compact/check_floorplan.py \
+		--db build/pea_array_compact/results/asap7/pea_array_compact/base/6_final.odb \
+		--floorplan build/pea_array_compact/floorplan/floorplan.tcl --config flow/pea_array_compact/config.mk \
+		--sdc flow/pea_array_compact/pea_array_compact_func.sdc flow/pea_array_compact/pea_array_compact_shift.sdc
 
 # the hand-off views come before the checks, since sign-off compares the committed ones with them
 signoff-top: top-build

@@ -240,6 +240,14 @@ patch = "tests/faults/top_hresp_reset.patch"
 command = "make reset-check OWN_LEVEL=pea_array_compact"
 says = "ahb_hresp is 1 at edge"
 
+# the floorplan check holds each SRAM half to its place and orientation on the routed top
+[[fault]]
+name = "sram_half_turned"
+build = "openroad -python -no_splash -exit tests/faults/instance_move.py build/pea_array_compact/results/asap7/pea_array_compact/base/6_final.odb 'u_store.g_column[1].u_sram.u_low' 0 0 R0"
+command = "make floorplan-check-routed"
+says = "FAIL  SRAM half 1 low"
+needs = ["build/pea_array_compact/results/asap7/pea_array_compact/base/6_final.odb"]
+
 # both flat checks read the routed top and take a quarter of an hour or more, so they run with --release only
 [[fault]]
 name = "tile_context_pin_load"

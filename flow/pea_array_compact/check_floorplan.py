@@ -349,8 +349,10 @@ def main():
 
         room = sum(overlap(row.getBBox(), box) for row in rows)
         room -= sum(overlap(blockage.getBBox(), box) for blockage in block.getBlockages())
+        # fillers of a routed database take the free rows, so they are not use
         used = sum(overlap(inst.getBBox(), box) for inst in block.getInsts()
-                   if not inst.getMaster().isBlock() and inst.isPlaced())
+                   if not inst.getMaster().isBlock() and inst.isPlaced()
+                   and inst.getMaster().getType() != "CORE_SPACER")
         utilization = used / room if room else float("inf")
         check(room > 0 and utilization <= REGION_UTILIZATION_MAX,
               f"region {name}: {100 * utilization:.1f}% used ({um(um(used)):.1f} of {um(um(room)):.1f} um2 of rows, "
