@@ -105,7 +105,7 @@ matched heights.
 ========  =====  ============================================  =========================================
 Edge      Layer  Ports                                         Position
 ========  =====  ============================================  =========================================
-North     M5     ``ahb_*`` (84 pins), ``clk_core``,            x 194.22 to 268.38 um, 0.72 um pitch,
+North     M5     ``ahb_*`` (86 pins), ``clk_core``,            x 194.22 to 268.38 um, 0.72 um pitch,
                  ``clk_fabric``, ``rst_core_n``,               between SRAM 1 and SRAM 2, above the
                  ``rst_fabric_n``, ``array_stall``,            control block
                  ``scan_en``, ``test_mode``,
@@ -333,6 +333,200 @@ that the resets are controlled from the ports. In ``func`` both are 0.
 its length in the scan shift simulation of run 14 (``make scan-sim`` on the
 final netlist of each level). No chain ends on a synchronizer's first stage. Only the ``func``
 and ``shift`` modes are constrained, so a capture mode at speed has no timing.
+
+pea_array_compact
+-----------------
+
+``pea_array_compact`` is a derivative of the block in which each context SRAM
+is built from two ``fakeram_256x64`` halves in place of one
+``fakeram_256x128``. The halves are 42 um tall, so the north strip is 42 um
+lower and the die is 20.0% smaller. The function, the ports and their
+budgets, the clocks and modes, the reset sequence, the register map, the scan
+chains and both latencies are those of ``pea_array``, and the 16 tiles are the
+released ``pe_tile`` with its views. The derivative is meant for a chip that
+needs the smaller outline. It becomes release 1.1 once one ``make
+signoff-compact`` from an empty build signs off both levels under
+``--release``. That run has not been made, and its verdict is
+(figure from the sign-off run). Until then release 1.0 is the only signed-off
+form of the block.
+
+The geometry below is written by the floorplan generator
+(``flow/pea_array/floorplan.py --pairs``) into ``floorplan/summary.txt`` and
+``floorplan/floorplan.tcl`` of the derivative's build, and none of it is a
+routed result. Figures that the sections above take from run 14 (view
+comparison, insertion delay, port margins, IR drop and power) belong to
+release 1.0 alone.
+
+Outline and tile grid
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ========================  ========================
+Item                        ``pea_array``             ``pea_array_compact``
+==========================  ========================  ========================
+Die                         479.196 x 399.330 um      428.652 x 357.210 um
+Die area                    191,357 um2               153,118.8 um2
+North strip                 99.984 um                 57.984 um
+West and east margins       95.022 um                 69.750 um
+Tile (r, c), lower left x   94.992 + 74.784c um       69.744 + 74.784c um
+Tile (r, c), lower left y   10.032 + 74.784(3 - r)    the same
+==========================  ========================  ========================
+
+The outline keeps the 1.2:1 ratio and the core inset of 2.16 um on every
+side. The channels (9.984 um) and the tile pitch (74.784 um) are unchanged, so
+the grid only moves 25.248 um west with the narrower margins, and every tile
+row keeps its height. The sign-off goal on the die is at most 155,000 um2. The
+area of the top's own standard cells is (figure from the sign-off run).
+
+SRAM halves
+~~~~~~~~~~~
+
+Each column's 256x128 context store is held in two ``fakeram_256x64`` macros
+(16.72 x 42.0 um) inside the ``ctx_sram`` wrapper. The low half
+(``u_store.g_column[c].u_sram.u_low``) holds word bits 63:0, the contexts of
+tile rows 0 and 1, and the high half (``u_high``) bits 127:64 for rows 2 and 3.
+The halves of one column stand side by side with their pin edges facing a
+14.16 um strip that holds the column's SRAM output registers. The low half is
+mirrored (``MY``) and the high half is placed as drawn (``R0``). Every half
+lies from y 312.192 to 354.192 um.
+
+======  ==============  ===============  ==========================
+Column  Low half x      High half x      Place of the pair
+======  ==============  ===============  ==========================
+0       78.336          109.216          centred over the column
+1       144.528         175.408          at the column's west edge
+2       236.496         267.376          at the column's east edge
+3       302.688         333.568          centred over the column
+======  ==============  ===============  ==========================
+
+The control block is split by clock domain. Its fabric side, with the AHB-Lite
+slave and every register on ``clk_fabric``, is placed at the north end of the
+west margin, in the box (2.160, 299.184) to (69.744, 355.050) um. The core
+side is placed in the pocket between the pairs of columns 1 and 2, in the box
+(192.128, 311.112) to (236.496, 355.050) um. The boxes are placement targets,
+not fences.
+
+Pins
+~~~~
+
+The west and east pins are on M4 at the heights given under Outline and pins,
+because the tile rows keep their heights. The east pins stand on the east edge
+at x 428.652 um. The north pins are on M5 in two groups, each with its clock in
+the middle and two empty slots on either side of it.
+
+======  =======  ===================  ===============================================
+Group   Pitch    x (um)               Ports, west to east
+======  =======  ===================  ===============================================
+Fabric  0.72 um  5.772 to 72.732      ``ahb_hwdata``, ``ahb_haddr``, ``ahb_hsize``,
+                                      ``ahb_htrans``, ``ahb_hready``, ``ahb_hwrite``,
+                                      ``ahb_hsel``, ``scan_in[18]``,
+                                      ``rst_fabric_n``, ``clk_fabric`` (x 46.092 um),
+                                      ``scan_out[18]``, ``ahb_hreadyout``,
+                                      ``ahb_hresp``, ``ahb_hrdata`` (90 pins)
+Core    0.96 um  208.572 to 220.092   ``scan_out[16]``, ``scan_in[16]``,
+                                      ``test_mode``, ``scan_en``, ``clk_core``
+                                      (x 214.332 um), ``rst_core_n``,
+                                      ``array_stall``, ``scan_in[17]``,
+                                      ``scan_out[17]`` (9 pins)
+======  =======  ===================  ===============================================
+
+The fabric group stands over the fabric box and its five easternmost pins
+(``ahb_hrdata[31:27]``) lie just east of the west margin. The core group
+stands at the middle of the die. The bit order of each bus and the position of
+every pin are in the specification, section Derivative pea_array_compact, and
+in the floorplan of the build. Every signal pin is 0.024 um wide and 0.240 um
+deep, as in release 1.0. The layers and their use are those of the table under
+Layers. The length of routed signal wire is (figure from the sign-off run).
+
+Bumps and power grid
+~~~~~~~~~~~~~~~~~~~~
+
+The mesh is built by the scripts of release 1.0 for the new outline: M9 and M8
+straps 1.6 um wide at a 10 um pitch for each rail, running 5 um either side of
+that rail's pads. The bump plan is 56 VDD and 56 VSS pads, 16 um wide, on a
+50 um grid for each rail in 8 columns and 7 rows, with the VSS grid offset by
+25 um in both directions and the pair centred on the die. The first VDD pad is
+centred at (26.80, 16.08) um and the first VSS pad at (51.80, 41.08) um. The
+IR-drop analysis takes the four strap crossings under each pad as ideal
+sources (224 points for each rail, written by ``make top-power-sources
+TOP_DESIGN=pea_array_compact`` into the derivative's sign-off configuration).
+The bump map of release 1.0 does not fit the derivative.
+
+The top keeps its 2.5% share of the static drop, and the tile its 0.5%. The
+derivative's drop is (figure from the sign-off run) on VDD and
+(figure from the sign-off run) on VSS. Both are upper estimates for the reason
+given under Power and rest on the typical-only SRAM view.
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+Both SDCs of the derivative set ``set_max_transition 250 [current_design]``,
+where release 1.0 has only the 320 ps of the cell libraries. Repair and the
+electrical check of sign-off therefore hold every net to 250 ps, the clock tree
+and the tile input pins included. The hand-off SDCs carry the limit. The
+Liberty views carry none (release 1.0's have none, and the derivative's are
+written by the same script), so a chip that reads only the views will not see
+it. The inputs were analysed with ``BUFx4_ASAP7_75t_R`` as driver, as in
+release 1.0.
+
+Timing
+~~~~~~
+
+The port budgets, uncertainties and exceptions of release 1.0 apply
+unchanged, with one bound added inside the block. The ``func`` SDC holds the
+path from ``u_command.acknowledge`` to ``clk_fabric`` to 500 ps, so that the
+fabric sees an executed command's acknowledge ahead of the status of a core
+reset that follows it. The chip needs no new relation between the clocks. The
+worst setup slack at SS is (figure from the sign-off run) and the worst hold
+slack at FF is (figure from the sign-off run). Insertion delay, the spread of
+the port registers and the clock-pin slew are measured by the same run.
+
+Power
+~~~~~
+
+Each ``fakeram_256x64`` half is counted at 3 mW at 1.0 GHz, the figure of a
+whole context SRAM, because the kit's view gives the 256x64 the same energy
+per clock edge and the same leakage as the 256x128 (2.82 mW at 1.0 GHz). The
+eight halves therefore count 24 mW against the 12 mW of release 1.0's four
+SRAMs, and the derivative's power and IR-drop figures are upper estimates. The
+16 tiles take 183.89 mW at the workload, 11.49 mW each from run 14's tile
+sign-off, since the tile is unchanged. One array takes
+(figure from the sign-off run) in total. As in release 1.0, the sign-off total
+counts each half twice, once at 3 mW and once at its Liberty figure.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views TOP_DESIGN=pea_array_compact`` writes the views of a finished
+``make signoff-compact`` build into ``build/handoff/pea_array_compact/``, and
+the tile's into ``build/handoff/pe_tile/`` as for release 1.0. The files are
+those of the Views table with ``LEVEL`` replaced by ``pea_array_compact``:
+
+=============  =====================================================
+View           File
+=============  =====================================================
+GDS            ``pea_array_compact.gds``
+LEF abstract   ``pea_array_compact.lef``
+Liberty        ``pea_array_compact_slow.lib``,
+               ``pea_array_compact_typical.lib``,
+               ``pea_array_compact_fast.lib``
+Liberty, hold  ``pea_array_compact_slow_min.lib``,
+               ``pea_array_compact_typical_min.lib``,
+               ``pea_array_compact_fast_min.lib``
+Netlist        ``pea_array_compact.v``
+SPEF           ``pea_array_compact.spef``
+SDC            ``pea_array_compact_func.sdc``,
+               ``pea_array_compact_shift.sdc``
+Summary        ``summary.txt``, with the view comparison in ``compare/``
+=============  =====================================================
+
+The LEF and Liberty views name the command that wrote them (``make views
+TOP_DESIGN=pea_array_compact``). The cell in the GDS, the abstract, the
+Liberty views and the netlist is ``pea_array``, the top module of both
+releases. A chip therefore uses one of the two, since
+a library or netlist that holds both has two definitions of one cell. The
+LEF and Liberty views are to be committed under ``views/pea_array_compact/``,
+where the derivative's sign-off configuration compares them with the ones
+that its build writes.
 
 Not closed
 ----------

@@ -1,5 +1,152 @@
-Release notes, 1.0
-==================
+Release notes
+=============
+
+Release 1.1, pea_array_compact
+------------------------------
+
+Release 1.1 adds the derivative top ``pea_array_compact``, which is
+``pea_array`` with each context SRAM built from two ``fakeram_256x64``
+halves, on a die of 428.652 x 357.210 um (153,118.8 um2, 20.0% less than
+release 1.0). Its floorplan is specified in :doc:`specification`, section
+Derivative pea_array_compact, and its hand-off in :doc:`integration`, section
+pea_array_compact. The release is made by one ``make signoff-compact
+JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone, with
+the lock compared. That run has not been made, so release 1.1 has no commit
+yet and its verdict is (figure from the sign-off run). The derivative has been
+placed (``runs/pea_array_compact-01-placement.rst``), and no routed result is
+recorded.
+
+Changes against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change
+   * - SRAM wrapper
+     - ``rtl/top/ctx_sram_compact.sv`` holds each column's 256x128 store in
+       two halves, ``u_low`` (bits 63:0) and ``u_high`` (bits 127:64), behind
+       the ports of ``ctx_sram``. No other RTL file differs.
+   * - Design file
+     - ``designs/pea_array_compact.json`` lists release 1.0's files with the
+       new wrapper in place of ``rtl/top/ctx_sram.sv``, and the macros
+       ``fakeram_256x64`` and ``pe_tile``. The top module is ``pea_array``.
+   * - Flow configuration
+     - ``flow/pea_array_compact/config.mk`` runs the flow and scripts of
+       ``pea_array`` with the 256x64 views, its own SDC and hooks and the
+       results folder ``build/pea_array_compact``. The ECO stage's slew round
+       aims at 238 ps, 95% of the new limit.
+   * - SDCs
+     - ``pea_array_compact_func.sdc`` and ``pea_array_compact_shift.sdc`` are
+       release 1.0's constraints with the SRAM derate moved to
+       ``fakeram_256x64`` and ``set_max_transition 250 [current_design]``
+       (design review row K3).
+   * - Floorplan generator
+     - ``flow/pea_array/floorplan.py --pairs``, chosen by
+       ``TOP_DESIGN=pea_array_compact``, derives the outline with the 42 um
+       halves, places the SRAM pairs, writes the two control regions and the
+       two north pin groups (fabric at 0.72 um, core at 0.96 um) and sets 56
+       VDD and 56 VSS bumps with their IR-drop sources. Macro placement, the
+       power grid, the context regions, the ECO stage and the clock trim take
+       the halves and the derivative's settings.
+   * - Control regions
+     - ``flow/pea_array_compact/control_regions.tcl`` moves every register and
+       clock gate on ``clk_fabric`` into the fabric region and the core side of
+       the control block into the core region after global placement, 2.16 um
+       inside each box. A second global placement with those registers held
+       then draws their logic to them (row P1).
+   * - Row 3 repeaters
+     - ``flow/pea_array_compact/place_repair.tcl`` gives each of the 128 row 3
+       ``ctx_data`` pins a ``BUFx4f_ASAP7_75t_L`` of its own in the channel
+       above row 3, ahead of the repair of the long nets (row K3).
+   * - Acknowledge bound
+     - The ``func`` SDC holds ``u_command.acknowledge`` to ``clk_fabric`` to
+       500 ps, so that the fabric sees an executed command's acknowledge ahead
+       of the status of a core reset that follows it (row P2).
+   * - Reset check
+     - ``make reset-check`` now holds each control output at its reset value
+       from the settle edge, and first drives inputs that push each output
+       away from it. It fails on ``tests/faults/top_hresp_reset.patch``, the
+       removed reset of ``ahb_hresp`` that release 1.0's check passed, and
+       passes on the tile, ``pea_array`` and the derivative. The derivative's
+       sign-off configuration lists the patch as a fault
+       (``top_hresp_reset``).
+   * - Sign-off
+     - ``signoff/pea_array_compact.toml`` and its limits keep every limit of
+       ``pea_array``, count each half at 3 mW (row K2), add the die area goal
+       of at most 155,000 um2 and list the faults of flat timing, boundary
+       skew and the view comparison on the derivative.
+   * - Make and views
+     - ``make signoff-compact`` builds the tile and the derivative as ``make
+       signoff`` builds release 1.0. ``TOP_DESIGN=pea_array_compact`` selects
+       the derivative in ``make views``, the own checks and the reports of a
+       finished top. Its views are named ``pea_array_compact.*`` and hold the
+       cell ``pea_array``.
+   * - Floorplan check
+     - ``flow/pea_array_compact/check_floorplan.py`` holds the placed
+       derivative and its flow settings to the specification's section
+       Floorplan check.
+   * - CI
+     - ``make ci`` adds the derivative's function checks and mutants, its
+       synthesis on the CI tile views, ``signoff run --early`` on its
+       synthesized netlist and the floorplan check on its global placement.
+       They run at a lower priority beside the release's checks, and
+       ``.ci/run`` counts 11 checks.
+
+What stays
+~~~~~~~~~~
+
+The RTL outside the SRAM wrapper is release 1.0's, and ``pea_array_tb`` runs
+on the derivative unchanged. The tile, its flow, its sign-off configuration
+and its committed views are those of release 1.0. Release 1.0's design file,
+flow configuration, SDCs, sign-off configuration and committed views are
+unchanged.
+
+The scripts that both tops share still build release 1.0 as run 14 did. Its
+top was placed again from its synthesis with the scripts of commit
+``11db5b5``, and every stage's checksum from ``2_1_floorplan`` to
+``3_5_place_dp`` equals run 14's. The ECO stage with the scripts of commit
+``81c4e20``, run again on run 14's routed top, gives run 14's database
+checksum and report. The tree stage and routing use no changed script, and the
+later stages were not run again (``runs/pea_array_compact-01-placement.rst``).
+
+Weaknesses
+~~~~~~~~~~
+
+- The control regions are placement targets, not fences. In the first
+  placement, fences made the detailed placer fail (DPL-0036). Legalization can
+  move a register out of its box (14 of 670 fabric registers up to 1.3 um
+  outside in run pea_array_compact-01), and only the floorplan check catches
+  it. The 2.16 um inset that answers this has not been placed yet.
+- Each SRAM half is counted at 3 mW, the figure of a whole 256x128, so the
+  derivative's power and IR-drop figures are upper estimates. They also rest on
+  the kit's typical-only SRAM model.
+- The SRAM's extra derate covers its clock-to-output delay, not the setup and
+  hold of its inputs, which come from the same typical-only view (row P3). No
+  top derates them.
+- The cell inside the derivative's views is ``pea_array``, the name of release
+  1.0's cell, so a chip can use only one of the two releases.
+- The derivative's release run has not been made. Its timing, power, IR drop,
+  wire length, cell area and sign-off verdict are open, and its LEF and Liberty
+  views are not yet committed under ``views/pea_array_compact/``, which the
+  sign-off configuration's ``rebuilt`` check compares.
+- The trial global route of the placed derivative still had 2,065 overflows
+  after two rounds (1,443 of them on M4), where release 1.0 had none after
+  four. Routing of the derivative has not been recorded.
+- The staging buffer and the sequencer settings cross the north strip from
+  the fabric region over up to about 330 um, held only by the 1.0 ns bound
+  between the clocks.
+- The Liberty views carry no transition limit, so the 250 ps for which the
+  block is closed appears only in its SDCs.
+- Release 1.0's weaknesses of the shared flow apply to the derivative as well:
+  the hold margin that the ECO stage's rounds keep, boundary skew close to its
+  30 ps, the ECO stage's delay-cell round left off, the memory that the top's
+  detailed route and sign-off run need, and abutment left unchecked.
+
+Release 1.0
+-----------
 
 Release 1.0 of Bridle-PEA is commit ``8076c05``. It was built by run 14, one
 ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean
@@ -11,7 +158,7 @@ prints the known-risk paths of a finished build. None of them changes an input
 of either level's flow or sign-off run.
 
 Verdicts
---------
+~~~~~~~~
 
 =============  ============================================  =====================================================
 Level          Verdict                                       Record
@@ -32,7 +179,7 @@ over 30 ps). ``make ci`` passed on a clean clone at the release commit with an
 empty HOME (``.ci/run``, 15 minutes).
 
 What the chip receives
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes, for both levels, the GDS, the abstract LEF, late and
 ``_min`` Liberty views at SS, TT and FF, the final netlist, the SPEF, the SDC of
@@ -44,14 +191,14 @@ array's port arcs with flat timing passed at SS, TT and FF (worst view excess
 integration notes are in :doc:`integration`.
 
 Open items
-----------
+~~~~~~~~~~
 
 No target of the specification is open. Every figure of the release is in
 the README's targets table, and the caveats that the chip team should know
 are listed below.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Hold at FF at the top keeps +1.39 ps in sign-off. The ECO stage's hold
   rounds stop once every path keeps 1 ps, so the margin is no larger.

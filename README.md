@@ -66,6 +66,52 @@ proof, which `make ci` runs (CI at the same commit).
 The power and IR-drop figures of the array rest on the typical-only SRAM view
 and are estimates.
 
+## pea_array_compact (release 1.1)
+
+The derivative `pea_array_compact` is `pea_array` with each context SRAM built
+from two `fakeram_256x64` halves, which lowers the north strip by 42 um and
+gives a die of 428.652 x 357.210 um, 20% smaller than release 1.0. The tile,
+the RTL outside the SRAM wrapper, the ports and every limit of the
+specification are those of release 1.0, and the top module keeps the name
+`pea_array`. It becomes release 1.1 once one `make signoff-compact JOBS=14
+SIGNOFF_FLAGS=--release` from an empty build gives SIGNOFF PASS on both levels.
+That run has not been made, so the derivative is not signed off. Its placement
+is recorded in `runs/pea_array_compact-01-placement.rst`, its floorplan is
+specified in `doc/specification.rst` (section Derivative pea_array_compact),
+and `doc/integration.rst` describes its hand-off. The own checks and reports
+below take `TOP_DESIGN=pea_array_compact` (`OWN_LEVEL` for the own checks).
+A tile figure in the table is run 14's, since the tile is unchanged, and the
+release run will measure it again.
+
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile as release 1.0; array (figure from the sign-off run) | sign-off of each level, `make flat-timing` |
+| Hold at FF, func and shift | slack >= 0 | tile as release 1.0; array (figure from the sign-off run) | sign-off of each level, `make flat-timing` |
+| Flat timing across the hierarchy | slack >= 0 | (figure from the sign-off run) | `make flat-timing` |
+| Registers across tile boundaries | within 30 ps | (figure from the sign-off run) | `make boundary-skew` |
+| Tile pins plus insertion against the top's mean | within 30 ps | (figure from the sign-off run) | `make top-tile-offsets` |
+| Tile latency, every instance, both modes | <= 9 cycles | (figure from the sign-off run) | `pea_array_tb:latency`, `pe_tile_tb` (sign-off bench) |
+| Context latency, every instance | <= 6 cycles | (figure from the sign-off run) | `pea_array_tb:latency` |
+| Complex MACs per tile per cycle | >= 1.0 | (figure from the sign-off run) | `pea_array_tb:workload` |
+| Tile utilization | 62% | 61.9% (release 1.0's tile) | `make cell-mix` |
+| Tile stage slack, S0 to S8 | >= 0 | worst +90.0 ps (S0, release 1.0's tile) | `make stage-slack` |
+| SLVT share | <= 32% of cells | tile 0.53% (release 1.0); array (figure from the sign-off run) | `make cell-mix` |
+| Static IR drop | 0.5% tile, 2.5% top | tile as release 1.0; array (figure from the sign-off run), an upper estimate | sign-off `ir` |
+| Clock-pin slew at TT | <= 60 ps | tile 27.1 ps (release 1.0); array (figure from the sign-off run) | sign-off `clocks` |
+| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps (release 1.0); array (figure from the sign-off run) | sign-off `clocks` |
+| Signal slew | 250 ps (the SDC of each level) | tile as release 1.0; array (figure from the sign-off run) | sign-off `electrical` |
+| Scan shift, every chain | each chain shifts out after its length | (figure from the sign-off run) | `make scan-sim` |
+| Control outputs known after reset | 0 unknown | (figure from the sign-off run) | `make reset-check` |
+| Tile cells | about 24,000 planned | tile as release 1.0; array own cells (figure from the sign-off run) | sign-off `size` and `placement` |
+| Outlines | tile 64.80 x 64.80 um, top 428.652 x 357.210 um | as specified, from the floorplan generator | `check_floorplan.py` |
+| Die area | at most 155,000 um2 | 153,118.8 um2 from the floorplan generator (`floorplan/summary.txt`) | sign-off `goals` (`die_area_um2`) |
+| Coverage, lines and branches | >= 90% | (figure from the sign-off run) | sign-off `coverage` |
+| Mutants caught | >= 85% and 70% | (figure from the sign-off run) | sign-off `mutants` |
+
+Each SRAM half is counted at 3 mW, the figure of a whole context SRAM, so the
+power and IR-drop figures of the derivative will be upper estimates on the
+typical-only SRAM view.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -90,9 +136,10 @@ Verilator, Icarus Verilog and KLayout, and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against their generator, `signoff run --only lock,design,bench,mutants` on both levels, the tile through global placement with its constraint checks, `signoff run --early` on both levels, the floorplan check and the proof of the surviving tile mutant (`make mutant-proof`) |
+| `make ci` | the test command: vectors against their generator, `signoff run --only lock,design,bench,mutants` on both levels, the tile through global placement with its constraint checks, `signoff run --early` on both levels, the floorplan check and the proof of the surviving tile mutant (`make mutant-proof`), and for `pea_array_compact` its function checks and mutants, its early run on its synthesized netlist and its floorplan check on its global placement |
 | `make signoff` | both levels from the sources to GDS, the sign-off command on each and the own checks (several hours; not part of CI) |
 | `make signoff-tile` | the tile alone, from the sources to its sign-off and own checks |
+| `make signoff-compact` | the tile and the derivative `pea_array_compact` from the sources to GDS, with the sign-off command and the own checks on each, as `make signoff` builds release 1.0 (several hours; not part of CI) |
 | `make views` | the hand-off views of a finished build, and their comparison with flat timing |
 | `make model` | the model's self-test and the vectors |
 | `make flat-timing`, `make boundary-skew` | the top timed flat with the tile's netlist, and the skew across the tile boundaries |
