@@ -109,7 +109,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # the acknowledge runs 120 um or more from the core region to its synchronizer
 # in the fabric region, so it is held to half a core period, which keeps the
 # order by at least 500 ps whatever the reset path's delay.
-set_max_delay -ignore_clock_latency 500 -from [get_cells {u_command.acknowledge*}] -to [get_clocks clk_fabric]
+# The bound names the register's output net, since the flow replaces every
+# register by its scan twin after the floorplan and a bound on the cell would
+# then be lost.
+set_max_delay -ignore_clock_latency 500 -through [get_nets {u_command.acknowledge}] -to [get_clocks clk_fabric]
 
 # scan ports
 # The chains carry no data while scan_en is low, and the shift mode holds them
