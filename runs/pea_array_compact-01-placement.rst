@@ -107,3 +107,57 @@ the derivative's settings from its configuration). It was run again on run
 of commit 81c4e20): its database's checksum (5623ded71b1baaabec40) and its
 report (``5_2_eco.txt``) equal run 14's. The tree stage and routing use no
 changed script, and the later stages were not run again.
+
+Tree stage and global route
+---------------------------
+
+The tree stage ran on the third placement pass as the release's scripts
+build it (trunk, port leaves, balance and boundary leaves). The global route
+that followed converged, but its timing did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0, run 14
+     - pea_array_compact-01
+   * - setup at SS after the tree stage (ps)
+     - +30.3
+     - +7.1
+   * - hold at FF after the tree stage (ps)
+     - -7.2
+     - -10.5
+   * - hold buffers of the tree stage
+     - 4,434
+     - 509 (RSZ-0064, not all within margin)
+   * - extra rounds of global routing to no overflow
+     - 4
+     - 21
+   * - global-route wire length (um)
+     - 467,660
+     - 557,904
+   * - slew violations found by repair at global route
+     - 22
+     - 392 (821 buffers inserted)
+   * - setup WNS in repair at global route (ps)
+     - met
+     - -499.2 at the start, -217.8 when the stage was stopped
+
+The worst endpoints were ``ctx_data`` pins of the column 0 tiles. A global
+route of the tree stage's database in a scratch session, with the flow's
+settings, gave -90.3 ps before repair at ``u_tile_r2_c0/ctx_data[20]``. Its
+launch register, ``u_dist.g_column[0].column_data[84]``, was clocked at 825.8
+ps against 589.1 ps at the tree stage, and its data took 549.8 ps to the pin
+against 316.8 ps, while the tile's clock pin moved by 5.7 ps. Column 0's
+distribution gate and both of its SRAM halves hung on one clock leaf
+(``clknet_leaf_8_clk_core``, 77 fF at the tree stage), because the tree builder
+clustered its macro sinks, the clock gates, up to 129.6 um apart. That leaf and
+the context nets below it run through the north strip beside the fabric region,
+where the staging buffer's 512 nets cross towards the SRAMs, and global routing
+lengthened them there.
+
+A trial with M6 given its whole capacity over the SRAM halves and the tiles
+(``set_global_routing_region_adjustment`` 0) did not converge in 30 rounds
+(GRT-0116), so the congestion is not M6 over the halves alone. The next tree
+stage clusters the macro sinks within 30 um (``CTS_ARGS`` of the derivative),
+so that each gate in the strip gets a leaf beside it.

@@ -79,7 +79,12 @@ export PRE_CTS_TCL = flow/pea_array/cts_prepare.tcl
 # The clock gates are the tree builder's macro sinks here. Its full delay
 # buffering put nine buffers ahead of the ungated registers, which then
 # trailed the gated ones by about 120 ps at FF, so the delay is derated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0.3
+# The north strip is crowded by the staging buffer's nets, so the gates there
+# get leaves of their own. With the tree builder's default of 129.6 um, one
+# leaf fed column 0's distribution gate and SRAM halves across the strip, and
+# after global routing that gate's clock came 237 ps later than the tree stage
+# had estimated (run pea_array_compact-01).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0.3 -macro_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/pea_array/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
