@@ -346,9 +346,8 @@ chains and both latencies are those of ``pea_array``, and the 16 tiles are the
 released ``pe_tile`` with its views. The derivative is meant for a chip that
 needs the smaller outline. It becomes release 1.1 once one ``make
 signoff-compact`` from an empty build signs off both levels under
-``--release``. That run has not been made, and its verdict is
-(figure from the sign-off run). Until then release 1.0 is the only signed-off
-form of the block.
+``--release``. That run has not been made, so the derivative has no verdict,
+and release 1.0 is the only signed-off form of the block.
 
 The geometry below is written by the floorplan generator
 (``flow/pea_array/floorplan.py --pairs``) into ``floorplan/summary.txt`` and
@@ -375,7 +374,9 @@ The outline keeps the 1.2:1 ratio and the core inset of 2.16 um on every
 side. The channels (9.984 um) and the tile pitch (74.784 um) are unchanged, so
 the grid only moves 25.248 um west with the narrower margins, and every tile
 row keeps its height. The sign-off goal on the die is at most 155,000 um2. The
-area of the top's own standard cells is (figure from the sign-off run).
+area of the top's own standard cells was 3,359.8 um2 at placement in run
+pea_array_compact-01 (19,234 cells), against 3,207.0 um2 for release 1.0 at the
+same stage; the routed figure comes with the release run.
 
 SRAM halves
 ~~~~~~~~~~~
@@ -435,7 +436,8 @@ stands at the middle of the die. The bit order of each bus and the position of
 every pin are in the specification, section Derivative pea_array_compact, and
 in the floorplan of the build. Every signal pin is 0.024 um wide and 0.240 um
 deep, as in release 1.0. The layers and their use are those of the table under
-Layers. The length of routed signal wire is (figure from the sign-off run).
+Layers. No routed wire length is recorded yet. Global routing in run
+pea_array_compact-01 gave 557,904 um, against 467,660 um in release 1.0.
 
 Bumps and power grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -452,9 +454,9 @@ TOP_DESIGN=pea_array_compact`` into the derivative's sign-off configuration).
 The bump map of release 1.0 does not fit the derivative.
 
 The top keeps its 2.5% share of the static drop, and the tile its 0.5%. The
-derivative's drop is (figure from the sign-off run) on VDD and
-(figure from the sign-off run) on VSS. Both are upper estimates for the reason
-given under Power and rest on the typical-only SRAM view.
+derivative's drop has not been analysed yet, since the analysis needs the
+routed top. It will be an upper estimate for the reason given under Power, on
+the typical-only SRAM view.
 
 Transition limit
 ~~~~~~~~~~~~~~~~
@@ -476,9 +478,10 @@ unchanged, with one bound added inside the block. The ``func`` SDC holds the
 path from ``u_command.acknowledge`` to ``clk_fabric`` to 500 ps, so that the
 fabric sees an executed command's acknowledge ahead of the status of a core
 reset that follows it. The chip needs no new relation between the clocks. The
-worst setup slack at SS is (figure from the sign-off run) and the worst hold
-slack at FF is (figure from the sign-off run). Insertion delay, the spread of
-the port registers and the clock-pin slew are measured by the same run.
+setup and hold slack, the insertion delay, the spread of the port registers
+and the clock-pin slew are sign-off figures of the release run, which has not
+been made. :doc:`closure` gives the state of the derivative's timing after
+global routing.
 
 Power
 ~~~~~
@@ -489,8 +492,8 @@ per clock edge and the same leakage as the 256x128 (2.82 mW at 1.0 GHz). The
 eight halves therefore count 24 mW against the 12 mW of release 1.0's four
 SRAMs, and the derivative's power and IR-drop figures are upper estimates. The
 16 tiles take 183.89 mW at the workload, 11.49 mW each from run 14's tile
-sign-off, since the tile is unchanged. One array takes
-(figure from the sign-off run) in total. As in release 1.0, the sign-off total
+sign-off, since the tile is unchanged. The total of one array is a sign-off
+figure of the release run. As in release 1.0, the sign-off total
 counts each half twice, once at 3 mW and once at its Liberty figure.
 
 Views of the derivative

@@ -12,8 +12,8 @@ Derivative pea_array_compact, and its hand-off in :doc:`integration`, section
 pea_array_compact. The release is made by one ``make signoff-compact
 JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone, with
 the lock compared. That run has not been made, so release 1.1 has no commit
-yet and its verdict is (figure from the sign-off run). The derivative has been
-placed (``runs/pea_array_compact-01-placement.rst``), and no routed result is
+and no verdict yet. The derivative has been placed and globally routed
+(``runs/pea_array_compact-01-placement.rst``), and no detailed-routed result is
 recorded.
 
 Changes against 1.0

@@ -84,13 +84,40 @@ set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
 lassign [$row getOrigin] origin_x origin_y
+#
+# The staging registers take the bottom 13.5 um of the fabric region, level
+# with the channel under the SRAM halves, and the rest of the fabric side the
+# part above. Spread over the whole region, the staging buffer's 512 nets ran
+# east at the height of the halves, where M6 alone is free: 600 nets crossed
+# column 0's west half against about 440 tracks, and global routing needed 21
+# rounds and lengthened the clock and context nets of the strip. From the
+# bottom they run below the halves, on M2, M4 and M6 in the channel and on M6
+# over row 0.
 set inset [ord::microns_to_dbu 2.16]
-foreach {name members} [list fabric $fabric core $core] {
+set band [ord::microns_to_dbu 13.5]
+set staging {}
+set fabric_rest {}
+foreach inst $fabric {
+    if {[string first "u_ahb.staging\\\[" [$inst getName]] == 0} {
+        lappend staging $inst
+    } else {
+        lappend fabric_rest $inst
+    }
+}
+if {[llength $staging] != 512} {
+    utl::error FLW 555 "control regions: [llength $staging] staging registers, 512 expected"
+}
+foreach {name part members} [list fabric staging $staging fabric rest $fabric_rest core all $core] {
     lassign [lmap value [dict get $::floorplan region $name] {ord::microns_to_dbu $value}] x0 y0 x1 y1
     set x0 [expr {$x0 + $inset}]
     set y0 [expr {$y0 + $inset}]
     set x1 [expr {$x1 - $inset}]
     set y1 [expr {$y1 - $inset}]
+    if {$part eq "staging"} {
+        set y1 [expr {$y0 + $band}]
+    } elseif {$part eq "rest"} {
+        set y0 [expr {$y0 + $band}]
+    }
     set x0 [expr {$origin_x + int(ceil(double($x0 - $origin_x) / $site_width)) * $site_width}]
     set y0 [expr {$origin_y + int(ceil(double($y0 - $origin_y) / $row_height)) * $row_height}]
     set x1 [expr {$origin_x + int(floor(double($x1 - $origin_x) / $site_width)) * $site_width}]
@@ -108,7 +135,7 @@ foreach {name members} [list fabric $fabric core $core] {
             [expr {$y0 + int(double($y - $bottom) / $y_span * ($y1 - $y0 - [$master getHeight]))}]
         $inst setPlacementStatus PLACED
     }
-    utl::info FLW 553 "control $name: [llength $members] instances into ([join [lmap v [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $v}] {, }])"
+    utl::info FLW 553 "control $name ($part): [llength $members] instances into ([join [lmap v [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $v}] {, }])"
 }
 
 # logic beside its registers

@@ -81,32 +81,35 @@ specified in `doc/specification.rst` (section Derivative pea_array_compact),
 and `doc/integration.rst` describes its hand-off. The own checks and reports
 below take `TOP_DESIGN=pea_array_compact` (`OWN_LEVEL` for the own checks).
 A tile figure in the table is run 14's, since the tile is unchanged, and the
-release run will measure it again.
+release run will measure it again. The derivative has been placed and globally
+routed in run pea_array_compact-01, whose timing after global routing is not
+yet met (`doc/closure.rst`, section pea_array_compact), so the array's routed
+figures are missing from the table.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile as release 1.0; array (figure from the sign-off run) | sign-off of each level, `make flat-timing` |
-| Hold at FF, func and shift | slack >= 0 | tile as release 1.0; array (figure from the sign-off run) | sign-off of each level, `make flat-timing` |
-| Flat timing across the hierarchy | slack >= 0 | (figure from the sign-off run) | `make flat-timing` |
-| Registers across tile boundaries | within 30 ps | (figure from the sign-off run) | `make boundary-skew` |
-| Tile pins plus insertion against the top's mean | within 30 ps | (figure from the sign-off run) | `make top-tile-offsets` |
-| Tile latency, every instance, both modes | <= 9 cycles | (figure from the sign-off run) | `pea_array_tb:latency`, `pe_tile_tb` (sign-off bench) |
-| Context latency, every instance | <= 6 cycles | (figure from the sign-off run) | `pea_array_tb:latency` |
-| Complex MACs per tile per cycle | >= 1.0 | (figure from the sign-off run) | `pea_array_tb:workload` |
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile as release 1.0; array not yet routed | sign-off of each level, `make flat-timing` |
+| Hold at FF, func and shift | slack >= 0 | tile as release 1.0; array not yet routed | sign-off of each level, `make flat-timing` |
+| Flat timing across the hierarchy | slack >= 0 | not yet routed | `make flat-timing` |
+| Registers across tile boundaries | within 30 ps | not yet routed | `make boundary-skew` |
+| Tile pins plus insertion against the top's mean | within 30 ps | not yet routed | `make top-tile-offsets` |
+| Tile latency, every instance, both modes | <= 9 cycles | 9 cycles (sign-off function checks on the RTL of `6bf0bd7`) | `pea_array_tb:latency`, `pe_tile_tb` (sign-off bench) |
+| Context latency, every instance | <= 6 cycles | 4 cycles (same run) | `pea_array_tb:latency` |
+| Complex MACs per tile per cycle | >= 1.0 | 1.0 (same run) | `pea_array_tb:workload` |
 | Tile utilization | 62% | 61.9% (release 1.0's tile) | `make cell-mix` |
 | Tile stage slack, S0 to S8 | >= 0 | worst +90.0 ps (S0, release 1.0's tile) | `make stage-slack` |
-| SLVT share | <= 32% of cells | tile 0.53% (release 1.0); array (figure from the sign-off run) | `make cell-mix` |
-| Static IR drop | 0.5% tile, 2.5% top | tile as release 1.0; array (figure from the sign-off run), an upper estimate | sign-off `ir` |
-| Clock-pin slew at TT | <= 60 ps | tile 27.1 ps (release 1.0); array (figure from the sign-off run) | sign-off `clocks` |
-| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps (release 1.0); array (figure from the sign-off run) | sign-off `clocks` |
-| Signal slew | 250 ps (the SDC of each level) | tile as release 1.0; array (figure from the sign-off run) | sign-off `electrical` |
-| Scan shift, every chain | each chain shifts out after its length | (figure from the sign-off run) | `make scan-sim` |
-| Control outputs known after reset | 0 unknown | (figure from the sign-off run) | `make reset-check` |
-| Tile cells | about 24,000 planned | tile as release 1.0; array own cells (figure from the sign-off run) | sign-off `size` and `placement` |
+| SLVT share | <= 32% of cells | tile 0.53% (release 1.0); array 2.3% at placement (run pea_array_compact-01) | `make cell-mix` |
+| Static IR drop | 0.5% tile, 2.5% top | tile as release 1.0; array not yet routed | sign-off `ir` |
+| Clock-pin slew at TT | <= 60 ps | tile 27.1 ps (release 1.0); array not yet routed | sign-off `clocks` |
+| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps (release 1.0); array not yet routed | sign-off `clocks` |
+| Signal slew | 250 ps (the SDC of each level) | tile as release 1.0; array not yet routed | sign-off `electrical` |
+| Scan shift, every chain | each chain shifts out after its length | not yet routed | `make scan-sim` |
+| Control outputs known after reset | 0 unknown | 0 unknown, 18 outputs held to their reset values over 7 resets (`make reset-check OWN_LEVEL=pea_array_compact` at `a892781`) | `make reset-check` |
+| Tile cells | about 24,000 planned | tile as release 1.0; array 19,234 own cells at placement (run pea_array_compact-01) | sign-off `size` and `placement` |
 | Outlines | tile 64.80 x 64.80 um, top 428.652 x 357.210 um | as specified, from the floorplan generator | `check_floorplan.py` |
 | Die area | at most 155,000 um2 | 153,118.8 um2 from the floorplan generator (`floorplan/summary.txt`) | sign-off `goals` (`die_area_um2`) |
-| Coverage, lines and branches | >= 90% | (figure from the sign-off run) | sign-off `coverage` |
-| Mutants caught | >= 85% and 70% | (figure from the sign-off run) | sign-off `mutants` |
+| Coverage, lines and branches | >= 90% | 99.2% and 98.6% (sign-off function checks on the RTL of `6bf0bd7`) | sign-off `coverage` |
+| Mutants caught | >= 85% and 70% | 100% and 95% (same run) | sign-off `mutants` |
 
 Each SRAM half is counted at 3 mW, the figure of a whole context SRAM, so the
 power and IR-drop figures of the derivative will be upper estimates on the
