@@ -775,3 +775,44 @@ view, and the flat view's worst hold anywhere is the same +1.38 ps input path.
 The 24 endpoints in none of these units (the reset synchronizers, three scan
 outputs and nine endpoints on unnamed cells) keep at least +332.4 ps at SS
 and +11.7 ps at FF.
+
+pea_array_compact
+-----------------
+
+The derivative is built by the release's scripts on a smaller die, with
+release 1.0's tile. Its first build, run pea_array_compact-01, has been placed
+and globally routed and is not closed. Its record is
+``runs/pea_array_compact-01-placement.rst``.
+
+North strip crossing
+~~~~~~~~~~~~~~~~~~~~
+
+The staging buffer sits in the fabric region at the north end of the west
+margin, and its 512 nets run east to the SRAM halves of all four columns. Over
+a half the macro blocks M1 to M4, so a net crossing it at the height of the
+macros has M6 alone. At placement about 600 nets crossed column 0's west half
+(counted on the third pass), against about 440 M6 tracks over the half after
+the platform's derating. Global routing then needed 21 rounds to reach no
+overflow, against 4 in release 1.0, and it lengthened the clock and context
+nets of column 0's strip. The first tree stage had put column 0's distribution
+gate and both SRAM halves on one clock leaf, because the tree builder
+clusters its macro sinks (the clock gates) up to 129.6 um apart. After global
+routing that gate's clock arrived 237 ps later than at the tree stage, and the
+column 0 context pins missed setup by up to 90.3 ps before repair.
+
+Two changes follow from this. The derivative's tree clusters macro sinks within
+30 um (``CTS_ARGS``), so that each gate in the strip has a leaf beside it. The
+staging registers take the bottom 13.5 um of the fabric region, so that their
+nets pass below the halves, in the channel above row 0, where M2 and M4 are
+free as well, and over row 0 on M6. A trial global route of two rounds left
+an overflow of 1,012 with the second change, against 2,065 without it.
+
+Placed again with both changes, the derivative needed 26 rounds of global
+routing, and repair there ended at -136.4 ps with 16 endpoints failing,
+against -217.8 ps and 194 in the first branch. The remaining cause is the
+staging buffer itself (row P5 of :doc:`design_review`). Its 512 outputs cross
+the strip only because the plan keeps all of it in the fabric region; each
+column's 128 registers feed that column's halves alone and are loaded 32 bits
+at a time, so placed with their columns they would leave the 32 write-data
+bits and their enables to cross. No detailed route of the derivative has been
+made.

@@ -8,8 +8,9 @@ that covers it. Bench runs are named ``BENCH:RUN`` (for example
 ``pea_array_tb:holds``). Rows R1 to R9 and L1 to L7 come from the first review,
 rows C1 to C6 from the second, and rows D1 to D7 from the sign-off findings of
 run pea_array-09. Rows K1 to K3 come from the review of the plan of the
-derivative ``pea_array_compact``, and rows P1 to P4 from a review of the
-derivative as first placed (run pea_array_compact-01).
+derivative ``pea_array_compact``, rows P1 to P4 from a review of the
+derivative as first placed (run pea_array_compact-01), and row P5 from its
+global routing.
 
 .. list-table::
    :header-rows: 1
@@ -287,9 +288,11 @@ derivative as first placed (run pea_array_compact-01).
      - serious
      - A second global placement with the moved registers held draws their logic
        back (HPWL after legalization from 557,405 to 317,922 um, overflow after two
-       rounds from 48,915 to 2,065).
-     - placement of run pea_array_compact-01 (third pass); global and detailed
-       routing of that run
+       rounds from 48,915 to 2,065). The staging registers then take the bottom of
+       the fabric region, so that their nets pass below the SRAM halves (overflow
+       after two rounds 1,012).
+     - placement and global routing of run pea_array_compact-01; detailed routing
+       not yet run
    * - P2
      - The fabric must see an executed command's acknowledge no later than the core
        reset that follows it, but both paths were held only by the 1.0 ns bound
@@ -316,3 +319,17 @@ derivative as first placed (run pea_array_compact-01).
        ``-clock_path``. Sign-off's electrical check reads every pin of the routed
        top against it, the clock tree's included.
      - sign-off's electrical check on the derivative
+   * - P5
+     - With the whole staging buffer in the fabric region, its 512 outputs cross
+       the north strip to the SRAM halves of all four columns, about 600 nets
+       against about 440 M6 tracks over a half. Global routing took 21 and 26
+       rounds and ended repair with setup at -217.8 and -136.4 ps in the two
+       branches of run pea_array_compact-01.
+     - serious
+     - Open. The registers are loaded 32 bits at a time, and each column's 128
+       bits feed that column alone, so placing them with their columns would
+       leave 32 data bits and their enables to cross. That changes the plan of
+       K1, which puts the staging buffer in the fabric region.
+     - run pea_array_compact-01 (both branches, global route); the next build of
+       the derivative
+

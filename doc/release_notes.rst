@@ -119,7 +119,9 @@ Weaknesses
   placement, fences made the detailed placer fail (DPL-0036). Legalization can
   move a register out of its box (14 of 670 fabric registers up to 1.3 um
   outside in run pea_array_compact-01), and only the floorplan check catches
-  it. The 2.16 um inset that answers this has not been placed yet.
+  it. With the 2.16 um inset that answers this, the second branch of run
+  pea_array_compact-01 passed the check at global placement; its legalized
+  database was not checked.
 - Each SRAM half is counted at 3 mW, the figure of a whole 256x128, so the
   derivative's power and IR-drop figures are upper estimates. They also rest on
   the kit's typical-only SRAM model.
@@ -132,9 +134,13 @@ Weaknesses
   wire length, cell area and sign-off verdict are open, and its LEF and Liberty
   views are not yet committed under ``views/pea_array_compact/``, which the
   sign-off configuration's ``rebuilt`` check compares.
-- The trial global route of the placed derivative still had 2,065 overflows
-  after two rounds (1,443 of them on M4), where release 1.0 had none after
-  four. Routing of the derivative has not been recorded.
+- The derivative does not meet timing at global route. Routing converged after
+  21 and 26 rounds in the two branches of run pea_array_compact-01, where
+  release 1.0 needed four, and repair there ended at -217.8 and -136.4 ps of
+  setup at SS. The cause is the staging buffer's 512 nets crossing the north
+  strip over the SRAM halves (row P5 of :doc:`design_review`), and the fix that
+  it points to, placing each column's staging registers with its SRAM pair,
+  changes the plan. No detailed route of the derivative has been made.
 - The staging buffer and the sequencer settings cross the north strip from
   the fabric region over up to about 330 um, held only by the 1.0 ns bound
   between the clocks.

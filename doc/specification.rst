@@ -645,7 +645,10 @@ pairs of columns 1 and 2 under ``clk_core``. After global placement each
 group is moved into its box in the order that global placement gave it, and
 the detailed placer legalizes it there. The boxes are not fences, since the
 detailed placer would then bar from them the logic and the clock and repair
-buffers that serve the same registers.
+buffers that serve the same registers. The 512 staging registers take the bottom
+13.5 um of the fabric region, level with the channel under the SRAM halves,
+and the rest of the fabric side the part above, so that the staging buffer's
+nets run east below the halves, where M2 and M4 are free as well as M6.
 
 =======  ========================================  ===============  ==========
 Region   Box (um)                                  Size (um)        Area (um2)

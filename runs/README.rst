@@ -440,3 +440,12 @@ Records of the runs that decided something are beside this file.
      - 0 router violations; sign-off DRC, LVS and routing pass
      - 4032.2 (sign-off's cell area)
      - release run: both levels SIGNOFF PASS under ``--release`` (top 32 checks, three faults); every stage's database equals that of runs 13c, 13d and 13f; ``make flat-timing`` and ``make boundary-skew`` (22.5 ps SS, 29.3 ps FF) pass; record ``pea_array-14-release-run.rst``
+   * - pea_array_compact-01
+     - placed in four passes, tree stage, global route; second branch placed again, tree, global route
+     - +47.0 placed (third pass); -217.8 in repair at global route; second branch -136.4 (16 endpoints)
+     - not read
+     - -10.5 after the tree stage
+     - 0 after 21 rounds
+     - not routed
+     - 3,359.8 placed (19,234 own cells)
+     - the derivative's first build on run 14's tile; fences failed legalization, moved registers alone overflowed by 48,915, the staging buffer's nets crowd the strip over the SRAM halves; record ``pea_array_compact-01-placement.rst``

@@ -161,3 +161,55 @@ A trial with M6 given its whole capacity over the SRAM halves and the tiles
 (GRT-0116), so the congestion is not M6 over the halves alone. The next tree
 stage clusters the macro sinks within 30 um (``CTS_ARGS`` of the derivative),
 so that each gate in the strip gets a leaf beside it.
+
+Second branch: macro leaves within 30 um, staging registers at the bottom
+-------------------------------------------------------------------------
+
+A second branch of the run was placed again from the floorplan with both
+changes (staging registers in the bottom 13.5 um of the fabric region, 2.16 um
+inset, commit dd40f88), built its tree with macro sinks clustered within 30 um,
+and was globally routed, in a scratch folder beside the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first branch
+     - second branch
+   * - legalized HPWL (um)
+     - 317,922
+     - 323,990
+   * - setup at SS at placement (ps)
+     - +47.0
+     - +36.1
+   * - setup at SS, hold at FF after the tree stage (ps)
+     - +7.1, -10.5
+     - +12.9, -17.2
+   * - extra rounds of global routing to no overflow
+     - 21
+     - 26
+   * - global-route wire length (um)
+     - 557,904
+     - 591,968
+   * - slew repair at global route
+     - 392 violations, 821 buffers
+     - 1,081 buffers in 506 nets
+   * - setup WNS in repair at global route, start and end (ps)
+     - -499.2, -217.8 (stopped), 194 endpoints
+     - -404.1, -136.4, 16 endpoints left
+
+The second branch halves the failing endpoints and ends repair 81 ps closer,
+but global routing still takes more rounds than in the first, and its wire is
+longer. Its worst endpoints at the end of repair are the ``unreserved``
+registers of the row input buffers (row 3 at the end), whose paths run from
+the flow control in the core region across the die. Detailed routing was not
+started on either branch, since neither met timing at global route.
+
+The staging buffer is the cause that remains. Its registers are loaded 32 bits
+at a time from ``ahb_hwdata``, and each column's 128 bits go to that column's
+halves only. In the fabric region all 512 outputs cross the strip; placed with
+their columns, only the 32 write-data bits and their enables would. The plan
+puts the whole fabric side, staging buffer included, at the north end of the
+west margin (K1), so moving the staging registers to their columns is a change
+to the plan, listed as P5 in :doc:`../doc/design_review`, and the next attempt
+of the derivative.
