@@ -638,17 +638,34 @@ Control regions
 The lower strip leaves too little room between the pairs of columns 1 and 2
 for the whole control block and for the 99 north pins at 0.72 um. The control
 block is therefore split by clock domain into two regions. Every register and
-clock gate on ``clk_fabric`` goes to the fabric region at the north end of the
-west margin, above row 0's input FIFO and under the AHB-Lite pins. The core
-side of the control block goes to the core region, the pocket between the
-pairs of columns 1 and 2 under ``clk_core``. After global placement each
-group is moved into its box in the order that global placement gave it, and
-the detailed placer legalizes it there. The boxes are not fences, since the
-detailed placer would then bar from them the logic and the clock and repair
-buffers that serve the same registers. The 512 staging registers take the bottom
-13.5 um of the fabric region, level with the channel under the SRAM halves,
-and the rest of the fabric side the part above, so that the staging buffer's
-nets run east below the halves, where M2 and M4 are free as well as M6.
+clock gate on ``clk_fabric`` but the staging buffer goes to the fabric region
+at the north end of the west margin, above row 0's input FIFO and under the
+AHB-Lite pins. The core side of the control block goes to the core region, the
+pocket between the pairs of columns 1 and 2 under ``clk_core``. After global
+placement each group is moved into its box in the order that global placement
+gave it, and the detailed placer legalizes it there. The boxes are not fences,
+since the detailed placer would then bar from them the logic and the clock and
+repair buffers that serve the same registers.
+
+The 512 staging registers are the one exception to the clock-domain split.
+Staging bit n is write data bit n mod 128 of column n / 128 (bits 63:0 of the
+low half, 127:64 of the high half), and each register sits in its column's
+strip between the two halves, beside its half's pin edge and level with its
+``wd_in`` pin, among the column's SRAM output registers. Kept in the fabric
+region, the buffer's 512 nets crossed the north strip towards the halves, and
+global routing over column 0's low half did not converge to a placement that
+met setup (run ``pea_array_compact-01``: 21 and 26 rounds of global routing,
+-217.8 ps and -136.4 ps of setup after repair). From the strips, only the 32
+write data bits, the 16 word enables and the shared enables, reset, scan and
+clock nets run east from the fabric region, and each column returns its share
+of the read-back multiplexer. Each staging register has three cells of its
+own (the write multiplexer and the NAND and inverter on its output), which
+need the strip too, so the derivative drops the strip's context output region
+(a fence to the detailed placer in ``pea_array``) before the second global
+placement, and holds the output registers, their clock gate and the staging
+registers where they were put. The strip keeps the utilization limit of the
+control regions, and the floorplan check holds every staging register and
+every output register to its column's strip.
 
 =======  ========================================  ===============  ==========
 Region   Box (um)                                  Size (um)        Area (um2)
@@ -666,8 +683,9 @@ keeps it clear of the distribution strip's region, to the top of the core area.
 ======  ==============  ===========================================================
 Region  Clock           Logic
 ======  ==============  ===========================================================
-Fabric  ``clk_fabric``  ``u_ahb``: AHB-Lite slave, staging buffer, settings and
-                        status
+Fabric  ``clk_fabric``  ``u_ahb``: AHB-Lite slave, settings and status
+Strips  ``clk_fabric``  ``u_ahb``: staging buffer, 128 bits in each column's strip
+                        between its SRAM halves
 Fabric  ``clk_fabric``  ``u_fabric_reset``
 Fabric  ``clk_fabric``  ``u_command``: acknowledge synchronizer
 Fabric  ``clk_fabric``  ``u_status``: running, done and core reset synchronizers
@@ -681,12 +699,15 @@ Core    ``clk_core``    ``u_core_reset``
 ======  ==============  ===========================================================
 
 The placed utilization of each region, the area of the standard cells inside
-it over its own area, must be at most 60%. The staging buffer and the
-sequencer settings now cross the north strip from the fabric region to the
-SRAM halves and the core region, over up to about 330 um. They are held to
-the 1.0 ns bound that the SDC puts on every path between the two clocks.
-``clk_fabric`` enters above the fabric region, and every sink of its tree is in
-that region. ``clk_core`` enters at the middle of the north edge above the core
+it over its own area, must be at most 60%, and so must that of each column's
+strip between its halves. The sequencer settings cross the north strip from
+the fabric region to the core region, and the staging buffer's AHB-Lite write
+data and word enables cross it to the strips, over up to about 330 um. The
+paths from the staging buffer into the SRAM halves and from the settings into
+the core region are held to the 1.0 ns bound that the SDC puts on every path
+between the two clocks. ``clk_fabric`` enters above the fabric region, and
+every sink of its tree is in that region or, for the staging buffer, in the
+strips between the halves. ``clk_core`` enters at the middle of the north edge above the core
 region, and the trunk to the tile clock pins is built as in ``pea_array``.
 
 North pins

@@ -29,6 +29,8 @@ TRACK = 0.048
 CORE_GROUP_REACH = 10.0
 SRAM_MASTER = "fakeram_256x64"
 CONTEXT_WIDTH = 128
+STAGING = re.compile(r"^u_ahb\.staging\[(\d+)\]")
+STAGING_BITS = 512
 CORE_PREFIXES = ("u_command.", "u_sequencer.", "u_flow.", "u_core_reset.", "u_status.")
 CLOCK_PASSES = re.compile(r"^(ICG|BUF|INV|CKINV|HB)")
 DATA_PASSES = re.compile(r"^(BUF|INV|HB)")
@@ -297,7 +299,7 @@ def main():
               f"column {column}: pair above row 0, {rule} ({um(offset):+.3f} um, within {TRACK})")
 
     # registers: clock domains of the control block and the context output registers
-    fabric_registers, core_registers = [], []
+    fabric_registers, core_registers, staging = [], [], {}
     outputs = {column: [] for column in strips}
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
@@ -307,7 +309,9 @@ def main():
             continue
         root = clock_root(pin.getNet())
         name = plain(inst.getName())
-        if root == "clk_fabric":
+        if root == "clk_fabric" and (match := STAGING.match(name)):
+            staging[match[1]] = inst
+        elif root == "clk_fabric":
             fabric_registers.append(inst)
         elif root == "clk_core" and name.startswith(CORE_PREFIXES):
             core_registers.append(inst)
@@ -357,6 +361,32 @@ def main():
         check(room > 0 and utilization <= REGION_UTILIZATION_MAX,
               f"region {name}: {100 * utilization:.1f}% used ({um(um(used)):.1f} of {um(um(room)):.1f} um2 of rows, "
               f"at most {100 * REGION_UTILIZATION_MAX:.0f}%)")
+
+    # staging registers: bit n in the strip of column n / 128, which its SRAM halves' write data pins face
+    per_column = {column: 0 for column in strips}
+    astray = []
+    for bit, inst in sorted(staging.items(), key=lambda item: int(item[0])):
+        column = str(int(bit) // CONTEXT_WIDTH)
+        if column in strips and inside(inst.getBBox(), strips[column]):
+            per_column[column] += 1
+        else:
+            astray.append(f"{plain(inst.getName())} (column {column})")
+    check(len(staging) == STAGING_BITS and not astray
+          and all(count == CONTEXT_WIDTH for count in per_column.values()),
+          f"staging buffer: {len(staging)} registers on clk_fabric ({STAGING_BITS} wanted), "
+          f"{', '.join(f'{count} in the strip of column {column}' for column, count in sorted(per_column.items()))}; "
+          f"{len(astray)} outside their column's strip {astray[:2]}")
+
+    for column, box in sorted(strips.items()):
+        room = sum(overlap(row.getBBox(), box) for row in rows)
+        room -= sum(overlap(blockage.getBBox(), box) for blockage in block.getBlockages())
+        used = sum(overlap(inst.getBBox(), box) for inst in block.getInsts()
+                   if not inst.getMaster().isBlock() and inst.isPlaced()
+                   and inst.getMaster().getType() != "CORE_SPACER")
+        utilization = used / room if room else float("inf")
+        check(room > 0 and utilization <= REGION_UTILIZATION_MAX,
+              f"column {column}: strip between the halves {100 * utilization:.1f}% used ({um(um(used)):.1f} of "
+              f"{um(um(room)):.1f} um2 of rows, at most {100 * REGION_UTILIZATION_MAX:.0f}%)")
 
     # context output registers
     for column in sorted(strips):
