@@ -780,9 +780,11 @@ pea_array_compact
 -----------------
 
 The derivative is built by the release's scripts on a smaller die, with
-release 1.0's tile. Its first build, run pea_array_compact-01, has been placed
-and globally routed and is not closed. Its record is
-``runs/pea_array_compact-01-placement.rst``.
+release 1.0's tile. Its first build, run pea_array_compact-01, was placed and
+globally routed and did not close (``runs/pea_array_compact-01-placement.rst``).
+Its second, run pea_array_compact-02, with the staging buffer in the column
+strips, was routed through the ECO stage and the views
+(``runs/pea_array_compact-02.rst``).
 
 North strip crossing
 ~~~~~~~~~~~~~~~~~~~~
@@ -814,5 +816,36 @@ staging buffer itself (row P5 of :doc:`design_review`). Its 512 outputs cross
 the strip only because the plan keeps all of it in the fabric region; each
 column's 128 registers feed that column's halves alone and are loaded 32 bits
 at a time, so placed with their columns they would leave the 32 write-data
-bits and their enables to cross. No detailed route of the derivative has been
-made.
+bits and their enables to cross.
+
+Staging buffer in the column strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run pea_array_compact-02 puts each staging register in the strip between its
+column's halves, level with its ``wd_in`` pin. With the strip's output
+region kept as a fence, each register's own logic (write multiplexer, NAND and
+inverter on QN) stayed outside and crossed the halves on M6 (401 congested
+cells after two trial rounds); with the region removed before the second
+global placement and its registers held, the trial route had no overflow
+after two rounds (320,933 um). The build then needed 2 extra rounds of global
+routing (346,888 um against 591,968), repair there started at -17.8 ps on 10
+row FIFO endpoints and ended at +3.7 ps, detailed routing ended clean after
+58 min 45 s, and the ECO stage ended at +48.1 ps setup at SS and +1.9 ps
+hold at FF (release 1.0: +36.9 ps and +1.4 ps).
+
+Boundary skew of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary-skew`` on run pea_array_compact-02 passes at SS (25.7 ps) and
+fails at FF (41.3 ps, 3 of 4,248 pairs over 30 ps; release 1.0: 22.5 ps and
+29.3 ps). The late registers are row 3's input FIFO ``word_valid`` and row 2's
+output FIFO ``near_full``. The first hangs on a port-leaf chain of four
+buffers that starts with the long wire from ``clkbuf_1_0_1_clk_core_regs``
+to the west margin at row 3: from that buffer to the register the path takes
+120.0 ps at FF and 151.0 ps at SS, against 201.4 ps and 309.0 ps from the
+port to that buffer, so the leaf, balanced at SS, is about 40 ps late at FF.
+The routed trim swaps threshold voltages, which moves cell delay only, and
+its structural step is off (row P6 of :doc:`design_review`). The fix belongs
+to the tree stage: spread the port-leaf buffers along the long wire, so that
+the leaf's delay has the trunk's mix of cell and wire. It has not been run,
+and the item is in ``signoff/pending``.

@@ -9,8 +9,9 @@ that covers it. Bench runs are named ``BENCH:RUN`` (for example
 rows C1 to C6 from the second, and rows D1 to D7 from the sign-off findings of
 run pea_array-09. Rows K1 to K3 come from the review of the plan of the
 derivative ``pea_array_compact``, rows P1 to P4 from a review of the
-derivative as first placed (run pea_array_compact-01), and row P5 from its
-global routing.
+derivative as first placed (run pea_array_compact-01), row P5 from its
+global routing and row P6 from the boundary-skew check of run
+pea_array_compact-02.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,8 @@ global routing.
        columns' outer edges (44.4 x 43.9 um). The specification states both regions
        and the pin pitches.
      - ``flow/pea_array_compact/check_floorplan.py`` (in CI on the derivative's
-       global placement); placement and routing of run pea_array_compact-01
+       global placement); placement and routing of runs pea_array_compact-01
+       and -02. The staging buffer later left the fabric region (row P5).
    * - K2
      - Each 256x64 half counted at 1.5 mW understates the SRAM load, since the kit's
        view draws 1.345 pJ a clock and 129 uW in either size (2.82 mW at 1.0 GHz).
@@ -291,8 +293,8 @@ global routing.
        rounds from 48,915 to 2,065). The staging registers then take the bottom of
        the fabric region, so that their nets pass below the SRAM halves (overflow
        after two rounds 1,012).
-     - placement and global routing of run pea_array_compact-01; detailed routing
-       not yet run
+     - placement and global routing of run pea_array_compact-01; placement,
+       routing and ECO stage of run pea_array_compact-02
    * - P2
      - The fabric must see an executed command's acknowledge no later than the core
        reset that follows it, but both paths were held only by the 1.0 ns bound
@@ -326,10 +328,29 @@ global routing.
        rounds and ended repair with setup at -217.8 and -136.4 ps in the two
        branches of run pea_array_compact-01.
      - serious
-     - Open. The registers are loaded 32 bits at a time, and each column's 128
-       bits feed that column alone, so placing them with their columns would
-       leave 32 data bits and their enables to cross. That changes the plan of
-       K1, which puts the staging buffer in the fabric region.
-     - run pea_array_compact-01 (both branches, global route); the next build of
-       the derivative
-
+     - Each staging register sits in the strip between the SRAM halves of the
+       column that it writes, level with its ``wd_in`` pin, and its write and
+       read logic joins it there (``control_regions.tcl``); only the 32 write
+       data bits, the word enables and the shared control nets cross. This
+       departs from K1 for the staging buffer alone, and the specification
+       states it with the run data as its reason. Trial global route after
+       two rounds: no overflow and 320,933 um against 1,012 and 414,885 um;
+       the build's global route needed 2 extra rounds and ended repair at
+       +3.7 ps, and its detailed route and ECO stage ended at +48.1 ps setup
+       at SS and +1.9 ps hold at FF.
+     - run pea_array_compact-01 (both branches, global route); run
+       pea_array_compact-02 (placement, global and detailed route, ECO stage);
+       ``check_floorplan.py`` holds each staging register to its strip
+   * - P6
+     - The port-leaf chain of row 3's input FIFO starts with a long wire from the
+       register tree to the west margin, so that its delay is mostly wire: 120.0
+       ps at FF and 151.0 ps at SS from ``clkbuf_1_0_1_clk_core_regs``, against
+       1.53 to 1 on the tiles' trunk. Balanced at SS, the leaf is late at FF, and
+       the routed trim's swaps change cell delay only.
+     - serious
+     - Open. ``make boundary-skew`` fails at FF with 41.3 ps (3 of 4,248 pairs
+       over 30 ps: ``g_row[3].u_in.word_valid`` against row 3 column 0, and
+       ``g_row[2].u_out.near_full`` against row 2 column 3 at -33.3 ps) and
+       passes at SS with 25.7 ps. The remedy is at the tree stage, a port-leaf
+       chain whose buffers share out the long wire; not yet run.
+     - ``make boundary-skew`` on run pea_array_compact-02

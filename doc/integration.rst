@@ -400,8 +400,10 @@ Column  Low half x      High half x      Place of the pair
 ======  ==============  ===============  ==========================
 
 The control block is split by clock domain. Its fabric side, with the AHB-Lite
-slave and every register on ``clk_fabric``, is placed at the north end of the
-west margin, in the box (2.160, 299.184) to (69.744, 355.050) um. The core
+slave and every register on ``clk_fabric`` but the staging buffer, is placed
+at the north end of the west margin, in the box (2.160, 299.184) to (69.744,
+355.050) um. The 512 staging registers sit with the SRAM output registers in
+the strips between the halves, 128 in each column's strip. The core
 side is placed in the pocket between the pairs of columns 1 and 2, in the box
 (192.128, 311.112) to (236.496, 355.050) um. The boxes are placement targets,
 not fences.
@@ -436,8 +438,9 @@ stands at the middle of the die. The bit order of each bus and the position of
 every pin are in the specification, section Derivative pea_array_compact, and
 in the floorplan of the build. Every signal pin is 0.024 um wide and 0.240 um
 deep, as in release 1.0. The layers and their use are those of the table under
-Layers. No routed wire length is recorded yet. Global routing in run
-pea_array_compact-01 gave 557,904 um, against 467,660 um in release 1.0.
+Layers. Global routing gave 346,888 um in run pea_array_compact-02 (557,904
+um in the first branch of run pea_array_compact-01), against 467,660 um in
+release 1.0.
 
 Bumps and power grid
 ~~~~~~~~~~~~~~~~~~~~

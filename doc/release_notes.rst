@@ -53,10 +53,13 @@ Changes against 1.0
        the halves and the derivative's settings.
    * - Control regions
      - ``flow/pea_array_compact/control_regions.tcl`` moves every register and
-       clock gate on ``clk_fabric`` into the fabric region and the core side of
-       the control block into the core region after global placement, 2.16 um
-       inside each box. A second global placement with those registers held
-       then draws their logic to them (row P1).
+       clock gate on ``clk_fabric`` but the staging buffer into the fabric
+       region and the core side of the control block into the core region
+       after global placement, 2.16 um inside each box. Each staging register
+       goes to the strip between its column's SRAM halves, level with its
+       ``wd_in`` pin, and the strip's output region is removed (row P5). A
+       second global placement with those registers and the SRAM output
+       registers held then draws their logic to them (row P1).
    * - Row 3 repeaters
      - ``flow/pea_array_compact/place_repair.tcl`` gives each of the 128 row 3
        ``ctx_data`` pins a ``BUFx4f_ASAP7_75t_L`` of its own in the channel
@@ -130,20 +133,24 @@ Weaknesses
   top derates them.
 - The cell inside the derivative's views is ``pea_array``, the name of release
   1.0's cell, so a chip can use only one of the two releases.
-- The derivative's release run has not been made. Its timing, power, IR drop,
-  wire length, cell area and sign-off verdict are open, and its LEF and Liberty
-  views are not yet committed under ``views/pea_array_compact/``, which the
-  sign-off configuration's ``rebuilt`` check compares.
-- The derivative does not meet timing at global route. Routing converged after
-  21 and 26 rounds in the two branches of run pea_array_compact-01, where
-  release 1.0 needed four, and repair there ended at -217.8 and -136.4 ps of
-  setup at SS. The cause is the staging buffer's 512 nets crossing the north
-  strip over the SRAM halves (row P5 of :doc:`design_review`), and the fix that
-  it points to, placing each column's staging registers with its SRAM pair,
-  changes the plan. No detailed route of the derivative has been made.
-- The staging buffer and the sequencer settings cross the north strip from
-  the fabric region over up to about 330 um, held only by the 1.0 ns bound
-  between the clocks.
+- The derivative's release run has not been made, so release 1.1 has no
+  verdict under ``--release``.
+- ``make boundary-skew`` fails on the derivative at FF: 41.3 ps, 3 of 4,248
+  register pairs over 30 ps (row P6 of :doc:`design_review`), against 29.3 ps
+  in release 1.0. It passes at SS (25.7 ps). The row FIFOs' port-leaf chains
+  start with a long wire, so that their delay is mostly wire and scales
+  less from SS to FF than the tiles' trunk; the routed trim swaps threshold
+  voltages only. The item is in ``signoff/pending``.
+- The staging buffer departs from K1: its registers sit in the column strips,
+  not in the fabric region, since with the buffer in the fabric region global
+  routing needed 21 and 26 rounds and setup failed by 217.8 and 136.4 ps (run
+  pea_array_compact-01, row P5). The SRAM output regions of those strips are
+  removed before the second global placement, so that later legalization
+  keeps the output and staging registers in their strips without a fence;
+  the floorplan check holds them there.
+- The AHB-Lite write data and word enables cross the north strip to the
+  column strips, and the sequencer settings to the core region, over up to
+  about 330 um, held only by the 1.0 ns bound between the clocks.
 - The Liberty views carry no transition limit, so the 250 ps for which the
   block is closed appears only in its SDCs.
 - Release 1.0's weaknesses of the shared flow apply to the derivative as well:
