@@ -849,3 +849,11 @@ its structural step is off (row P6 of :doc:`design_review`). The fix belongs
 to the tree stage: spread the port-leaf buffers along the long wire, so that
 the leaf's delay has the trunk's mix of cell and wire. It has not been run,
 and the item is in ``signoff/pending``.
+
+The same late leaves cost hold in ``make flat-timing``: at FF, in both
+modes, 2 endpoints fail by 0.1 ps, ``g_column3.u_tile_r2_c3/res_out_data[6]``
+into ``g_row[2].u_out.g_entry[15].entry[6]`` and ``g_entry[11]``. The ECO
+stage's hold rounds time the top with the tile's Liberty views and ended at
++1.9 ps; the flat run times the tile's own netlist and extraction. Flat setup
+holds at +48.1 ps at SS (``func``) and +345.8 ps (``shift``). This item is in
+``signoff/pending`` too.

@@ -351,6 +351,10 @@ pea_array_compact-02.
      - Open. ``make boundary-skew`` fails at FF with 41.3 ps (3 of 4,248 pairs
        over 30 ps: ``g_row[3].u_in.word_valid`` against row 3 column 0, and
        ``g_row[2].u_out.near_full`` against row 2 column 3 at -33.3 ps) and
-       passes at SS with 25.7 ps. The remedy is at the tree stage, a port-leaf
-       chain whose buffers share out the long wire; not yet run.
-     - ``make boundary-skew`` on run pea_array_compact-02
+       passes at SS with 25.7 ps. ``make flat-timing`` fails hold at FF by
+       0.1 ps on 2 endpoints, row 2 column 3's ``res_out_data[6]`` into row 2's
+       output FIFO, whose leaf is late in the same way. The remedy is at the
+       tree stage, a port-leaf chain whose buffers share out the long wire;
+       not yet run.
+     - ``make boundary-skew`` and ``make flat-timing`` on run
+       pea_array_compact-02

@@ -12,9 +12,12 @@ Derivative pea_array_compact, and its hand-off in :doc:`integration`, section
 pea_array_compact. The release is made by one ``make signoff-compact
 JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone, with
 the lock compared. That run has not been made, so release 1.1 has no commit
-and no verdict yet. The derivative has been placed and globally routed
-(``runs/pea_array_compact-01-placement.rst``), and no detailed-routed result is
-recorded.
+and no verdict yet. The derivative's third floorplan attempt, run
+pea_array_compact-02 (``runs/pea_array_compact-02.rst``), is routed clean and
+passes sign-off's timing, electrical, power, IR-drop and LVS checks, and misses
+four items listed below and in ``signoff/pending``: boundary skew and flat
+hold at FF, the row 3 input FIFO's port registers against the mean clock
+arrival, and the slew of one ``clk_fabric`` leaf.
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -141,6 +144,20 @@ Weaknesses
   start with a long wire, so that their delay is mostly wire and scales
   less from SS to FF than the tiles' trunk; the routed trim swaps threshold
   voltages only. The item is in ``signoff/pending``.
+- ``make flat-timing`` fails hold at FF on the derivative by 0.1 ps, on 2
+  endpoints from row 2 column 3's ``res_out_data[6]`` into row 2's output
+  FIFO, whose clock leaf is late at FF in the same way (row P6). The ECO
+  stage's hold rounds judge the top with the tile's Liberty views and ended
+  at +1.9 ps. Setup holds flat (+48.1 ps at SS). The item is in
+  ``signoff/pending``.
+- Sign-off's ``clocks`` check fails on the derivative in two items. Row 3's
+  input FIFO port registers (``g_row[3].u_in.in_data_q``) lie 61.3 ps after
+  the mean clock arrival at SS (55.9 ps at TT, 55.1 ps at FF; at most 50 ps),
+  on the same port-leaf chain as row P6. The ``clk_fabric`` leaf
+  ``clknet_leaf_31_clk_fabric`` drives 5 registers from the fabric region to
+  column 2's strip, about 196 um apart, and its clock pins reach 67.1 ps at TT
+  (at most 60 ps). Both items are in ``signoff/pending``; both call for the
+  tree stage to be run again.
 - The staging buffer departs from K1: its registers sit in the column strips,
   not in the fabric region, since with the buffer in the fabric region global
   routing needed 21 and 26 rounds and setup failed by 217.8 and 136.4 ps (run
