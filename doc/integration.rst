@@ -456,10 +456,11 @@ sources (224 points for each rail, written by ``make top-power-sources
 TOP_DESIGN=pea_array_compact`` into the derivative's sign-off configuration).
 The bump map of release 1.0 does not fit the derivative.
 
-The top keeps its 2.5% share of the static drop, and the tile its 0.5%. The
-derivative's drop has not been analysed yet, since the analysis needs the
-routed top. It will be an upper estimate for the reason given under Power, on
-the typical-only SRAM view.
+The top keeps its 2.5% share of the static drop, and the tile its 0.5%. In
+run pea_array_compact-02 sign-off's static analysis gave 1.22% (8.53 mV, at
+``clkbuf_regs_0_clk_core``) on VDD and 1.01% (7.1 mV, in ``u_tile_r3_c2``) on
+VSS. It is an upper estimate for the reason given under Power, on the
+typical-only SRAM view.
 
 Transition limit
 ~~~~~~~~~~~~~~~~
@@ -495,8 +496,8 @@ per clock edge and the same leakage as the 256x128 (2.82 mW at 1.0 GHz). The
 eight halves therefore count 24 mW against the 12 mW of release 1.0's four
 SRAMs, and the derivative's power and IR-drop figures are upper estimates. The
 16 tiles take 183.89 mW at the workload, 11.49 mW each from run 14's tile
-sign-off, since the tile is unchanged. The total of one array is a sign-off
-figure of the release run. As in release 1.0, the sign-off total
+sign-off, since the tile is unchanged. Sign-off of run pea_array_compact-02
+gives 239.99 mW for one array (not a release figure). As in release 1.0, the sign-off total
 counts each half twice, once at 3 mW and once at its Liberty figure.
 
 Views of the derivative

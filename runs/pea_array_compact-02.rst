@@ -205,3 +205,81 @@ incremental detailed route on release 1.0's database rerouted the whole die).
 The remedy is at the tree stage, a port-leaf chain whose buffers share out the
 long wire instead of standing together at its end; it was not run in this
 session.
+
+Own checks and sign-off
+-----------------------
+
+The views (``make views-top TOP_DESIGN=pea_array_compact``) were written on
+the clone's build and committed at ``cadaa6d``; the tile's views, written
+again beside them, are byte-identical to ``views/pe_tile``. At that commit the
+top's own checks (``make top-own-checks TOP_DESIGN=pea_array_compact``) and
+the sign-off run with ``--record`` ran on the same build. A first start of
+the sign-off run at ``5d2fb77``, before the views were committed, was stopped.
+
+.. code-block:: text
+
+   PASS scan shift: 19 chains, 43916 flops, each out after exactly its length
+   PASS reset check: 18 control outputs at their reset values from the settle edge to the end of 7 resets of 10.0 ns, 3 outputs moved away by driven inputs before a reset
+   standard cells 24033 (taps and fill left out): LVT 23284, SLVT 421, RVT 328; 24 macros
+   PASS cell mix
+   FIGURE flat_setup_ns_func_SS 0.0481
+   FIGURE flat_setup_ns_shift_SS 0.3458
+   FIGURE flat_hold_ns_func_FF -0.0001   (2 endpoints)
+   FIGURE flat_hold_ns_shift_FF -0.0001  (2 endpoints)
+   FAIL flat timing: 4 problems
+   FIGURE boundary_skew_ps_SS 25.7
+   FIGURE boundary_skew_ps_FF 41.3       (3 of 4248 pairs over 30 ps)
+   FAIL boundary skew: 1 problem
+   pass  staging buffer: 512 registers on clk_fabric (512 wanted), 128 in the strip of column 0, ... 0 outside their column's strip []
+   pass  column 0: strip between the halves 40.7% used (204.1 of 501.2 um2 of rows, at most 60%)
+   floorplan targets of pea_array_compact hold
+
+The flat hold misses are ``g_column3.u_tile_r2_c3/res_out_data[6]`` into
+``g_row[2].u_out.g_entry[15].entry[6]`` (-0.1 ps) and ``g_entry[11]``
+(-0.0 ps), on row 2's output FIFO, whose leaf is late at FF like
+``near_full`` above.
+
+Sign-off (excerpt of the run's output):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.061312 ns (at most 0.05), g_row[3].u_in.in_data_q[0]$_DFF_P_/CLK at 0.543, mean 0.4817; 32 of 277 port registers over
+           fail slew/func/TT: 67.068 ps (at most 60), u_ahb.seq_body[18]$_SDFFE_PN0P_/CLK; 3 of 5452 pins over
+           fail port_skew/func/TT/clk_core: 0.05593 ns (at most 0.05), ...; 30 of 277 port registers over
+           fail port_skew/func/FF/clk_core: 0.055079 ns (at most 0.05), ...; 29 of 277 port registers over
+           fail slew/shift/TT: 67.068 ps (at most 60), u_ahb.seq_body[18]$_SDFFE_PN0P_/CLK; 3 of 5452 pins over
+   PASS  routing      6 of 6 items passed
+
+The clock-pin slew is that of ``clknet_leaf_31_clk_fabric``: its BUFx24 stands
+at x 162.5 um in column 1's strip and drives 5 registers from x 59.0 um (the
+fabric region) to x 254.9 um (column 2's strip). The port registers over the
+limit are row 3's input FIFO's, on the port-leaf chain of row P6.
+
+What comes next
+~~~~~~~~~~~~~~~
+
+The four misses come from the tree stage: the row FIFO port-leaf chains, whose
+long first wire makes their delay mostly wire, and one ``clk_fabric`` leaf
+that mixes the fabric region with the strips. The next build reruns the tree
+stage with the port-leaf buffers spread along that wire and with the
+``clk_fabric`` leaves kept within one region or strip, and routes again.
+
+Verdict and record
+~~~~~~~~~~~~~~~~~~
+
+``SIGNOFF FAIL pea_array_compact (not signed off): 30 passed; failed: clocks;
+not applicable: frozen, antenna, record`` (``runs/pea_array_compact-signoff-02.txt``).
+The ``--record`` run wrote the derivative's 19 figures into ``runs/signoff.csv``:
+setup +48.1 ps, hold +1.9 ps, power 239.99 mW (an upper estimate), routed wire
+302,201 um, own cell area 3,912.76 um2, die 153,119 um2, and the bench's
+latencies (9 and 4 cycles) and one complex MAC per tile per cycle. Static IR
+drop: 1.22% on VDD and 1.01% on VSS. DRC, LVS, routing and the faults of the
+configuration pass.

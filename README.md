@@ -78,7 +78,9 @@ SIGNOFF_FLAGS=--release` from an empty build gives SIGNOFF PASS on both levels.
 That run has not been made, so the derivative is not signed off. Its latest
 build, run pea_array_compact-02 (`runs/pea_array_compact-02.rst`, built at
 `5d2fb77` in a clean clone, sign-off and own checks at `cadaa6d`), is routed
-and clean in detailed routing, and misses four items, listed in
+and clean in detailed routing, and gives SIGNOFF FAIL with 30 checks passing and `clocks`
+failing (`runs/pea_array_compact-signoff-02.txt`; power 240.0 mW, an upper
+estimate, routed wire 302,201 um). It misses four items, listed in
 `signoff/pending` and in `doc/release_notes.rst`: boundary skew at FF (41.3
 ps), flat hold at FF (-0.1 ps on 2 endpoints), the row 3 input FIFO's port
 registers against the mean clock arrival (61.3 ps at SS), and the clock-pin
@@ -93,8 +95,8 @@ rebuilt byte-identical in run pea_array_compact-02).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile as release 1.0; array: sign-off `slack` passes, flat +48.1 ps (run pea_array_compact-02) | sign-off of each level, `make flat-timing` |
-| Hold at FF, func and shift | slack >= 0 | tile as release 1.0; array: sign-off `slack` passes (top with the tile's views; ECO stage +1.9 ps), flat -0.1 ps on 2 endpoints, **missed** (run pea_array_compact-02) | sign-off of each level, `make flat-timing` |
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile as release 1.0; array +48.1 ps at sign-off and flat (run pea_array_compact-02) | sign-off of each level, `make flat-timing` |
+| Hold at FF, func and shift | slack >= 0 | tile as release 1.0; array +1.9 ps at sign-off (top with the tile's views), flat -0.1 ps on 2 endpoints, **missed** (run pea_array_compact-02) | sign-off of each level, `make flat-timing` |
 | Flat timing across the hierarchy | slack >= 0 | setup +48.1 ps (func) and +345.8 ps (shift) at SS; hold -0.1 ps at FF in both modes, **missed** (run pea_array_compact-02) | `make flat-timing` |
 | Registers across tile boundaries | within 30 ps | 25.7 ps at SS; 41.3 ps at FF, 3 of 4,248 pairs over, **missed** (run pea_array_compact-02) | `make boundary-skew` |
 | Tile pins plus insertion against the top's mean | within 30 ps | not measured on the derivative | `make top-tile-offsets` |
@@ -104,7 +106,7 @@ rebuilt byte-identical in run pea_array_compact-02).
 | Tile utilization | 62% | 61.9% (release 1.0's tile) | `make cell-mix` |
 | Tile stage slack, S0 to S8 | >= 0 | worst +90.0 ps (S0, release 1.0's tile) | `make stage-slack` |
 | SLVT share | <= 32% of cells | tile 0.53% (release 1.0); array 1.75% (421 of 24,033 cells, run pea_array_compact-02) | `make cell-mix` |
-| Static IR drop | 0.5% tile, 2.5% top | tile as release 1.0; array: sign-off `ir` passes, an upper estimate (run pea_array_compact-02) | sign-off `ir` |
+| Static IR drop | 0.5% tile, 2.5% top | tile as release 1.0; array 1.22% (VDD, 8.5 mV), 1.01% (VSS), an upper estimate (run pea_array_compact-02) | sign-off `ir` |
 | Clock-pin slew at TT | <= 60 ps | tile 27.1 ps (release 1.0); array 67.1 ps at one `clk_fabric` leaf, 3 of 5,452 pins over, **missed** (run pea_array_compact-02) | sign-off `clocks` |
 | Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps (release 1.0); array 61.3 ps at SS (row 3 input FIFO), **missed** (run pea_array_compact-02) | sign-off `clocks` |
 | Signal slew | 250 ps (the SDC of each level) | tile as release 1.0; array: sign-off `electrical` passes (run pea_array_compact-02) | sign-off `electrical` |
