@@ -203,8 +203,7 @@ cannot bring both corners within 30 ps. The structural step of the trim,
 which would take buffers out of that chain, is off in this flow (an
 incremental detailed route on release 1.0's database rerouted the whole die).
 The remedy is at the tree stage, a port-leaf chain whose buffers share out the
-long wire instead of standing together at its end; it was not run in this
-session.
+long wire instead of standing together at its end; it has not been run.
 
 Own checks and sign-off
 -----------------------
