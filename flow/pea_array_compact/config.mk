@@ -86,7 +86,7 @@ export PRE_CTS_TCL = flow/pea_array/cts_prepare.tcl
 # had estimated (run pea_array_compact-01).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0.3 -macro_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/pea_array/post_cts.tcl
+export POST_CTS_TCL = flow/pea_array_compact/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
