@@ -64,9 +64,11 @@ def judge(mode, corner, analysis, figures, skew_limit):
         if figures[f"flat_{kind}_endpoints_{mode}_{corner}"] == 0:
             failures.append(f"no endpoint timed for {what} in {mode} at {corner}")
         slack = figures[f"flat_{'boundary_hold' if kind == 'boundary' else kind}_ns_{mode}_{corner}"]
-        if slack < 0:
-            failing = int(figures[f"flat_{kind}_failing_{mode}_{corner}"])
-            failures.append(f"{what} in {mode} at {corner} is {slack * 1000:.1f} ps ({failing} endpoints)")
+        failing = int(figures[f"flat_{kind}_failing_{mode}_{corner}"])
+        # the count decides as well as the slack: a miss of under 0.05 fs reads -0.000000 ns, which is not below 0
+        # (at four decimals, run pea_array_compact-03's -0.03 ps read -0.0000 and passed)
+        if slack < 0 or failing:
+            failures.append(f"{what} in {mode} at {corner} is {slack * 1000:.3f} ps ({failing} endpoints)")
     return failures
 
 

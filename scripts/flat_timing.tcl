@@ -206,7 +206,7 @@ proc write_rows {file title rows} {
   puts $file [format "%10s  %-70s %s" slack_ps startpoint endpoint]
   foreach row $rows {
     lassign $row slack start end
-    puts $file [format "%10.1f  %-70s %s" $slack $start $end]
+    puts $file [format "%10.2f  %-70s %s" $slack $start $end]
   }
   puts $file ""
 }
@@ -221,7 +221,7 @@ if {$analysis eq "setup" || $analysis eq "hold"} {
   set rows [worst_by_endpoint $side]
   set failing [lmap row $rows {if {[lindex $row 0] >= 0} continue; set row}]
   if {[llength $rows]} {
-    puts "FIGURE flat_${analysis}_ns_${mode}_$corner [format %.4f [expr {[lindex $rows 0 0] / 1000.0}]]"
+    puts "FIGURE flat_${analysis}_ns_${mode}_$corner [format %.6f [expr {[lindex $rows 0 0] / 1000.0}]]"
   }
   puts "FIGURE flat_${analysis}_endpoints_${mode}_$corner [llength $rows]"
   puts "FIGURE flat_${analysis}_failing_${mode}_$corner [llength $failing]"
@@ -234,7 +234,7 @@ if {$analysis eq "setup" || $analysis eq "hold"} {
     }
     set boundary_failing [lmap row $boundary {if {[lindex $row 0] >= 0} continue; set row}]
     if {[llength $boundary]} {
-      puts "FIGURE flat_boundary_hold_ns_${mode}_$corner [format %.4f [expr {[lindex $boundary 0 0] / 1000.0}]]"
+      puts "FIGURE flat_boundary_hold_ns_${mode}_$corner [format %.6f [expr {[lindex $boundary 0 0] / 1000.0}]]"
     }
     puts "FIGURE flat_boundary_endpoints_${mode}_$corner [llength $boundary]"
     puts "FIGURE flat_boundary_failing_${mode}_$corner [llength $boundary_failing]"
