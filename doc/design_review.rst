@@ -10,8 +10,9 @@ rows C1 to C6 from the second, and rows D1 to D7 from the sign-off findings of
 run pea_array-09. Rows K1 to K3 come from the review of the plan of the
 derivative ``pea_array_compact``, rows P1 to P4 from a review of the
 derivative as first placed (run pea_array_compact-01), row P5 from its
-global routing and row P6 from the boundary-skew check of run
-pea_array_compact-02.
+global routing, row P6 from the boundary-skew check of run
+pea_array_compact-02 and row P7 from the flat timing of run
+pea_array_compact-03.
 
 .. list-table::
    :header-rows: 1
@@ -342,19 +343,37 @@ pea_array_compact-02.
        pea_array_compact-02 (placement, global and detailed route, ECO stage);
        ``check_floorplan.py`` holds each staging register to its strip
    * - P6
-     - The port-leaf chain of row 3's input FIFO starts with a long wire from the
-       register tree to the west margin, so that its delay is mostly wire: 120.0
-       ps at FF and 151.0 ps at SS from ``clkbuf_1_0_1_clk_core_regs``, against
-       1.53 to 1 on the tiles' trunk. Balanced at SS, the leaf is late at FF, and
-       the routed trim's swaps change cell delay only.
+     - Row 3's input FIFO port leaves are fed late. The port-leaf step may go
+       at most five buffers up the register tree, and for the south-west corner
+       those five ended at a branch buffer at the north end of the centre
+       channel, so each chain ran north, west over row 0 and down the west
+       margin, 300 to 380 um. At the tree stage the leaves stayed 78.6 to 80.7
+       ps after the register mean; routed, ``g_row[3].u_in.word_valid`` came
+       54 ps after the tile flops that it feeds at SS and FF, and the routed
+       trim's swaps, which change cell delay only, took SS to 25.7 ps and FF
+       to 41.3 ps. (Run 02's reading put it on the chain's wire share alone.)
      - serious
-     - Open. ``make boundary-skew`` fails at FF with 41.3 ps (3 of 4,248 pairs
-       over 30 ps: ``g_row[3].u_in.word_valid`` against row 3 column 0, and
-       ``g_row[2].u_out.near_full`` against row 2 column 3 at -33.3 ps) and
-       passes at SS with 25.7 ps. ``make flat-timing`` fails hold at FF by
-       0.1 ps on 2 endpoints, row 2 column 3's ``res_out_data[6]`` into row 2's
-       output FIFO, whose leaf is late in the same way. The remedy is at the
-       tree stage, a port-leaf chain whose buffers share out the long wire;
-       not yet run.
-     - ``make boundary-skew`` and ``make flat-timing`` on run
-       pea_array_compact-02
+     - Closed by run pea_array_compact-03. The derivative's own port-leaf step
+       (``flow/pea_array_compact/port_leaves.tcl``) goes up to eight buffers
+       up, lays each chain round the tiles and SRAMs through the channels, and
+       tries up to four extra buffers where a source is early. At the tree
+       stage the worst port register is 29.9 ps from the mean at SS (run 02:
+       88.2 ps); ``make boundary-skew`` gives 16.4 ps at SS and 19.3 ps at FF
+       (run 02: 25.7 and 41.3 ps; release 1.0: 22.5 and 29.3 ps).
+     - ``make boundary-skew`` on runs pea_array_compact-02 and -03; sign-off
+       ``clocks`` of run pea_array_compact-03
+   * - P7
+     - The ECO stage's hold rounds judge the top with the tile's Liberty views
+       and 10 ps of extra hold uncertainty on the registers fed from the tiles.
+       On row 2's output FIFO, fed from row 2 column 3's ``res_out_data``,
+       flat timing reads at least 11 ps less hold slack than the views with
+       that margin: the rounds ended at +1.0 ps at FF and flat timing at
+       -0.03 ps on ``g_row[2].u_out.g_entry[9].entry[6]`` (run 02: +1.9 and
+       -0.1 ps on the same family).
+     - serious
+     - Open. A hold round judged by flat timing at FF, after the shared
+       rounds, is written for the derivative's ECO stage but has not been run
+       in a build; only its flat sessions were run, on run 03's database, and
+       found 23 endpoints within 3 ps, all on that output FIFO.
+     - ``make flat-timing`` on run pea_array_compact-03 (fails, 1 endpoint in
+       each mode)

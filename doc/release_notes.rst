@@ -12,12 +12,13 @@ Derivative pea_array_compact, and its hand-off in :doc:`integration`, section
 pea_array_compact. The release is made by one ``make signoff-compact
 JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone, with
 the lock compared. That run has not been made, so release 1.1 has no commit
-and no verdict yet. The derivative's third floorplan attempt, run
-pea_array_compact-02 (``runs/pea_array_compact-02.rst``), is routed clean and
-passes sign-off's timing, electrical, power, IR-drop and LVS checks, and misses
-four items listed below and in ``signoff/pending``: boundary skew and flat
-hold at FF, the row 3 input FIFO's port registers against the mean clock
-arrival, and the slew of one ``clk_fabric`` leaf.
+and no verdict yet. Its latest build, run pea_array_compact-03
+(``runs/pea_array_compact-03.rst``), on the third floorplan attempt's
+placement with a new tree stage, is routed clean and passes sign-off's
+timing, electrical, power, IR-drop and LVS checks and the boundary-skew
+check, and misses two items listed below and in ``signoff/pending``: flat hold
+at FF by 0.025 ps on one endpoint, and the clock-pin slew of one staging
+register at TT.
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -138,26 +139,26 @@ Weaknesses
   1.0's cell, so a chip can use only one of the two releases.
 - The derivative's release run has not been made, so release 1.1 has no
   verdict under ``--release``.
-- ``make boundary-skew`` fails on the derivative at FF: 41.3 ps, 3 of 4,248
-  register pairs over 30 ps (row P6 of :doc:`design_review`), against 29.3 ps
-  in release 1.0. It passes at SS (25.7 ps). The row FIFOs' port-leaf chains
-  start with a long wire, so that their delay is mostly wire and scales
-  less from SS to FF than the tiles' trunk; the routed trim swaps threshold
-  voltages only. The item is in ``signoff/pending``.
-- ``make flat-timing`` fails hold at FF on the derivative by 0.1 ps, on 2
-  endpoints from row 2 column 3's ``res_out_data[6]`` into row 2's output
-  FIFO, whose clock leaf is late at FF in the same way (row P6). The ECO
-  stage's hold rounds judge the top with the tile's Liberty views and ended
-  at +1.9 ps. Setup holds flat (+48.1 ps at SS). The item is in
+- ``make flat-timing`` fails hold at FF on the derivative by 0.025 ps, on 1
+  endpoint from row 2 column 3's ``res_out_data[6]`` into row 2's output FIFO
+  (``g_row[2].u_out.g_entry[9].entry[6]``), in ``func`` and ``shift`` (run
+  pea_array_compact-03, row P7 of :doc:`design_review`). The ECO stage's hold
+  rounds judge the top with the tile's Liberty views and ended at +1.0 ps;
+  flat timing reads these paths at least 11 ps worse. A hold round judged by
+  flat timing has not yet been run in a build. Setup holds flat (+40.4 ps at
+  SS). Until commit ``32ef6e1`` the check passed such a miss, since the slack
+  was rounded to -0.0000 ns. The item is in ``signoff/pending``.
+- Sign-off's ``clocks`` check fails on the derivative in one item: the clock
+  pin of ``u_ahb.staging[127]`` (column 0's strip) reaches 63.4 ps at TT (at
+  most 60 ps, 1 of 5,452 pins). Run 02's worse leaf (67.1 ps), which mixed the
+  fabric region with column 2's strip, is split at the tree stage since run
+  03; the leaf of this pin has not been read. The item is in
   ``signoff/pending``.
-- Sign-off's ``clocks`` check fails on the derivative in two items. Row 3's
-  input FIFO port registers (``g_row[3].u_in.in_data_q``) lie 61.3 ps after
-  the mean clock arrival at SS (55.9 ps at TT, 55.1 ps at FF; at most 50 ps),
-  on the same port-leaf chain as row P6. The ``clk_fabric`` leaf
-  ``clknet_leaf_31_clk_fabric`` drives 5 registers from the fabric region to
-  column 2's strip, about 196 um apart, and its clock pins reach 67.1 ps at TT
-  (at most 60 ps). Both items are in ``signoff/pending``; both call for the
-  tree stage to be run again.
+- Boundary skew on the derivative is 16.4 ps at SS and 19.3 ps at FF (run
+  pea_array_compact-03; release 1.0: 22.5 and 29.3 ps), after run 02 missed it
+  at FF (41.3 ps, row P6). The fix is the derivative's own port-leaf step,
+  which reaches deeper into the register tree; release 1.0's flow is
+  unchanged.
 - The staging buffer departs from K1: its registers sit in the column strips,
   not in the fabric region, since with the buffer in the fabric region global
   routing needed 21 and 26 rounds and setup failed by 217.8 and 136.4 ps (run
