@@ -44,11 +44,11 @@ bench:
 	$(SIGNOFF) signoff/pea_array.toml --only lock,design,bench --out $(CI_OUT)/pea_array.bench -j $(JOBS)
 
 mutants:
-	$(SIGNOFF) signoff/pe_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/pe_tile.function -j $(JOBS)
-	$(SIGNOFF) signoff/pea_array.toml --only lock,design,bench,mutants --out $(CI_OUT)/pea_array.function -j $(JOBS)
+	$(SIGNOFF) signoff/pe_tile.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/pe_tile.function -j $(JOBS)
+	$(SIGNOFF) signoff/pea_array.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/pea_array.function -j $(JOBS)
 
 mutants-compact:
-	$(SIGNOFF) signoff/pea_array_compact.toml --only lock,design,bench,mutants --out $(CI_OUT)/pea_array_compact.function -j $(JOBS)
+	$(SIGNOFF) signoff/pea_array_compact.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/pea_array_compact.function -j $(JOBS)
 
 # the tile through global placement in its own folder, then views of that placement for the top's synthesis
 CI_TILE = $(CI_OUT)/pe_tile

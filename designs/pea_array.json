@@ -17,7 +17,7 @@
                          "+test=workload +phase_ps=370",
                          "+test=latency +phase_ps=370",
                          "+test=holds +phase_ps=610",
-                         "+test=rows +phase_ps=130",
+                         "+test=rows,ready_free +phase_ps=130",
                          "+test=tail +phase_ps=890",
                          "+test=commands +phase_ps=470",
                          "+test=reset_alone +phase_ps=1130",

@@ -1003,6 +1003,84 @@ module pea_array_tb;
     wait_outputs(400, "disabled row");
   endtask
 
+  // input FIFO ready while stopped
+
+  localparam int HELD_WORDS = 7;
+  localparam int HOLD_EDGES = 240;
+  localparam int FULL_EDGES = 16;
+
+  task automatic stream_wait();
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+  endtask
+
+  // The stream process is paused so that this test alone drives row_in_valid.
+  // It samples and drives at the same point of the cycle as that process.
+  task automatic test_ready_free();
+    logic [31:0] words [HELD_WORDS + 2];
+    bit ready_seen;
+    int taken;
+    int edges;
+    int low_edges;
+    int high_edges;
+    power_up(2.0 * min_reset_ns);
+    streams_on = 1'b0;
+    flush_streams();
+
+    for (int r = 0; r < ROWS; r++) begin
+      for (int n = 0; n < HELD_WORDS + 2; n++) words[n] = $urandom();
+
+      // seven words, each offered at an edge with ready high
+      ready_seen = 1'b0;
+      taken = 0;
+      edges = 0;
+      while (taken < HELD_WORDS && edges < 40) begin
+        stream_wait();
+        edges++;
+        if (row_in_valid[r] && ready_seen) taken++;
+        ready_seen = row_in_ready[r] === 1'b1;
+        row_in_valid[r] = ready_seen && taken < HELD_WORDS;
+        row_in_data[32 * r +: 32] = words[taken];
+      end
+      if (taken < HELD_WORDS) fatal($sformatf("row %0d took %0d words in %0d edges while stopped", r, taken, edges));
+
+      // nothing offered, for an even and an odd number of edges
+      low_edges = 0;
+      for (int i = 0; i < HOLD_EDGES + r; i++) begin
+        if (row_in_ready[r] !== 1'b1) low_edges++;
+        stream_wait();
+      end
+      if (low_edges > 0)
+        fail($sformatf("row %0d: row_in_ready low at %0d of %0d edges with %0d words held and none offered", r,
+                       low_edges, HOLD_EDGES + r, HELD_WORDS));
+
+      // eighth word
+      row_in_valid[r] = 1'b1;
+      row_in_data[32 * r +: 32] = words[HELD_WORDS];
+      edges = 0;
+      do begin
+        ready_seen = row_in_ready[r] === 1'b1;
+        stream_wait();
+        edges++;
+      end while (!ready_seen && edges < 40);
+      if (!ready_seen) fail($sformatf("row %0d: eighth word not taken in %0d edges", r, edges));
+      else if (edges > 1)
+        fail($sformatf("row %0d: eighth word taken at edge %0d of its offer, due at the first", r, edges));
+
+      // a ninth word waits at the port while the FIFO is full
+      row_in_data[32 * r +: 32] = words[HELD_WORDS + 1];
+      high_edges = 0;
+      for (int i = 0; i < FULL_EDGES; i++) begin
+        if (row_in_ready[r] !== 1'b0) high_edges++;
+        stream_wait();
+      end
+      if (high_edges > 0)
+        fail($sformatf("row %0d: row_in_ready high at %0d of %0d edges with the input FIFO full", r, high_edges,
+                       FULL_EDGES));
+      row_in_valid[r] = 1'b0;
+    end
+  endtask
+
   // tail
 
   task automatic test_tail();
@@ -1573,19 +1651,8 @@ module pea_array_tb;
     end
   endtask
 
-  // main
-
-  initial begin
-    wait (options_read);
-    void'($urandom(seed));
-    reset_shadow();
-    flush_streams();
-    for (int r = 0; r < ROWS; r++) begin
-      out_data_seen[r] = '0;
-      out_visible_cycle[r] = 0;
-    end
-    bus_idle();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "smoke": test_smoke();
       "workload": test_workload();
       "latency": test_latency();
@@ -1598,12 +1665,36 @@ module pea_array_tb;
       "reset_commit": test_reset_commit();
       "reset_start": test_reset_start();
       "arithmetic": test_arithmetic();
-      default: fatal({"unknown test ", test_name});
+      "ready_free": test_ready_free();
+      default: fatal({"unknown test ", name});
     endcase
-    core_wait(20);
-    for (int r = 0; r < ROWS; r++)
-      if (expect_next[r] != expect_count[r])
-        fail($sformatf("row %0d: %0d words never came out", r, expect_count[r] - expect_next[r]));
+  endtask
+
+  // main
+
+  initial begin
+    int start;
+    wait (options_read);
+    void'($urandom(seed));
+    reset_shadow();
+    flush_streams();
+    for (int r = 0; r < ROWS; r++) begin
+      out_data_seen[r] = '0;
+      out_visible_cycle[r] = 0;
+    end
+    bus_idle();
+    // a run may name several tests, separated by commas, which follow one another
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(start, i - 1));
+        core_wait(20);
+        for (int r = 0; r < ROWS; r++)
+          if (expect_next[r] != expect_count[r])
+            fail($sformatf("row %0d: %0d words never came out", r, expect_count[r] - expect_next[r]));
+        start = i + 1;
+      end
+    end
     finish_bench();
   end
 

@@ -92,6 +92,20 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
+# acknowledge ahead of the core reset
+# The fabric must see an executed command's acknowledge no later than the core
+# reset status (u_status.core_rst_late_n), which is registered one core cycle
+# after the edge that can raise the acknowledge. Under the bound of one core
+# period above, the acknowledge could arrive as late as the reset status, and
+# the skew between the two launching registers is not counted. Half a core
+# period keeps it at least 500 ps, less that skew, ahead. The running, done and
+# verdict crossings need no such bound, since the fabric reads them at least
+# one fabric cycle after the acknowledge's synchronizer shows it.
+# The bound names the register's output net, since the flow replaces every
+# register by its scan twin after the floorplan and a bound on the cell would
+# then be lost.
+set_max_delay -ignore_clock_latency 500 -through [get_nets {u_command.acknowledge}] -to [get_clocks clk_fabric]
+
 # scan ports
 # The chains carry no data while scan_en is low, and the shift mode holds them
 # to their own budget. Here every scan port has the budget of the row streams,

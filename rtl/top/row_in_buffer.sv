@@ -61,8 +61,8 @@ module row_in_buffer #(
         assign memory[i] = entry;
     end
 
-    // ready is registered, so it leaves room for the word that may arrive
-    // while it is high and for the word still in the pin register
+    // ready is registered, so it leaves room for the word still in the pin
+    // register and for the word taken at this edge
     assign count_next = count + COUNT_BITS'(accepted) - COUNT_BITS'(pop);
 
     always_ff @(posedge clk) begin
@@ -78,7 +78,7 @@ module row_in_buffer #(
             read_pointer <= read_pointer + POINTER_BITS'(pop);
             count <= count_next;
             unreserved <= unreserved + COUNT_BITS'(accepted) - COUNT_BITS'(reserve);
-            row_in_ready <= ({1'b0, count_next} + (COUNT_BITS + 1)'(row_in_ready)) < (COUNT_BITS + 1)'(DEPTH);
+            row_in_ready <= ({1'b0, count_next} + (COUNT_BITS + 1)'(row_in_ready & row_in_valid)) < (COUNT_BITS + 1)'(DEPTH);
             ready_presented <= row_in_ready;
         end
     end

@@ -146,7 +146,7 @@ Verilator, Icarus Verilog and KLayout, and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vectors against their generator, `signoff run --only lock,design,bench,mutants` on both levels, the tile through global placement with its constraint checks, `signoff run --early` on both levels, the floorplan check and the proof of the surviving tile mutant (`make mutant-proof`), and for `pea_array_compact` its function checks and mutants, its early run on its synthesized netlist and its floorplan check on its global placement |
+| `make ci` | the test command: vectors against their generator, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the tile through global placement with its constraint checks, `signoff run --early` on both levels, the floorplan check and the proof of the surviving tile mutant (`make mutant-proof`), and for `pea_array_compact` its function checks, mutants and coverage, its early run on its synthesized netlist and its floorplan check on its global placement |
 | `make signoff` | both levels from the sources to GDS, the sign-off command on each and the own checks (several hours; not part of CI) |
 | `make signoff-tile` | the tile alone, from the sources to its sign-off and own checks |
 | `make signoff-compact` | the tile and the derivative `pea_array_compact` from the sources to GDS, with the sign-off command and the own checks on each, as `make signoff` builds release 1.0 (several hours; not part of CI) |
