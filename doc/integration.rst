@@ -218,8 +218,10 @@ Clocks
 ``clk_core`` and ``clk_fabric`` are asynchronous to each other. Every crossing
 between them is inside the block, through two-flop synchronizers or data held
 stable by a handshake, and is bounded by a 1.0 ns ``set_max_delay
--ignore_clock_latency`` with hold not checked. The chip needs no relation
-between the two clocks.
+-ignore_clock_latency`` (0.5 ns for the command acknowledge, which must reach
+the fabric ahead of the core reset status) with hold not checked. The two
+clocks may have any phase, with 2 x T(``clk_core``) + 1.0 ns < 2 x
+T(``clk_fabric``).
 
 Insertion delay is the mean clock arrival at the port registers (the registers
 next to the pins), measured from the clock pin by sign-off on run 14. The chip's clock tree should deliver its own interface
@@ -289,13 +291,13 @@ released in any order, and either can be asserted alone.
 #. Assert ``rst_core_n`` and ``rst_fabric_n`` low with both clocks running.
    Each must stay low for at least 8 ``clk_core`` cycles and at least 4
    ``clk_fabric`` cycles (10 ns at the nominal clocks).
-#. The ports reach their reset values at the fourth edge of their own clock
-   after the reset is first sampled low, or at the second edge with
-   ``test_mode`` at 1.
+#. The ports reach their reset values at the fourth edge of their own clock,
+   counting the edge that first samples the reset low as the first, or at the
+   second edge with ``test_mode`` at 1.
 #. After release, ``row_in_ready`` and ``ahb_hreadyout`` rise only once the
    logic behind them has left reset. ``ahb_hreadyout`` rises at the sixth
-   fabric edge after ``rst_fabric_n`` is first sampled high (the fourth in
-   ``test_mode``). A transfer may be offered from the first cycle after release.
+   fabric edge, counting the edge that first samples ``rst_fabric_n`` high as
+   the first (the fourth in ``test_mode``). A transfer may be offered from the first cycle after release.
 
 The full rules, including a core reset during a command, are in
 :doc:`specification`, section Resets, and :doc:`interface`, section Reset

@@ -42,8 +42,11 @@ Port                   Dir    Width   Clock        Budget         Function
 Port budgets count from the mean clock arrival at the registers. Every top
 output is driven by a register next to its pin. Every input reaches a register
 next to its pin, through at most the small decode that a zero-wait handshake
-needs (``row_out_ready`` gates the load of the output registers, and the AHB
-address phase is decoded into the bus-state registers). In the ``func`` mode ``scan_en`` and
+needs (``row_out_ready`` gates the load of the output registers,
+``row_in_valid`` enters the input FIFO's ready register, and the AHB address
+phase is decoded into the bus-state registers). ``ahb_hresp`` is 0 (OKAY)
+while the fabric is in reset. ``ahb_hrdata`` and ``row_out_data`` have no reset
+value. In the ``func`` mode ``scan_en`` and
 ``test_mode`` are 0. In the ``shift`` mode both are 1 and both clocks run at
 10.000 ns.
 
@@ -217,9 +220,9 @@ AHB-Lite register map
 ---------------------
 
 Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are allowed.
-Any other size or an unaligned address is answered ERROR and has no effect.
-Reads of unmapped addresses return zero with OKAY, and writes to them are
-ignored.
+Any other size or an unaligned address, mapped or not, is answered ERROR and
+has no effect. Word reads of unmapped addresses return zero with OKAY, and word
+writes to them are ignored.
 
 =======  ===============  ======  ==========================================================
 Offset   Name             Access  Contents
@@ -236,9 +239,10 @@ Offset   Name             Access  Contents
 0x058    ``ID``           R       [3:0] rows (4), [7:4] columns, [15:8] tail steps
 =======  ===============  ======  ==========================================================
 
-Reads of ``COMMIT`` and ``CONTROL`` return zero. Reserved bits (``SEQ_TAIL``
-15:8 and 31:20, ``STATUS`` 31:5, ``ID`` 31:16) read zero and ignore writes. A
-write to ``STATUS`` acts only on bits 2 and 3. All RW registers reset to
+Reads of ``COMMIT`` and ``CONTROL`` return zero. Reserved bits (``COMMIT``
+31:8, ``CONTROL`` 31:2, ``SEQ_TAIL`` 15:8 and 31:20, ``STATUS`` 31:5, ``ID``
+31:16) read zero and ignore writes. A write to ``ID`` is ignored and answered
+OKAY. A write to ``STATUS`` acts only on bits 2 and 3. All RW registers reset to
 zero. With ``TILE_COUNT`` = 12, ``STAGE12`` to ``STAGE15`` are unmapped.
 
 ``STATUS``:
@@ -260,8 +264,9 @@ A write to ``COMMIT`` or to ``CONTROL`` with bit 0 or bit 1 set is a command.
 Its data phase is extended with wait states (``ahb_hreadyout`` low) until the
 core's acknowledge returns. It then ends with OKAY if the core accepted it and
 with the two-cycle ERROR response if the core refused it or the transfer was
-abandoned. The number of wait states depends on the two clocks and is at least
-four. A write to ``CONTROL`` with neither bit set is no command and ends with
+abandoned. The number of wait states depends on the two clocks. It is at least
+four for a command that reaches the core, and a command issued while
+``CORE_RESET`` is set gets one wait state before the ERROR. A write to ``CONTROL`` with neither bit set is no command and ends with
 OKAY.
 
 Collisions and ordering
@@ -280,7 +285,7 @@ settings write while the sequencer runs                   OKAY; the running prog
 staging write after a commit                              takes effect for the next commit only
 any command while the core is in reset                    ERROR, ``ABANDONED`` set, no effect
 core reset while a command is in flight                   OKAY if the core executed it before the reset (a commit stays written, a run is then stopped), else ERROR with ``ABANDONED`` and no effect
-fabric reset while a command is in flight                 the bus transfer is lost; the core executes the command if it had seen the request, which ``STATUS`` shows
+fabric reset while a command is in flight                 the transfer has no response, since ``rst_fabric_n`` also resets the bus master; the core executes the command if it had seen the request, which ``RUNNING`` and ``DONE`` show for a start or stop; software repeats a commit that may have met a fabric reset
 core reset ends while a request is still high             the core ignores that request until it has seen it low
 ``array_stall`` or a FIFO hold around a context change     no effect on results; every stage and the context path hold together
 start under ``array_stall``                                step 0 is loaded at the fourth edge after ``array_stall`` is first sampled low

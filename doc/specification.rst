@@ -264,7 +264,8 @@ Sequencer
 The sequencer produces one context address, a step, in each advancing cycle of
 a run. Its settings are copied from the AHB registers when a start is
 accepted. A run steps through the address program below, then through the
-drain tail, and then stops and sets done.
+drain tail, and then stops and sets done. A start clears neither the
+accumulators nor the register files; only a core reset does.
 
 ::
 
@@ -376,19 +377,22 @@ and at least 4 ``clk_fabric`` cycles (10 ns at the nominal clocks). That length
 lets both synchronizers, the reset distribution registers, the tiles' own reset
 registers and the other domain's status synchronizer see it.
 
-The ports reach their reset values at the fourth edge of their clock after
-the reset pin is first sampled low (two synchronizer stages, the reset tree
-register and the port register), or at the second edge in ``test_mode``. A core
-reset does not lower ``ahb_hreadyout``, and a fabric reset does not touch the
-row ports. ``ahb_hreadyout`` rises again at the sixth fabric edge after
-``rst_fabric_n`` is first sampled high (two synchronizer stages, the reset tree
-register, two stages that keep the crossing data until the core has released
-it, and the port register), or at the fourth edge in ``test_mode``. ``CORE_RESET`` follows the core reset by up to four
-fabric cycles (9 ns) in both directions.
+The ports reach their reset values at the fourth edge of their clock,
+counting the edge that first samples the reset pin low as the first (two
+synchronizer stages, the reset tree register and the port register), or at the
+second edge in ``test_mode``. A core reset does not lower ``ahb_hreadyout``, and
+a fabric reset does not touch the row ports. ``ahb_hreadyout`` rises again at
+the sixth fabric edge, counting the edge that first samples ``rst_fabric_n``
+high as the first (two synchronizer stages, the reset tree register, two stages
+that keep the crossing data until the core has released it, and the port
+register), or at the fourth edge in ``test_mode``. ``CORE_RESET`` follows
+``rst_core_n`` by up to four ``clk_core`` cycles (two in ``test_mode``) and two
+``clk_fabric`` cycles, 9 ns at the nominal clocks, in both directions.
 
 A core reset alone clears the sequencer (stopped, not done), the flow control,
 the row FIFOs, the context pipeline and every tile. ``row_in_ready`` and
-``row_out_valid`` are low while it lasts. SRAM contents are not cleared.
+``row_out_valid`` are low while it lasts. Words taken before ``row_in_ready``
+falls are cleared with the FIFO. SRAM contents are not cleared.
 
 The core executes a command at the edge at which its request synchronizer first
 shows the request, and no later than the third edge that samples ``rst_core_n``
@@ -402,8 +406,8 @@ together. The response therefore always agrees with the effect.
 
 * OKAY: the core accepted the command. A commit's SRAM write stands even if a
   core reset follows. A started run is stopped by such a reset, after which
-  ``RUNNING`` and ``DONE`` read 0. The OKAY can come up to about 9 ns after
-  ``rst_core_n`` falls.
+  ``RUNNING`` and ``DONE`` read 0. The OKAY can come up to three ``clk_core``
+  cycles and three ``clk_fabric`` cycles (10.5 ns) after ``rst_core_n`` falls.
 * ERROR with ``REFUSED``: the core refused the command because the sequencer
   was running.
 * ERROR with ``ABANDONED``: the core did not execute the command, because it was
@@ -424,7 +428,10 @@ drops, so that a command that the core has already seen is executed with its
 own data. ``ahb_hreadyout`` is low
 while it lasts, so no transfer is accepted. The core sees the request fall and
 completes its half. A command whose request the core had already seen is
-executed. The sequencer and the data path are not affected.
+executed. The sequencer and the data path are not affected. ``rst_fabric_n`` is
+the bus's reset, so the AHB-Lite master is reset with it and a transfer in
+flight has no response. ``RUNNING`` and ``DONE`` show whether a start or stop
+was executed, and software repeats a commit that may have met a fabric reset.
 
 Floorplan
 ---------
