@@ -371,9 +371,10 @@ pea_array_compact-03.
        -0.03 ps on ``g_row[2].u_out.g_entry[9].entry[6]`` (run 02: +1.9 and
        -0.1 ps on the same family).
      - serious
-     - Open. A hold round judged by flat timing at FF, after the shared
-       rounds, is written for the derivative's ECO stage but has not been run
-       in a build; only its flat sessions were run, on run 03's database, and
-       found 23 endpoints within 3 ps, all on that output FIFO.
+     - Open. The derivative's ECO hook
+       (``flow/pea_array_compact/route_eco.tcl``) runs the hold rounds once
+       more, after the shared ones, with 20 ps of hold margin at the registers
+       fed from the tiles (``ECO_TILE_HOLD_PS``). It has not yet run in a
+       build.
      - ``make flat-timing`` on run pea_array_compact-03 (fails, 1 endpoint in
        each mode)

@@ -144,8 +144,10 @@ Weaknesses
   (``g_row[2].u_out.g_entry[9].entry[6]``), in ``func`` and ``shift`` (run
   pea_array_compact-03, row P7 of :doc:`design_review`). The ECO stage's hold
   rounds judge the top with the tile's Liberty views and ended at +1.0 ps;
-  flat timing reads these paths at least 11 ps worse. A hold round judged by
-  flat timing has not yet been run in a build. Setup holds flat (+40.4 ps at
+  flat timing reads these paths at least 11 ps worse. The derivative's ECO hook
+  (``flow/pea_array_compact/route_eco.tcl``) now runs the hold rounds once
+  more with 20 ps of margin at the registers fed from the tiles; it has not
+  yet run in a build. Setup holds flat (+40.4 ps at
   SS). Until commit ``32ef6e1`` the check passed such a miss, since the slack
   was rounded to -0.0000 ns. The item is in ``signoff/pending``.
 - Sign-off's ``clocks`` check fails on the derivative in one item: the clock

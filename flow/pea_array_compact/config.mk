@@ -104,7 +104,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/pea_array/global_route_margin.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # boundary offset and hold repaired on the extracted routed database, ahead of the fill
-export PRE_FILLCELL_TCL = flow/pea_array/route_eco.tcl
+export PRE_FILLCELL_TCL = flow/pea_array_compact/route_eco.tcl
+# hold margin of the registers fed from the tiles in that stage's last rounds, against the tile's views
+export ECO_TILE_HOLD_PS ?= 20
 # delay cells in that stage, with an incremental route (1), or where the swaps leave hold short at FF (auto)
 export ECO_DELAY_CELLS ?= 0
 # the boundary clock trim in that stage (clock_trim.tcl), and the skew it aims at
