@@ -373,8 +373,8 @@ pea_array_compact-03.
      - serious
      - Open. The derivative's ECO hook
        (``flow/pea_array_compact/route_eco.tcl``) runs the hold rounds once
-       more, after the shared ones, with 20 ps of hold margin at the registers
-       fed from the tiles (``ECO_TILE_HOLD_PS``). It has not yet run in a
+       more, after the shared ones, with 20 ps of hold margin at the row
+       output FIFOs' registers (``ECO_TILE_HOLD_PS``). It has not yet run in a
        build.
      - ``make flat-timing`` on run pea_array_compact-03 (fails, 1 endpoint in
        each mode)

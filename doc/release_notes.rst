@@ -146,7 +146,7 @@ Weaknesses
   rounds judge the top with the tile's Liberty views and ended at +1.0 ps;
   flat timing reads these paths at least 11 ps worse. The derivative's ECO hook
   (``flow/pea_array_compact/route_eco.tcl``) now runs the hold rounds once
-  more with 20 ps of margin at the registers fed from the tiles; it has not
+  more with 20 ps of margin at the row output FIFOs; it has not
   yet run in a build. Setup holds flat (+40.4 ps at
   SS). Until commit ``32ef6e1`` the check passed such a miss, since the slack
   was rounded to -0.0000 ns. The item is in ``signoff/pending``.

@@ -105,7 +105,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # boundary offset and hold repaired on the extracted routed database, ahead of the fill
 export PRE_FILLCELL_TCL = flow/pea_array_compact/route_eco.tcl
-# hold margin of the registers fed from the tiles in that stage's last rounds, against the tile's views
+# hold margin of the row output FIFOs in that stage's last rounds, against the tile's views
 export ECO_TILE_HOLD_PS ?= 20
 # delay cells in that stage, with an incremental route (1), or where the swaps leave hold short at FF (auto)
 export ECO_DELAY_CELLS ?= 0
