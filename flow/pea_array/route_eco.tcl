@@ -350,6 +350,14 @@ proc ::eco_hold_rounds {label} {
         ::eco_budgets fast
         set ends [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -slack_max 1.0]
         if {![llength $ends]} break
+        # The path ends are named now, since the SDC reads and searches below free them.
+        # In run pea_array-15 a round whose capture clock swaps were all put back
+        # printed the ends after those reads, and the stage stopped with signal 11.
+        set left {}
+        foreach end $ends {
+            set pins [[$end path] pins]
+            lappend left [format "  left: %s to %s" [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
+        }
         set insts {}
         foreach end $ends {
             set buffers 0
@@ -437,11 +445,9 @@ proc ::eco_hold_rounds {label} {
         }
         puts $::eco_report [format "hold round %d (%s): %d endpoints within 1 ps of hold at FF, %d buffers to RVT, worst now %.1f ps" \
             $round $label [llength $ends] $swapped [sta::worst_slack -corner fast -min]]
+        flush $::eco_report
         if {!$swapped} {
-            foreach end $ends {
-                set pins [[$end path] pins]
-                puts $::eco_report [format "  left: %s to %s" [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
-            }
+            puts $::eco_report [join $left \n]
             break
         }
     }
