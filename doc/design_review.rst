@@ -11,8 +11,9 @@ run pea_array-09. Rows K1 to K3 come from the review of the plan of the
 derivative ``pea_array_compact``, rows P1 to P4 from a review of the
 derivative as first placed (run pea_array_compact-01), row P5 from its
 global routing, row P6 from the boundary-skew check of run
-pea_array_compact-02 and row P7 from the flat timing of run
-pea_array_compact-03.
+pea_array_compact-02, row P7 from the flat timing of run
+pea_array_compact-03, and rows P8 and P9 from the row input ready mend and
+the rebuild of release 1.0 (run pea_array-15).
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +375,35 @@ pea_array_compact-03.
      - Open. The derivative's ECO hook
        (``flow/pea_array_compact/route_eco.tcl``) runs the hold rounds once
        more, after the shared ones, with 20 ps of hold margin at the row
-       output FIFOs' registers (``ECO_TILE_HOLD_PS``). It has not yet run in a
-       build.
+       output FIFOs' registers (``ECO_TILE_HOLD_PS``). In run
+       pea_array_compact-04 these rounds swapped 81 buffers to RVT and three
+       capture clock buffers to SLVT and ended at +0.4 ps with that margin.
      - ``make flat-timing`` on run pea_array_compact-03 (fails, 1 endpoint in
-       each mode)
+       each mode); on run pea_array_compact-04, not ended when this row was
+       written
+   * - P8
+     - ``row_in_ready`` fell on every other edge while a row's input FIFO held
+       seven words and none was offered: the ready register reserved an entry
+       for a word that might transfer whether or not ``row_in_valid`` was high.
+       The acknowledge of a command was bounded only by the 1000 ps crossing
+       bound, so it could reach the fabric with the core reset status that
+       follows it one core cycle later.
+     - serious
+     - Closed in the RTL and SDC (``369c693``). The ready register counts
+       ``row_in_ready & row_in_valid``, and the ``func`` SDC of both tops holds
+       ``u_command.acknowledge`` to 500 ps into ``clk_fabric``.
+     - ``pea_array_tb:ready_free`` (fails on the previous RTL at all four
+       rows); sign-off ``constrained`` and ``exceptions`` on the bound
+   * - P9
+     - ``clock_trunk.tcl`` hangs each SRAM clock pin on the ungated leaf whose
+       buffer is nearest. In run pea_array-15 that buffer lay 92.9 um from
+       column 0's clock pin (86.6 um for column 3), the pin saw a 207 ps edge
+       at FF and arrived 117.6 ps after the launching address register, and
+       hold at the SRAM address missed by 15.8 ps. Boundary skew also missed
+       at FF (35.0 ps, row 3's ``near_full``).
+     - serious
+     - Open. The tree stage is to feed each SRAM clock pin through its own
+       buffer from a branch that arrives with the register mean, as the port
+       leaves are fed, and the leaf of ``near_full`` is to be read.
+     - ``make flat-timing`` and ``make boundary-skew`` on run pea_array-15
+       (both fail)

@@ -105,11 +105,13 @@ Changes against 1.0
 What stays
 ~~~~~~~~~~
 
-The RTL outside the SRAM wrapper is release 1.0's, and ``pea_array_tb`` runs
-on the derivative unchanged. The tile, its flow, its sign-off configuration
-and its committed views are those of release 1.0. Release 1.0's design file,
-flow configuration, SDCs, sign-off configuration and committed views are
-unchanged.
+The RTL outside the SRAM wrapper is release 1.0's with the row input ready
+mend of ``369c693``, which both tops take, and ``pea_array_tb`` runs on the
+derivative unchanged. The tile, its flow, its sign-off configuration and its
+committed views are those of release 1.0. Of release 1.0's files, the
+``func`` SDC gained the same acknowledge bound (``369c693``), and the shared
+ECO script names its path ends before the reads that free them
+(``0cf17b8``).
 
 The scripts that both tops share still build release 1.0 as run 14 did. Its
 top was placed again from its synthesis with the scripts of commit
@@ -146,8 +148,9 @@ Weaknesses
   rounds judge the top with the tile's Liberty views and ended at +1.0 ps;
   flat timing reads these paths at least 11 ps worse. The derivative's ECO hook
   (``flow/pea_array_compact/route_eco.tcl``) now runs the hold rounds once
-  more with 20 ps of margin at the row output FIFOs; it has not
-  yet run in a build. Setup holds flat (+40.4 ps at
+  more with 20 ps of margin at the row output FIFOs. In run
+  pea_array_compact-04 they ended at +0.4 ps with that margin; that run's flat
+  timing had not ended when this was written. Setup holds flat (+40.4 ps at
   SS). Until commit ``32ef6e1`` the check passed such a miss, since the slack
   was rounded to -0.0000 ns. The item is in ``signoff/pending``.
 - Sign-off's ``clocks`` check fails on the derivative in one item: the clock
@@ -180,6 +183,17 @@ Weaknesses
 
 Release 1.0
 -----------
+
+Release 1.0 has one fault in its RTL and one gap in its SDC (design review
+row P8). ``row_in_ready`` falls on every other core edge while a row's input
+FIFO holds seven words and none is offered, so a source loses cycles while an
+entry is free; no word is lost or doubled. The command acknowledge is bounded
+only by the 1000 ps crossing bound, so its order ahead of the core reset
+status rests on placement. Commit ``369c693`` mends both, with the test
+``pea_array_tb:ready_free``. The mended release was built once (run
+pea_array-15) and misses hold at FF by 15.8 ps at column 0's SRAM address and
+boundary skew at FF (35.0 ps) from its clock tree (row P9), so it is not yet
+signed off and has no release commit.
 
 Release 1.0 of Bridle-PEA is commit ``8076c05``. It was built by run 14, one
 ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean

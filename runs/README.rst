@@ -449,3 +449,21 @@ Records of the runs that decided something are beside this file.
      - not routed
      - 3,359.8 placed (19,234 own cells)
      - the derivative's first build on run 14's tile; fences failed legalization, moved registers alone overflowed by 48,915, the staging buffer's nets crowd the strip over the SRAM halves; record ``pea_array_compact-01-placement.rst``
+   * - pea_array-15
+     - ``make signoff JOBS=14 SIGNOFF_FLAGS=--record`` from an empty build at ``5ec0cc9`` (row input ready mend, acknowledge bound); ECO stage crashed and was run again at ``0cf17b8``; views, own checks and sign-off without ``--record``
+     - +29.1 (ECO stage and flat)
+     - 0
+     - -15.8 (ECO stage and flat, column 0's SRAM address)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - not read
+     - tile SIGNOFF PASS, figures equal to run 14's; top misses hold at FF (SRAM clock pin 92.9 um from its leaf) and boundary skew at FF (35.0 ps); record ``pea_array-15-rebuild.rst``
+   * - pea_array_compact-04
+     - from synthesis with the row input ready mend, on run 15's tile, in a clean clone at ``cdac946``; ECO stage at ``0cf17b8`` with the output FIFO hold rounds; views at ``9ebce48``; sign-off ``--record`` and own checks
+     - +52.0 (ECO stage)
+     - 0
+     - +0.4 (ECO stage, 20 ps margin at the output FIFOs), +1.1 with the shared margin
+     - 0
+     - 0 router violations
+     - not read
+     - boundary skew in the ECO stage 20.2 ps (SS), 19.9 ps (FF); record ``pea_array_compact-04.rst``

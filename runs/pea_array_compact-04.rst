@@ -1,0 +1,66 @@
+pea_array_compact-04: rebuilt with the row input ready mend
+==========================================================
+
+The derivative takes the row input ready mend of ``369c693`` with a new build
+from its synthesis. Its ECO stage adds the hold rounds of
+``flow/pea_array_compact/route_eco.tcl`` with 20 ps of hold margin at the row
+output FIFOs (design review P7), and the shared stage carries the fix of
+``0cf17b8``.
+
+The run
+-------
+
+The build ran in a clean clone at ``cdac946`` beside run pea_array-15 at the
+lowest priority, on a copy of run 15's tile (``build/pe_tile`` and its
+sign-off report, whose content equals run 14's). Its detailed route waited
+for run 15's to end. The clone took ``0cf17b8`` before its ECO stage and
+``9ebce48`` (these views) before its checks.
+
+=================  ========  ===========  ======================  ================================================
+Stage              Time      Peak memory  sha1 of the database    Result
+=================  ========  ===========  ======================  ================================================
+``3_5_place_dp``   1.1 min   1.0 GB       ``f39eb113fa7e``        placed from synthesis
+``4_1_cts``        21.7 min  1.9 GB       ``256be23e6fcb``        boundary leaves within 16.6 ps (SS), 19.7 ps (FF)
+``5_1_grt``        4.2 min   2.3 GB       ``8f73ffb18e0d``        no overflow, setup +1.04 ps, 350,031 um
+``5_2_route``      70.3 min  21.8 GB      ``079233dca8e7``        0 violations
+``5_3_fillcell``   14.8 min  4.0 GB       ``281680cd2af5``        ECO stage
+=================  ========  ===========  ======================  ================================================
+
+ECO stage (``5_2_eco.txt``, excerpt)::
+
+    flat boundary skew (step2) at SS: worst 20.2 ps, 0 of 4248 pairs over 30 ps
+    flat boundary skew (step2) at FF: worst 19.9 ps, 0 of 4248 pairs over 30 ps
+    after the slew round
+      slow setup 52.2 ps, hold 16.8 ps (port budgets of the slow corner)
+      fast setup 257.7 ps, hold 1.1 ps (port budgets of the fast corner)
+    hold margin of 20 ps on 2152 output FIFO registers
+    hold round 1 (output FIFO margin): 98 endpoints within 1 ps of hold at FF, 76 buffers to RVT, worst now 0.3 ps
+    hold round 2 (output FIFO margin): 6 endpoints within 1 ps of hold at FF, 5 buffers to RVT, worst now 0.4 ps
+    hold round 3 (output FIFO margin): 1 endpoints within 1 ps of hold at FF, 0 buffers to RVT, worst now 0.4 ps
+      left: g_row[0].u_out.write_pointer[0]$_SDFF_PN0_/D to clk_core
+    after the output FIFO margin rounds
+      slow setup 52.0 ps, hold 16.6 ps (port budgets of the slow corner)
+      fast setup 259.1 ps, hold 0.4 ps (port budgets of the fast corner)
+
+The 2152 registers of the output FIFO rounds are the same set that the shared
+10 ps margin covers, since the tiles' only outputs into the top's registers
+are their ``res_out`` pins. The rounds also swapped three capture clock
+buffers to SLVT. Each SRAM half's clock pin is within 44.7 um of its leaf
+buffer (release 1.0's run 15: up to 92.9 um).
+
+Checks
+------
+
+``make views-top`` wrote the nine Liberty views, committed at ``9ebce48`` (the
+LEF is unchanged). The sign-off run with ``--record`` and the own checks then
+ran at ``9ebce48`` beside run 15's checks. Before this record was written
+sign-off had passed lock, rebuilt, size, structure, design, equiv, bench,
+coverage, rtl, gatesim, crossings, mutants, placement, grid and power, and the
+own checks scan shift, reset check and cell mix (SLVT 1.62%). Flat timing,
+boundary skew, the floorplan check and sign-off's timing, clock, routing and
+deck checks had not ended.
+
+.. image:: pictures/pea_array_compact-routed.png
+   :width: 320
+
+The routed derivative of this run (``make top-routed-picture``, M2 to M7).

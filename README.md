@@ -30,6 +30,17 @@ TT and FF. `make ci` passed on a clean clone at the release commit with an
 empty HOME (`.ci/run`, 15 minutes). The closest margins are hold at FF at the
 top (+1.39 ps in sign-off) and boundary skew at FF (29.3 ps against 30 ps).
 
+Release 1.0's RTL has one fault: `row_in_ready` falls on every other edge
+while a row's input FIFO holds seven words and none is offered, and its `func`
+SDC bounds the command acknowledge only by the general 1000 ps crossing bound
+(design review row P8). Commit `369c693` mends both, so the RTL and SDC in this
+checkout are not those of the signed-off layout. Release 1.0 with the mend has
+been built once (run 15, `runs/pea_array-15-rebuild.rst`): its tile passes
+sign-off with run 14's figures, and its top misses hold at FF by 15.8 ps at
+column 0's SRAM address and boundary skew at FF (35.0 ps), both from the clock
+tree (row P9). It is not signed off, and `8076c05` stays the last signed-off
+layout until a rebuild passes under `--release`.
+
 The release notes (`doc/release_notes.rst`) list the known weaknesses. The
 history of the runs is in `runs/README.rst`.
 
@@ -76,9 +87,12 @@ specification are those of release 1.0, and the top module keeps the name
 `pea_array`. It becomes release 1.1 once one `make signoff-compact JOBS=14
 SIGNOFF_FLAGS=--release` from an empty build gives SIGNOFF PASS on both levels.
 That run has not been made, so the derivative is not signed off. Its latest
-build, run pea_array_compact-03 (`runs/pea_array_compact-03.rst`, built at
+build, run pea_array_compact-04 (`runs/pea_array_compact-04.rst`), takes the
+row input ready mend and the output FIFO hold rounds; its checks had not ended
+when this was written, so the figures below are run 03's. Run
+pea_array_compact-03 (`runs/pea_array_compact-03.rst`, built at
 `e3b5aee` in a clean clone on run 02's placement, sign-off with `--record` and
-own checks at `32ef6e1`), is routed and clean in detailed routing, and gives
+own checks at `32ef6e1`) is routed and clean in detailed routing, and gives
 SIGNOFF FAIL with 30 checks passing and `clocks` failing on one item
 (`runs/pea_array_compact-signoff-03.txt`; power 239.9 mW, an upper estimate,
 routed wire 301,860 um). It misses two items, listed in `signoff/pending` and
@@ -192,8 +206,9 @@ changes.
 
 ## RTL freeze
 
-The RTL is frozen at commit `e1cdc37`. The runs of both levels since then
-called for no RTL change. A later RTL change needs its reason from a report, a
-review row or a failing test. The outlines are stated in
+The RTL is frozen at commit `e1cdc37`. The one change since is the row input
+ready mend (`369c693`, design review row P8, test `pea_array_tb:ready_free`).
+A later RTL change needs its reason from a report, a review row or a failing
+test. The outlines are stated in
 `doc/specification.rst`: the tile is 64.80 x 64.80 um and the top 479.196 x
 399.330 um.
