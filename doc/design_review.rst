@@ -372,15 +372,15 @@ the rebuild of release 1.0 (run pea_array-15).
        -0.03 ps on ``g_row[2].u_out.g_entry[9].entry[6]`` (run 02: +1.9 and
        -0.1 ps on the same family).
      - serious
-     - Open. The derivative's ECO hook
+     - Closed by run pea_array_compact-04. The derivative's ECO hook
        (``flow/pea_array_compact/route_eco.tcl``) runs the hold rounds once
        more, after the shared ones, with 20 ps of hold margin at the row
        output FIFOs' registers (``ECO_TILE_HOLD_PS``). In run
        pea_array_compact-04 these rounds swapped 81 buffers to RVT and three
        capture clock buffers to SLVT and ended at +0.4 ps with that margin.
      - ``make flat-timing`` on run pea_array_compact-03 (fails, 1 endpoint in
-       each mode); on run pea_array_compact-04, not ended when this row was
-       written
+       each mode); on run pea_array_compact-04, passes (+1.5 ps at FF in both
+       modes)
    * - P8
      - ``row_in_ready`` fell on every other edge while a row's input FIFO held
        seven words and none was offered: the ready register reserved an entry

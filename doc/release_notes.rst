@@ -149,8 +149,8 @@ Weaknesses
   flat timing reads these paths at least 11 ps worse. The derivative's ECO hook
   (``flow/pea_array_compact/route_eco.tcl``) now runs the hold rounds once
   more with 20 ps of margin at the row output FIFOs. In run
-  pea_array_compact-04 they ended at +0.4 ps with that margin; that run's flat
-  timing had not ended when this was written. Setup holds flat (+40.4 ps at
+  pea_array_compact-04 they ended at +0.4 ps with that margin, and flat timing
+  passes (+1.5 ps at FF in both modes). Setup holds flat (+40.4 ps at
   SS). Until commit ``32ef6e1`` the check passed such a miss, since the slack
   was rounded to -0.0000 ns. The item is in ``signoff/pending``.
 - Sign-off's ``clocks`` check fails on the derivative in one item: the clock

@@ -55,10 +55,28 @@ Checks
 LEF is unchanged). The sign-off run with ``--record`` and the own checks then
 ran at ``9ebce48`` beside run 15's checks. Before this record was written
 sign-off had passed lock, rebuilt, size, structure, design, equiv, bench,
-coverage, rtl, gatesim, crossings, mutants, placement, grid and power, and the
-own checks scan shift, reset check and cell mix (SLVT 1.62%). Flat timing,
-boundary skew, the floorplan check and sign-off's timing, clock, routing and
-deck checks had not ended.
+coverage, rtl, gatesim, crossings, mutants, placement, grid, power and macros;
+its timing, clock, routing and deck checks had not ended. The own checks::
+
+    PASS scan shift: 19 chains, 43916 flops, each out after exactly its length
+    PASS reset check: 18 control outputs at their reset values from the settle edge to the end of 7 resets of 10.0 ns
+    FIGURE slvt_share_pct 1.62
+    FIGURE flat_setup_ns_func_SS 0.051987
+    FIGURE flat_setup_ns_shift_SS 0.222068
+    FIGURE flat_hold_ns_func_FF 0.001462
+    FIGURE flat_hold_ns_shift_FF 0.001462
+    PASS flat timing
+    FIGURE boundary_skew_ps_SS 20.2
+    FIGURE boundary_skew_ps_FF 19.9
+    PASS boundary skew
+    FAIL  column 2: 128 output registers and 1 clock gate inside the strip between the halves (1 outside: ['u_store.g_column[2].captured[15]$_DFF_P_'])
+    FAIL  column 3: 128 output registers and 1 clock gate inside the strip between the halves (1 outside: ['u_store.g_column[3].captured[54]$_DFF_P_'])
+
+Flat hold now passes (+1.5 ps at FF in both modes, run 03: -0.025 ps), which
+closes design review row P7. The routed floorplan check fails: one SRAM
+output register of column 2 and one of column 3 lie outside their strips. The
+later stages only legalize, so the move came from a repair or legalization
+after placement; it has not been traced.
 
 .. image:: pictures/pea_array_compact-routed.png
    :width: 320
