@@ -94,7 +94,11 @@ ran on the resumed build (the committed views of release 1.0 were kept, so
     FIGURE boundary_skew_ps_FF 35.0
     FAIL 1 register pairs across a tile boundary are skewed by more than 30 ps at FF, worst 35.0 ps
 
-Sign-off passed lock, size, design, equiv, structure, bench (16 runs, with
-``ready_free``), coverage, gatesim, rtl, mutants, grid, lvs, power and drc
-before this record was written. Its remaining checks (slack, clocks and the
-others that read the routed timing) had not ended.
+Sign-off (``pea_array-signoff-15.txt``) gives SIGNOFF FAIL with 28 checks
+passing. ``slack`` fails on the one hold path above, in both modes.
+``rebuilt`` fails because this run kept release 1.0's committed views.
+``record`` fails on the three figures that the acknowledge bound moves
+(exceptions 17 against 16, excepted endpoints 2,705 against 2,704, the
+maximum delays' sum 1.5 against 1 ns); every other figure lies within 2% of
+run 14's. ``clocks``, ``electrical``, ``drc``, ``lvs``, ``routing`` and ``ir``
+pass. The bench passes its 16 runs, ``ready_free`` among them.
