@@ -466,4 +466,4 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0 router violations
      - not read
-     - boundary skew in the ECO stage 20.2 ps (SS), 19.9 ps (FF); record ``pea_array_compact-04.rst``
+     - flat timing passes (hold +1.5 ps at FF), boundary skew passes (20.2 ps SS, 19.9 ps FF), routed floorplan check fails (one SRAM output register outside its strip in columns 2 and 3); sign-off killed for memory before its timing checks; record ``pea_array_compact-04.rst``

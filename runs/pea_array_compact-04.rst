@@ -53,10 +53,14 @@ Checks
 
 ``make views-top`` wrote the nine Liberty views, committed at ``9ebce48`` (the
 LEF is unchanged). The sign-off run with ``--record`` and the own checks then
-ran at ``9ebce48`` beside run 15's checks. Before this record was written
-sign-off had passed lock, rebuilt, size, structure, design, equiv, bench,
-coverage, rtl, gatesim, crossings, mutants, placement, grid, power and macros;
-its timing, clock, routing and deck checks had not ended. The own checks::
+ran at ``9ebce48`` beside run 15's checks. Sign-off passed lock,
+rebuilt, size, structure, design, equiv, bench, coverage, rtl, gatesim,
+crossings, mutants, placement, grid, power and macros, and was then ended by
+the kernel's out-of-memory killer (a 16.6 GB process) while run pea_array-15's
+sign-off and both tops' own checks ran beside it, with 48.2 GB in use. Its
+timing, clock, routing, deck, IR and record checks did not run, so the run has
+no verdict and ``runs/signoff.csv`` keeps run 03's figures. The two tops'
+sign-off runs must not share the machine. The own checks::
 
     PASS scan shift: 19 chains, 43916 flops, each out after exactly its length
     PASS reset check: 18 control outputs at their reset values from the settle edge to the end of 7 resets of 10.0 ns

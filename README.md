@@ -91,8 +91,9 @@ build, run pea_array_compact-04 (`runs/pea_array_compact-04.rst`), takes the
 row input ready mend and the output FIFO hold rounds. Its flat timing (hold
 +1.5 ps at FF) and boundary skew (20.2 ps SS, 19.9 ps FF) pass, its routed
 floorplan check fails on one SRAM output register outside its strip in each
-of columns 2 and 3, and its sign-off run had not ended when this was written,
-so the table below still gives run 03's figures. Run
+of columns 2 and 3, and its sign-off run was ended by the out-of-memory killer
+beside release 1.0's, so it has no verdict and the table below still gives run
+03's figures. Run
 pea_array_compact-03 (`runs/pea_array_compact-03.rst`, built at
 `e3b5aee` in a clean clone on run 02's placement, sign-off with `--record` and
 own checks at `32ef6e1`) is routed and clean in detailed routing, and gives
