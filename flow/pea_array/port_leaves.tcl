@@ -7,6 +7,12 @@
 # to five levels, through a straight chain of new buffers at most 70 um apart,
 # and the feed that brings its port registers nearest the mean at both SS and
 # FF is kept. A buffer that a refed leaf leaves without a load is removed.
+# Where a level brings the registers early, up to two more buffers in its chain
+# are tried as well: in run pea_array-15 the row 3 output FIFO's leaf
+# (clknet_leaf_42) had the choice of +26.2 ps one level up and -29.3 ps two
+# levels up, kept the first, and its near_full register was then clocked
+# 35.0 ps after the tile that feeds it at FF once routed, over sign-off's
+# 30 ps for the tile boundary.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -98,13 +104,13 @@ proc ::port_leaf_ancestors {leaf} {
 }
 
 # feed the leaf buffer from the output of source through a chain; returns the new buffers
-proc ::port_leaf_feed {leaf source tag} {
+proc ::port_leaf_feed {leaf source tag {extra 0}} {
     set block [ord::get_db_block]
     set source_net [[$source findITerm Y] getNet]
     lassign [[$source findITerm Y] getAvgXY] ok sx sy
     lassign [[$leaf findITerm A] getAvgXY] ok lx ly
     set length [expr {abs($lx - $sx) + abs($ly - $sy)}]
-    set count [expr {int($length / $::port_leaf_step)}]
+    set count [expr {int($length / $::port_leaf_step) + $extra}]
     set feed $source_net
     set added {}
     for {set i 1} {$i <= $count} {incr i} {
@@ -159,26 +165,30 @@ dict for {leaf_net times} $arrivals {
     set net [$block findNet $leaf_net]
     set leaf [[$net getFirstOutput] getInst]
     set old_net [[$leaf findITerm A] getNet]
-    set best [list $late -1]
+    set best [list $late -1 0]
     set level 0
     foreach source [::port_leaf_ancestors $leaf] {
         incr level
         if {$level == 1} continue
-        set added [::port_leaf_feed $leaf $source t$port_leaf_count]
-        estimate_parasitics -placement
-        set trial [::port_leaf_late $leaf_net $port_registers]
-        puts [format "  %s: from %s (%d buffers) %+.1f ps" $leaf_net [$source getName] [llength $added] [expr {$trial * 1e12}]]
-        ::port_leaf_undo $leaf $old_net $added
-        if {abs($trial) < abs([lindex $best 0])} {
-            set best [list $trial $level]
-        } elseif {$trial < 0} {
-            # each level further up is earlier still
-            break
+        set early 0
+        foreach extra {0 1 2} {
+            set added [::port_leaf_feed $leaf $source t$port_leaf_count $extra]
+            estimate_parasitics -placement
+            set trial [::port_leaf_late $leaf_net $port_registers]
+            puts [format "  %s: from %s (%d buffers) %+.1f ps" $leaf_net [$source getName] [llength $added] [expr {$trial * 1e12}]]
+            ::port_leaf_undo $leaf $old_net $added
+            if {abs($trial) < abs([lindex $best 0])} {
+                set best [list $trial $level $extra]
+            }
+            if {$trial >= 0} break
+            set early 1
         }
+        # each level further up is earlier still
+        if {$early} break
     }
     if {[lindex $best 1] > 0} {
         set source [lindex [::port_leaf_ancestors $leaf] [expr {[lindex $best 1] - 1}]]
-        lappend port_leaf_added {*}[::port_leaf_feed $leaf $source $port_leaf_count]
+        lappend port_leaf_added {*}[::port_leaf_feed $leaf $source $port_leaf_count [lindex $best 2]]
         ::port_leaf_prune $old_net
         incr port_leaf_count
     }

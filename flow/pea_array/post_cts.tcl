@@ -1,5 +1,6 @@
 source $::env(TOP_FLOW)/clock_trunk.tcl
 source $::env(TOP_FLOW)/port_leaves.tcl
+source $::env(TOP_FLOW)/sram_leaves.tcl
 source $::env(TOP_FLOW)/clock_balance.tcl
 source $::env(TOP_FLOW)/boundary_leaves.tcl
 
