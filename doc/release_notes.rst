@@ -141,24 +141,32 @@ Weaknesses
   1.0's cell, so a chip can use only one of the two releases.
 - The derivative's release run has not been made, so release 1.1 has no
   verdict under ``--release``.
-- ``make flat-timing`` fails hold at FF on the derivative by 0.025 ps, on 1
-  endpoint from row 2 column 3's ``res_out_data[6]`` into row 2's output FIFO
-  (``g_row[2].u_out.g_entry[9].entry[6]``), in ``func`` and ``shift`` (run
-  pea_array_compact-03, row P7 of :doc:`design_review`). The ECO stage's hold
-  rounds judge the top with the tile's Liberty views and ended at +1.0 ps;
-  flat timing reads these paths at least 11 ps worse. The derivative's ECO hook
-  (``flow/pea_array_compact/route_eco.tcl``) now runs the hold rounds once
-  more with 20 ps of margin at the row output FIFOs. In run
-  pea_array_compact-04 they ended at +0.4 ps with that margin, and flat timing
-  passes (+1.5 ps at FF in both modes). Setup holds flat (+40.4 ps at
-  SS). Until commit ``32ef6e1`` the check passed such a miss, since the slack
-  was rounded to -0.0000 ns. The item is in ``signoff/pending``.
-- Sign-off's ``clocks`` check fails on the derivative in one item: the clock
-  pin of ``u_ahb.staging[127]`` (column 0's strip) reaches 63.4 ps at TT (at
-  most 60 ps, 1 of 5,452 pins). Run 02's worse leaf (67.1 ps), which mixed the
-  fabric region with column 2's strip, is split at the tree stage since run
-  03; the leaf of this pin has not been read. The item is in
+- Hold at FF on the derivative: ``make flat-timing`` failed by 0.025 ps in run
+  pea_array_compact-03, on 1 endpoint from row 2 column 3's
+  ``res_out_data[6]`` into row 2's output FIFO (row P7 of
+  :doc:`design_review`), since the ECO stage's hold rounds judge the top with
+  the tile's Liberty views and flat timing reads these paths at least 11 ps
+  worse. The derivative's ECO hook (``flow/pea_array_compact/route_eco.tcl``)
+  runs the hold rounds once more with 20 ps of margin at the row output FIFOs.
+  In run pea_array_compact-04 flat timing passes (+1.5 ps at FF in both
+  modes), and so does sign-off's slack (hold +1.46 ps at FF, setup +52.0 ps at
+  SS).
+- Sign-off's ``clocks`` check fails on the derivative: in run
+  pea_array_compact-04 the clock pin of ``u_sequencer.pipe_address[0][11]``
+  reaches 75.8 ps at TT (at most 60 ps), and 13 of 5,452 pins are over (run
+  03: 63.4 ps at ``u_ahb.staging[127]``, 1 pin). The leaves of those pins have
+  not been read. The item is in ``signoff/pending``.
+- The derivative's routed floorplan check fails in run pea_array_compact-04:
+  one SRAM output register of column 2 (``captured[15]``) and one of column 3
+  (``captured[54]``) lie in the row just below their ``context_output``
+  region, 0.072 um below the halves' bottom edge, where the detailed placer
+  put them while reporting no cell in a wrong region. Sign-off's ``faults``
+  check then errs on the fault ``sram_half_turned``, whose command is that
+  floorplan check and so fails on the clean build too. Both are in
   ``signoff/pending``.
+- The last sign-off of the derivative (run pea_array_compact-04, with
+  ``--record``) gives SIGNOFF FAIL with 29 checks passing, failing on the two
+  items above.
 - Boundary skew on the derivative is 16.4 ps at SS and 19.3 ps at FF (run
   pea_array_compact-03; release 1.0: 22.5 and 29.3 ps), after run 02 missed it
   at FF (41.3 ps, row P6). The fix is the derivative's own port-leaf step,

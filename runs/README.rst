@@ -459,11 +459,11 @@ Records of the runs that decided something are beside this file.
      - not read
      - tile SIGNOFF PASS, figures equal to run 14's; top misses hold at FF (SRAM clock pin 92.9 um from its leaf) and boundary skew at FF (35.0 ps); record ``pea_array-15-rebuild.rst``
    * - pea_array_compact-04
-     - from synthesis with the row input ready mend, on run 15's tile, in a clean clone at ``cdac946``; ECO stage at ``0cf17b8`` with the output FIFO hold rounds; views at ``9ebce48``; sign-off ``--record`` and own checks
+     - from synthesis with the row input ready mend, on run 15's tile, in a clean clone at ``cdac946``; ECO stage at ``0cf17b8`` with the output FIFO hold rounds; views at ``9ebce48``; sign-off ``--record`` and own checks, sign-off again alone at ``95f3bd5``
      - +52.0 (ECO stage)
      - 0
      - +0.4 (ECO stage, 20 ps margin at the output FIFOs), +1.1 with the shared margin
      - 0
      - 0 router violations
      - not read
-     - flat timing passes (hold +1.5 ps at FF), boundary skew passes (20.2 ps SS, 19.9 ps FF), routed floorplan check fails (one SRAM output register outside its strip in columns 2 and 3); sign-off killed for memory before its timing checks; record ``pea_array_compact-04.rst``
+     - flat timing passes (hold +1.5 ps at FF), boundary skew passes (20.2 ps SS, 19.9 ps FF), routed floorplan check fails (one SRAM output register one row below its region in columns 2 and 3, placed so by the detailed placer); sign-off killed for memory beside run 15's, then run alone: SIGNOFF FAIL, 29 passed, clock-pin slew at TT (75.8 ps) and the fault check that rests on the floorplan check; record ``pea_array_compact-04.rst``

@@ -78,9 +78,35 @@ sign-off runs must not share the machine. The own checks::
 
 Flat hold now passes (+1.5 ps at FF in both modes, run 03: -0.025 ps), which
 closes design review row P7. The routed floorplan check fails: one SRAM
-output register of column 2 and one of column 3 lie outside their strips. The
-later stages only legalize, so the move came from a repair or legalization
-after placement; it has not been traced.
+output register of column 2 and one of column 3 lie outside their strips.
+Read in each stage's database, both sit inside their ``context_output``
+region after global placement (``3_3_place_gp``, y 312.50 um) and in the row
+from y 312.120 to 312.390 um from detailed placement (``3_5_place_dp``) on,
+just below the region, which starts at 312.390 um, and reaching 0.072 um below
+the halves' bottom edge (312.192 um). The detailed placer reported 0 cells in
+wrong regions (DPL-0313). Neither register moves after placement. The flow
+does not yet move such cells back into their region.
+
+Sign-off, alone
+---------------
+
+The sign-off run with ``--record`` ran again on this build on its own, at
+``95f3bd5`` in the clean clone, with 7 jobs, beside release 1.0's tree stage
+and global route (``runs/pea_array_compact-signoff-04.txt``, 68 minutes). It
+gives SIGNOFF FAIL with 29 checks passing:
+
+- ``clocks`` (open): clock-pin slew at TT 75.8 ps at
+  ``u_sequencer.pipe_address[0][11]``, 13 of 5,452 pins over 60 ps, in func
+  and shift (run 03: 63.4 ps on one pin). The leaves of those pins have not
+  been read.
+- ``faults`` (error): the fault ``sram_half_turned`` is judged by ``make
+  floorplan-check-routed``, which already fails on the clean build on the two
+  output registers above, so signoff cannot see the fault caught.
+
+Slack passes (setup +52.0 ps at SS, hold +1.46 ps at FF), as do electrical,
+DRC, LVS, routing (305,120 um), IR drop (1.23%, 8.6 mV, an upper estimate)
+and power (239.7 mW, an upper estimate). The run wrote the derivative's 19
+figures to ``runs/signoff.csv``.
 
 .. image:: pictures/pea_array_compact-routed.png
    :width: 320

@@ -38,16 +38,16 @@ pea_array_compact,bench_cycles,2783
 pea_array_compact,bench_tile_latency_cycles,9
 pea_array_compact,bench_workload_end_ns,2714.5
 pea_array_compact,bench_workload_start_ns,1737.5
-pea_array_compact,cell_area_um2,3884.01
+pea_array_compact,cell_area_um2,3861.73
 pea_array_compact,core_area_um2,149743
 pea_array_compact,die_area_um2,153119
 pea_array_compact,excepted_endpoints,2865
 pea_array_compact,exceptions,17
-pea_array_compact,hold_slack_ns,0.001027
+pea_array_compact,hold_slack_ns,0.001462
 pea_array_compact,max_delays_ns,1.5
 pea_array_compact,period_ns,1
-pea_array_compact,power_mw,239.925
-pea_array_compact,setup_slack_ns,0.040381
-pea_array_compact,synth_cells,16965
+pea_array_compact,power_mw,239.736
+pea_array_compact,setup_slack_ns,0.051987
+pea_array_compact,synth_cells,16874
 pea_array_compact,timed_endpoints,26950
-pea_array_compact,wire_length_um,301860
+pea_array_compact,wire_length_um,305120

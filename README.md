@@ -87,53 +87,49 @@ specification are those of release 1.0, and the top module keeps the name
 `pea_array`. It becomes release 1.1 once one `make signoff-compact JOBS=14
 SIGNOFF_FLAGS=--release` from an empty build gives SIGNOFF PASS on both levels.
 That run has not been made, so the derivative is not signed off. Its latest
-build, run pea_array_compact-04 (`runs/pea_array_compact-04.rst`), takes the
-row input ready mend and the output FIFO hold rounds. Its flat timing (hold
-+1.5 ps at FF) and boundary skew (20.2 ps SS, 19.9 ps FF) pass, its routed
-floorplan check fails on one SRAM output register outside its strip in each
-of columns 2 and 3, and its sign-off run was ended by the out-of-memory killer
-beside release 1.0's, so it has no verdict and the table below still gives run
-03's figures. Run
-pea_array_compact-03 (`runs/pea_array_compact-03.rst`, built at
-`e3b5aee` in a clean clone on run 02's placement, sign-off with `--record` and
-own checks at `32ef6e1`) is routed and clean in detailed routing, and gives
-SIGNOFF FAIL with 30 checks passing and `clocks` failing on one item
-(`runs/pea_array_compact-signoff-03.txt`; power 239.9 mW, an upper estimate,
-routed wire 301,860 um). It misses two items, listed in `signoff/pending` and
-in `doc/release_notes.rst`: flat hold at FF (-0.025 ps on 1 endpoint) and the
-clock-pin slew of one staging register at TT (63.4 ps). Boundary skew (16.4 ps
-at SS, 19.3 ps at FF) and the port registers, missed by run 02, now pass. Its floorplan is specified in
+build, run pea_array_compact-04 (`runs/pea_array_compact-04.rst`, built at
+`cdac946` in a clean clone on release 1.0's tile of run 15, ECO stage at
+`0cf17b8`, views at `9ebce48`), takes the row input ready mend and the output
+FIFO hold rounds. Its sign-off with `--record`, run alone at `95f3bd5`
+(`runs/pea_array_compact-signoff-04.txt`), gives SIGNOFF FAIL with 29 checks
+passing, slack, DRC, LVS, routing and IR drop among them. It misses the items
+listed in `signoff/pending` and in `doc/release_notes.rst`: the clock-pin slew
+at TT (75.8 ps, 13 of 5,452 pins over 60 ps), and the routed floorplan check
+(one SRAM output register of each of columns 2 and 3 one row below its
+region), which also stops sign-off's `faults` check from judging the fault
+that the floorplan check catches. Its flat timing (hold +1.5 ps at FF) and
+boundary skew (20.2 ps SS, 19.9 ps FF) pass. Its floorplan is specified in
 `doc/specification.rst` (section Derivative pea_array_compact), and
 `doc/integration.rst` describes its hand-off. The own checks and reports below
 take `TOP_DESIGN=pea_array_compact` (`OWN_LEVEL` for the own checks). A tile
 figure in the table is run 14's, since the tile is unchanged (its views were
 rebuilt byte-identical in runs pea_array_compact-02 and -03).
 
-![pea_array_compact routed, run pea_array_compact-03](runs/pictures/pea_array_compact-routed.png)
+![pea_array_compact routed, run pea_array_compact-04](runs/pictures/pea_array_compact-routed.png)
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile as release 1.0; array +40.4 ps at sign-off and flat (run pea_array_compact-03) | sign-off of each level, `make flat-timing` |
-| Hold at FF, func and shift | slack >= 0 | tile as release 1.0; array +1.0 ps at sign-off (top with the tile's views), flat -0.025 ps on 1 endpoint, **missed** (run pea_array_compact-03) | sign-off of each level, `make flat-timing` |
-| Flat timing across the hierarchy | slack >= 0 | setup +40.4 ps (func) and +318.8 ps (shift) at SS; hold -0.025 ps at FF in both modes, **missed** (run pea_array_compact-03) | `make flat-timing` |
-| Registers across tile boundaries | within 30 ps | 16.4 ps at SS, 19.3 ps at FF (run pea_array_compact-03) | `make boundary-skew` |
+| Core clock, setup at SS | 1.000 ns, slack >= 0 | tile as release 1.0; array +52.0 ps at sign-off and flat (run pea_array_compact-04) | sign-off of each level, `make flat-timing` |
+| Hold at FF, func and shift | slack >= 0 | tile as release 1.0; array +1.46 ps at sign-off, +1.5 ps flat (run pea_array_compact-04) | sign-off of each level, `make flat-timing` |
+| Flat timing across the hierarchy | slack >= 0 | setup +52.0 ps (func) and +222.1 ps (shift) at SS; hold +1.5 ps at FF in both modes (run pea_array_compact-04) | `make flat-timing` |
+| Registers across tile boundaries | within 30 ps | 20.2 ps at SS, 19.9 ps at FF (run pea_array_compact-04) | `make boundary-skew` |
 | Tile pins plus insertion against the top's mean | within 30 ps | not measured on the derivative | `make top-tile-offsets` |
-| Tile latency, every instance, both modes | <= 9 cycles | 9 cycles (sign-off function checks on the RTL of `6bf0bd7`) | `pea_array_tb:latency`, `pe_tile_tb` (sign-off bench) |
+| Tile latency, every instance, both modes | <= 9 cycles | 9 cycles (run pea_array_compact-04's sign-off bench) | `pea_array_tb:latency`, `pe_tile_tb` (sign-off bench) |
 | Context latency, every instance | <= 6 cycles | 4 cycles (same run) | `pea_array_tb:latency` |
 | Complex MACs per tile per cycle | >= 1.0 | 1.0 (same run) | `pea_array_tb:workload` |
 | Tile utilization | 62% | 61.9% (release 1.0's tile) | `make cell-mix` |
 | Tile stage slack, S0 to S8 | >= 0 | worst +90.0 ps (S0, release 1.0's tile) | `make stage-slack` |
-| SLVT share | <= 32% of cells | tile 0.53% (release 1.0); array 1.66% (393 of 23,605 cells, run pea_array_compact-03) | `make cell-mix` |
-| Static IR drop | 0.5% tile, 2.5% top | tile as release 1.0; array 1.22% (VDD, 8.5 mV), 1.01% (VSS), an upper estimate (run pea_array_compact-02) | sign-off `ir` |
-| Clock-pin slew at TT | <= 60 ps | tile 27.1 ps (release 1.0); array 63.4 ps at `u_ahb.staging[127]`, 1 of 5,452 pins over, **missed** (run pea_array_compact-03) | sign-off `clocks` |
-| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps (release 1.0); array within 50 ps, sign-off `port_skew` passes (run pea_array_compact-03) | sign-off `clocks` |
-| Signal slew | 250 ps (the SDC of each level) | tile as release 1.0; array: sign-off `electrical` passes (run pea_array_compact-03) | sign-off `electrical` |
-| Scan shift, every chain | each chain shifts out after its length | 19 chains, 43,916 flops, each out after exactly its length (run pea_array_compact-03) | `make scan-sim` |
-| Control outputs known after reset | 0 unknown | 0 unknown, 18 outputs held to their reset values over 7 resets (`make reset-check OWN_LEVEL=pea_array_compact`, run pea_array_compact-02 at `cadaa6d`) | `make reset-check` |
-| Tile cells | about 24,000 planned | tile as release 1.0; array 23,605 own standard cells routed (run pea_array_compact-03) | sign-off `size` and `placement` |
+| SLVT share | <= 32% of cells | tile 0.53% (release 1.0); array 1.62% (run pea_array_compact-04) | `make cell-mix` |
+| Static IR drop | 0.5% tile, 2.5% top | tile as release 1.0; array 1.23% (VDD, 8.6 mV), 1.06% (VSS), an upper estimate (run pea_array_compact-04) | sign-off `ir` |
+| Clock-pin slew at TT | <= 60 ps | tile 27.1 ps (release 1.0); array 75.8 ps at `u_sequencer.pipe_address[0][11]`, 13 of 5,452 pins over, **missed** (run pea_array_compact-04) | sign-off `clocks` |
+| Port registers from the mean clock arrival | tile 30 ps, array 50 ps | tile 15.7 ps (release 1.0); array 44.8 ps at SS, 37.4 ps at TT, 33.2 ps at FF (clk_core), 18.7 ps (clk_fabric) (run pea_array_compact-04) | sign-off `clocks` |
+| Signal slew | 250 ps (the SDC of each level) | tile as release 1.0; array worst 233.6 ps at SS, sign-off `electrical` passes (run pea_array_compact-04) | sign-off `electrical` |
+| Scan shift, every chain | each chain shifts out after its length | 19 chains, 43,916 flops, each out after exactly its length (run pea_array_compact-04) | `make scan-sim` |
+| Control outputs known after reset | 0 unknown | 0 unknown, 18 outputs held to their reset values over 7 resets (`make reset-check OWN_LEVEL=pea_array_compact`, run pea_array_compact-04) | `make reset-check` |
+| Tile cells | about 24,000 planned | tile as release 1.0; array 23,276 own standard cells placed (run pea_array_compact-04) | sign-off `size` and `placement` |
 | Outlines | tile 64.80 x 64.80 um, top 428.652 x 357.210 um | as specified, from the floorplan generator | `check_floorplan.py` |
 | Die area | at most 155,000 um2 | 153,118.8 um2 from the floorplan generator (`floorplan/summary.txt`) | sign-off `goals` (`die_area_um2`) |
-| Coverage, lines and branches | >= 90% | 99.2% and 98.6% (sign-off function checks on the RTL of `6bf0bd7`) | sign-off `coverage` |
+| Coverage, lines and branches | >= 90% | 99.2% and 98.6% (run pea_array_compact-04's sign-off) | sign-off `coverage` |
 | Mutants caught | >= 85% and 70% | 100% and 95% (same run) | sign-off `mutants` |
 
 Each SRAM half is counted at 3 mW, the figure of a whole context SRAM, so the
