@@ -98,6 +98,8 @@ export CLOCK_TRIM ?= 1
 export CLOCK_TRIM_AIM_PS ?= 20
 # its first step (new buffers and feeds, with an incremental detailed route) is off: see route_eco.tcl
 export CLOCK_TRIM_STRUCTURE ?= 0
+# the last slew and boundary misses mended with new wires, routed incrementally (route_eco.tcl)
+export ECO_REROUTE ?= 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/pea_array/final_layers.tcl

@@ -650,6 +650,161 @@ proc ::eco_slew_round {} {
 ::eco_slew_round
 puts $eco_report [::eco_summary "after the slew round"]
 
+# last misses mended with new wires (ECO_REROUTE)
+# Two misses of run pea_array-16 had no swap left: the transition at SS at
+# wire4953/A (334.8 ps after its driver went SLVT, on a 156 um context net
+# driven by a BUFx6f) and the skew between row 3's near_full register and the
+# tile that feeds it at FF (38.5 ps, against 30), whose leaf the swaps could
+# not make earlier. Here a buffer that still drives a pin over the slew aim is
+# replaced by BUFx12f, and a top register whose flat boundary pairs stay more
+# than the aim apart moves to the ungated leaf within 80 um whose registers
+# arrive where every pair of it comes nearest the aim at SS and FF. Only the
+# moved cells are legalised and only the nets on their pins are routed again
+# (eco_reroute), and the database is extracted anew before another set of hold
+# and slew rounds. The step is off unless ECO_REROUTE is 1.
+proc ::eco_ungated_leaf {net} {
+    set port_net [[ord::get_db_block] findNet clk_core]
+    set hops 0
+    while {$net ne $port_net} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [incr hops] > 40} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the worst distance outside [max(partner) - aim, min(partner) + aim] at either corner, in seconds
+proc ::eco_pair_miss {entry shifts aim} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set arrival [expr {[dict get $entry $corner arrival] + [dict get $shifts $corner]}]
+        foreach partner [dict get $entry $corner.partners] {
+            set worst [expr {max($worst, abs($arrival - $partner) - $aim)}]
+        }
+    }
+    return $worst
+}
+
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+    ::eco_routing_layers
+    global_route -start_incremental
+    set moved {}
+    set reroute_nets {}
+
+    # slew: drivers still over the aim at SS
+    ::eco_budgets slow
+    sta::find_timing_cmd 0
+    set cells [get_cells -filter [join [lmap master $::eco_slew_skip {set master "ref_name != $master"}] " && "]]
+    set judged {}
+    set big [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $::eco_slew_aim_ps} continue
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} continue
+        set driver [lindex $drivers 0]
+        if {[dict exists $judged [get_full_name $driver]]} continue
+        dict set judged [get_full_name $driver] 1
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx(2|3|4|4f|5|6f|8|10)_ASAP7_75t_} $master]} {
+            puts $::eco_report [format "reroute: %s %.1f ps at SS, driver %s (%s) is no buffer to enlarge" \
+                [get_full_name $pin] $slew [$inst getName] $master]
+            continue
+        }
+        ::replace_held $inst $big
+        sta::find_timing_cmd 0
+        set after [get_property $pin slew_max]
+        puts $::eco_report [format "reroute: %s %.1f ps at SS, driver %s %s to BUFx12f_ASAP7_75t_SL, %.1f ps before the new route" \
+            [get_full_name $pin] $slew [$inst getName] $master $after]
+        lappend moved $inst
+        foreach term {A Y} {
+            lappend reroute_nets [[$inst findITerm $term] getNet]
+        }
+    }
+
+    # boundary pairs still over the limit after the trim
+    set aim $::trim_aim
+    set limit 30e-12
+    set leaves {}
+    foreach register_pin [sta::all_registers -clock_pins] {
+        set db_pin [sta::sta_to_db_pin $register_pin]
+        if {$db_pin eq "NULL"} continue
+        set net [$db_pin getNet]
+        if {$net eq "NULL"} continue
+        dict lappend leaves [$net getName] [get_full_name $register_pin]
+    }
+    dict for {top entry} $flat {
+        set none [dict create slow 0.0 fast 0.0]
+        set miss [::eco_pair_miss $entry $none $aim]
+        if {$miss <= $limit - $aim} continue
+        set pin [sta::find_pin $top]
+        set iterm [sta::sta_to_db_pin $pin]
+        set old_net [$iterm getNet]
+        set here [::trim_arrival $top]
+        lassign [$iterm getAvgXY] found x y
+        set best [list $miss ""]
+        dict for {net_name pins} $leaves {
+            if {$net_name eq [$old_net getName]} continue
+            set net [[ord::get_db_block] findNet $net_name]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [$driver getAvgXY] found dx dy
+            if {abs($dx - $x) + abs($dy - $y) > [ord::microns_to_dbu 80.0]} continue
+            if {![::eco_ungated_leaf $net]} continue
+            set shifts {}
+            foreach corner {slow fast} {
+                set total 0.0
+                foreach other $pins {
+                    set total [expr {$total + [dict get [::trim_arrival $other] $corner]}]
+                }
+                dict set shifts $corner [expr {$total / [llength $pins] - [dict get $here $corner]}]
+            }
+            set trial [::eco_pair_miss $entry $shifts $aim]
+            if {$trial < [lindex $best 0]} {
+                set best [list $trial $net_name $shifts]
+            }
+        }
+        if {[lindex $best 1] eq ""} {
+            puts $::eco_report [format "reroute: %s %.1f ps outside the aim, no leaf within 80 um does better" $top [expr {$miss * 1e12}]]
+            continue
+        }
+        lassign $best trial net_name shifts
+        set new_net [[ord::get_db_block] findNet $net_name]
+        $iterm disconnect
+        $iterm connect $new_net
+        puts $::eco_report [format "reroute: %s %.1f ps outside the aim, to %s from %s (shift %+.1f / %+.1f ps at SS / FF), %.1f ps outside by its registers" \
+            $top [expr {$miss * 1e12}] $net_name [$old_net getName] [expr {[dict get $shifts slow] * 1e12}] \
+            [expr {[dict get $shifts fast] * 1e12}] [expr {$trial * 1e12}]]
+        lappend reroute_nets $old_net $new_net
+    }
+
+    if {[llength $reroute_nets]} {
+        ::eco_reroute $moved $reroute_nets reroute
+        set eco_spef $::env(RESULTS_DIR)/5_2_eco_reroute.spef
+        orfs_write_db $::env(RESULTS_DIR)/5_2_eco_reroute.odb
+        ::eco_extract $::env(RESULTS_DIR)/5_2_eco_reroute.odb $eco_spef
+        puts $eco_report [::eco_summary "after the reroute, extracted again"]
+        ::trim_flat reroute $eco_spef
+        ::eco_hold_rounds "after the reroute"
+        ::eco_slew_round
+        puts $eco_report [::eco_summary "after the reroute's rounds"]
+    } else {
+        puts $eco_report "reroute: nothing to mend"
+    }
+}
+
 # the later stages keep the SDC as the flow reads it, with both corners
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
