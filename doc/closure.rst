@@ -123,6 +123,60 @@ driving nothing). On run pea_array-09's placement the same 16 leaves were
 refed, one emptied buffer was removed, and the worst port register came to
 27.8 ps from the mean at SS and 18.3 ps at FF (placement estimate).
 
+From run pea_array-16 a level that brings a leaf's port registers early is
+also tried with one and two more buffers in its chain. In run pea_array-15 the
+row 3 output FIFO's leaf (``clknet_leaf_42_clk_core_regs``) had the choice of
++26.2 ps one level up and -29.3 ps two levels up, kept the first, and its
+``near_full`` register was 35.0 ps after the tile that feeds it at FF once
+routed. On the same placement (run pea_array-16) that leaf came to +8.7 ps,
+and 14 leaves were refed, with the worst port register 26.2 ps from the mean
+at SS and 23.9 ps at FF (placement estimate).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins leave the flow's tree before it is built
+(``flow/pea_array/cts_prepare.tcl``) and ``clock_trunk.tcl`` hangs each on the
+ungated register leaf whose buffer is nearest. In run pea_array-15 that buffer
+stood 92.9 um from column 0's pin, the pin saw a 207 ps edge at FF, and the
+routed pin arrived 117.6 ps after the register that drives its address. Hold
+at ``addr_in[1]`` missed by 15.8 ps after the ECO stage's swaps, since the
+tree stage's repair had judged it on the placement estimate. Column 3's SRAM
+hung on a leaf of the macro tree, 106 ps before the register mean at SS.
+
+From run pea_array-16 each SRAM clock pin has a BUFx12f of its own beside the
+pin (``flow/pea_array/sram_leaves.tcl``), fed through a chain of BUFx16f at
+most 70 um apart, as the port leaves are. The four ungated register leaves
+nearest the pin and up to three buffers above each are tried, each with up to
+two more buffers in its chain where it brings the pin early, and the feed that
+keeps the pin nearest the register mean at both SS and FF is kept. A source
+whose own output is more than 150 ps early at both corners is left out.
+
+=====================  ==========================  ==========================
+Run pea_array-16,      On the nearest leaf         On its own buffer
+placement estimate     (SS / FF)                   (SS / FF)
+=====================  ==========================  ==========================
+Column 0               +42.9 / +48.0 ps            -0.5 / -8.6 ps
+Column 1               +37.8 / +35.2 ps            +13.3 / -6.0 ps
+Column 2               +48.6 / +44.2 ps            +6.2 / -5.0 ps
+Column 3               -99.6 / -17.0 ps            +5.2 / -6.7 ps
+=====================  ==========================  ==========================
+
+Routed and extracted, run pea_array-16's worst hold at FF before any swap was
+-8.5 ps (run 15: -30.6 ps), one round of RVT swaps brought it to +1.1 ps, and
+flat timing passes at +1.09 ps. The feeds do not cure the leaf of row 3's
+``near_full``: refed through three BUFx16f to +8.7 ps on the estimate, it came
+out routed about 30 ps later, and that register stays 38.5 ps from the tile
+that feeds it at FF (run 15: 35.0 ps).
+
+A last, optional step of the ECO stage (``ECO_REROUTE``) enlarges buffers that
+still drive a pin over the slew aim and moves a top register whose boundary
+pairs stay over 30 ps to a better leaf within 80 um, then routes the touched
+nets again. Tried on run 16's routed top (run pea_array-16e), the detailed
+router worked over the whole die as in run pea_array-12u (1,757 violations
+after its first pass, 1,743 after the next, about 20 minutes each) and was
+stopped as not converging. The step is off.
+
 Trunk across corners
 ~~~~~~~~~~~~~~~~~~~~
 

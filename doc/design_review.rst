@@ -402,8 +402,14 @@ the rebuild of release 1.0 (run pea_array-15).
        hold at the SRAM address missed by 15.8 ps. Boundary skew also missed
        at FF (35.0 ps, row 3's ``near_full``).
      - serious
-     - Open. The tree stage is to feed each SRAM clock pin through its own
-       buffer from a branch that arrives with the register mean, as the port
-       leaves are fed, and the leaf of ``near_full`` is to be read.
-     - ``make flat-timing`` and ``make boundary-skew`` on run pea_array-15
-       (both fail)
+     - Open in part. The SRAM side is closed by run pea_array-16: each SRAM
+       clock pin has a buffer of its own, fed from where it lands nearest the
+       register mean (``flow/pea_array/sram_leaves.tcl``), and hold at FF is
+       met (+1.09 ps flat). Boundary skew at FF is still missed on the same
+       pair (38.5 ps): the refeed of ``near_full``'s leaf comes out about
+       30 ps later routed than on the placement estimate. Run 16 also misses
+       the kit's 320 ps transition at SS on one context net
+       (``wire4953/A``, 334.8 ps).
+     - ``make flat-timing`` on run pea_array-15 (fails) and on run
+       pea_array-16 (passes); ``make boundary-skew`` on runs pea_array-15 and
+       16 (both fail)

@@ -198,10 +198,15 @@ FIFO holds seven words and none is offered, so a source loses cycles while an
 entry is free; no word is lost or doubled. The command acknowledge is bounded
 only by the 1000 ps crossing bound, so its order ahead of the core reset
 status rests on placement. Commit ``369c693`` mends both, with the test
-``pea_array_tb:ready_free``. The mended release was built once (run
-pea_array-15) and misses hold at FF by 15.8 ps at column 0's SRAM address and
-boundary skew at FF (35.0 ps) from its clock tree (row P9), so it is not yet
-signed off and has no release commit.
+``pea_array_tb:ready_free``. The mended release was built twice. Run
+pea_array-15 missed hold at FF by 15.8 ps at column 0's SRAM address and
+boundary skew at FF (35.0 ps) from its clock tree (row P9). Run pea_array-16
+feeds each SRAM clock pin from a buffer of its own and meets hold at FF
+(+1.09 ps flat), but misses boundary skew at FF (38.5 ps, row 3's
+``near_full`` against the tile that feeds it) and the kit's 320 ps transition
+at SS on one context net (``wire4953/A``, 334.8 ps after the ECO stage's
+swaps). So the mended release is not yet signed off and has no release
+commit.
 
 Release 1.0 of Bridle-PEA is commit ``8076c05``. It was built by run 14, one
 ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean

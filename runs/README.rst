@@ -467,3 +467,21 @@ Records of the runs that decided something are beside this file.
      - 0 router violations
      - not read
      - flat timing passes (hold +1.5 ps at FF), boundary skew passes (20.2 ps SS, 19.9 ps FF), routed floorplan check fails (one SRAM output register one row below its region in columns 2 and 3, placed so by the detailed placer); sign-off killed for memory beside run 15's, then run alone: SIGNOFF FAIL, 29 passed, clock-pin slew at TT (75.8 ps) and the fault check that rests on the floorplan check; record ``pea_array_compact-04.rst``
+   * - pea_array-16
+     - tree stage onward at ``57f4bbb`` (each SRAM clock pin on its own buffer, port leaves with up to two more chain buffers) on run 15's placement, in a clean clone; views, own checks and sign-off without ``--record``
+     - +12.3 (ECO stage and flat)
+     - 0
+     - +1.1 (ECO stage), +1.09 flat
+     - 0
+     - complete, 419,392 um
+     - not read
+     - hold met; boundary skew at FF 38.5 ps (row 3's ``near_full``) and transition at SS 334.8 ps (``wire4953/A``) missed; record ``pea_array-16-sram-clocks.rst``
+   * - pea_array-16e
+     - run 16's routed top, ECO stage again at ``e0d4e6d`` with ``ECO_REROUTE=1``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - incremental detailed route over the whole die: 1,757 violations, then 1,743; stopped in its third pass
+     - not read
+     - not converging, stopped after 45 minutes of routing; the step stays off; record ``pea_array-16-sram-clocks.rst``

@@ -35,11 +35,16 @@ while a row's input FIFO holds seven words and none is offered, and its `func`
 SDC bounds the command acknowledge only by the general 1000 ps crossing bound
 (design review row P8). Commit `369c693` mends both, so the RTL and SDC in this
 checkout are not those of the signed-off layout. Release 1.0 with the mend has
-been built once (run 15, `runs/pea_array-15-rebuild.rst`): its tile passes
-sign-off with run 14's figures, and its top misses hold at FF by 15.8 ps at
-column 0's SRAM address and boundary skew at FF (35.0 ps), both from the clock
-tree (row P9). It is not signed off, and `8076c05` stays the last signed-off
-layout until a rebuild passes under `--release`.
+been built twice. Run 15 (`runs/pea_array-15-rebuild.rst`) missed hold at FF
+by 15.8 ps at column 0's SRAM address and boundary skew at FF (35.0 ps).
+Run 16 (`runs/pea_array-16-sram-clocks.rst`, tree stage onward at `57f4bbb`
+on run 15's placement) gives each SRAM clock pin a buffer of its own and meets
+hold (flat timing passes: +1.09 ps at FF, setup +12.3 ps at SS), but still
+misses boundary skew at FF (38.5 ps, row 3's `near_full`) and the kit's 320 ps
+transition at SS on one context net (334.8 ps in the ECO stage), both in
+design review row P9. Neither is signed off, the committed views stay release
+1.0's, and `8076c05` stays the last signed-off layout until a rebuild passes
+under `--release`.
 
 The release notes (`doc/release_notes.rst`) list the known weaknesses. The
 history of the runs is in `runs/README.rst`.
