@@ -475,7 +475,7 @@ Records of the runs that decided something are beside this file.
      - 0
      - complete, 419,392 um
      - not read
-     - hold met; boundary skew at FF 38.5 ps (row 3's ``near_full``) and transition at SS 334.8 ps (``wire4953/A``) missed; record ``pea_array-16-sram-clocks.rst``
+     - hold met; boundary skew at FF 38.5 ps (row 3's ``near_full``) and transition at SS 334.8 ps (``wire4953/A``) missed; sign-off SIGNOFF FAIL with 28 passing (electrical on that pin, rebuilt with the kept views, record); record ``pea_array-16-sram-clocks.rst``
    * - pea_array-16e
      - run 16's routed top, ECO stage again at ``e0d4e6d`` with ``ECO_REROUTE=1``
      - not reached

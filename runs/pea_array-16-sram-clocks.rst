@@ -147,6 +147,23 @@ are not committed, since the layout is not signed off, and the views under
     FAIL 1 register pairs across a tile boundary are skewed by more than 30 ps at FF, worst 38.5 ps
     FAIL boundary skew: 1 problem, reports in build/own_checks/pea_array/boundary_skew
 
+Sign-off (``signoff run signoff/pea_array.toml -j 10``, without ``--record``,
+on this build at ``57f4bbb`` with release 1.0's committed views;
+``runs/pea_array-signoff-16.txt``, 91 minutes) gives SIGNOFF FAIL with 28
+checks passing. Slack passes: hold +1.09 ps at FF (``row_in_data[126]`` into
+``g_row[3].u_in.in_data_q[30]``) and setup +12.3 ps at SS (``row_out_ready[0]``
+into ``g_row[0].u_out.row_out_data[24]``), in func and shift. Clocks (clock-pin
+slew 49.3 ps at TT, port registers within 41.4 ps at SS), DRC, LVS, routing,
+IR drop (1.32% VSS, 0.98% VDD) and power (217.1 mW) pass. Three checks fail:
+
+- ``electrical``: ``wire4953/A`` at 334.8 ps at SS, 325.1 ps at TT and
+  320.6 ps at FF (at most 320 ps), in func and shift.
+- ``rebuilt``: the committed views are release 1.0's, kept on purpose.
+- ``record``: the three figures that the acknowledge bound moves (17
+  exceptions against 16, 2,705 excepted endpoints against 2,704, a 1.5 ns
+  largest bound against 1.0), and setup slack +12.3 ps against run 14's
+  +36.9 ps, more than 2% of the period apart.
+
 .. image:: pictures/pea_array-16-routed.png
    :width: 320
 

@@ -41,8 +41,9 @@ Run 16 (`runs/pea_array-16-sram-clocks.rst`, tree stage onward at `57f4bbb`
 on run 15's placement) gives each SRAM clock pin a buffer of its own and meets
 hold (flat timing passes: +1.09 ps at FF, setup +12.3 ps at SS), but still
 misses boundary skew at FF (38.5 ps, row 3's `near_full`) and the kit's 320 ps
-transition at SS on one context net (334.8 ps in the ECO stage), both in
-design review row P9. Neither is signed off, the committed views stay release
+transition at SS on one context net (334.8 ps), both in design review row
+P9. Its sign-off run (`runs/pea_array-signoff-16.txt`) fails `electrical` on
+that net, and passes slack, clocks, DRC, LVS, routing and IR drop. Neither is signed off, the committed views stay release
 1.0's, and `8076c05` stays the last signed-off layout until a rebuild passes
 under `--release`.
 
