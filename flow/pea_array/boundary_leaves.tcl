@@ -361,6 +361,138 @@ estimate_parasitics -placement
 if {!$pass_moved} break
 }
 puts "boundary leaves: $boundary_moved changes in $boundary_count judgements"
+
+# boundary registers split from a shared late leaf
+# A leaf that also clocks port registers hangs below the port-leaf chain that
+# port_leaves.tcl built for them, whose buffers are held, so the passes above
+# find no buffer further up to feed it from and leave it as it is. In run
+# pea_array-16 row 3's near_full register shared such a leaf
+# (clknet_leaf_42_clk_core_regs) with three port registers of row 2's output
+# FIFO: the port registers wanted it 44 ps later than the tree gave, near_full
+# wanted it 50 ps earlier, and once routed near_full was clocked 38.5 ps after
+# the tile that feeds it at FF. Here the boundary registers of an ungated leaf
+# that is still later than the threshold at the worse corner, and that clocks
+# other sinks too, move to a buffer of their own at their centroid. That buffer
+# is fed from the leaf's own input or from a buffer further up (held ones
+# included), through a chain as port_leaves.tcl lays it, and the feed that
+# brings the registers nearest their tiles is kept if it gains at least 5 ps.
+set ::boundary_split_threshold 20e-12
+set ::boundary_split_gain 5e-12
+set ::boundary_split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+
+# the buffers above a leaf buffer to the register tree's root, held ones included, nearest first
+proc ::boundary_split_sources {leaf} {
+    set found {}
+    set inst $leaf
+    while {[llength $found] < 8} {
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} break
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        lappend found $inst
+    }
+    return $found
+}
+
+proc ::boundary_split_undo {split registers leaf_net} {
+    set net [[$split findITerm Y] getNet]
+    foreach register $registers {
+        set iterm [[[ord::get_db_block] findInst $register] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    odb::dbInst_destroy $split
+    odb::dbNet_destroy $net
+}
+
+set port_net [$block findNet clk_core]
+set boundary_splits 0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach leaf_net [dict keys $boundary_leaves] {
+    set registers [dict get $boundary_leaves $leaf_net]
+    set net [$block findNet $leaf_net]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]] || ![::ungated $net $port_net]} continue
+    if {[llength [$net getITerms]] <= [llength $registers] + 1} continue
+    set before [::boundary_leaf_offsets $registers $boundary_targets]
+    set worse [::boundary_worse $before]
+    if {$worse <= $::boundary_split_threshold} continue
+    # the new buffer at the registers' centroid, first on the leaf's own input
+    set sx 0.0
+    set sy 0.0
+    foreach register $registers {
+        lassign [[[$block findInst $register] findITerm CLK] getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set sx [expr {int($sx / [llength $registers])}]
+    set sy [expr {int($sy / [llength $registers])}]
+    set name boundary_split_$boundary_splits
+    set split [odb::dbInst_create $block $::boundary_split_master $name]
+    $split setLocation [expr {$sx - [$::boundary_split_master getWidth] / 2}] [expr {$sy - [$::boundary_split_master getHeight] / 2}]
+    $split setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block ${name}_net]
+    $split_net setSigType CLOCK
+    [$split findITerm Y] connect $split_net
+    set leaf_input [[$leaf findITerm A] getNet]
+    [$split findITerm A] connect $leaf_input
+    foreach register $registers {
+        set iterm [[$block findInst $register] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    # {worse offset, level}: level 0 is the leaf's own input, level n the output of the nth buffer above the leaf
+    set sources [::boundary_split_sources $leaf]
+    estimate_parasitics -placement
+    set best [list [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]] 0]
+    set level 0
+    foreach source [lrange $sources 1 end] {
+        incr level
+        set added [::port_leaf_feed $split $source s${boundary_splits}_$level]
+        estimate_parasitics -placement
+        set trial [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]]
+        ::port_leaf_undo $split $leaf_input $added
+        puts [format "  %s: split fed from %s (%d buffers) %+.1f ps" $leaf_net [$source getName] [llength $added] \
+            [expr {$trial * 1e12}]]
+        if {abs($trial) < abs([lindex $best 0])} {
+            set best [list $trial $level]
+        }
+        # each level further up is earlier still
+        if {$trial < 0} break
+    }
+    lassign $best after level
+    if {abs($after) > abs($worse) - $::boundary_split_gain} {
+        ::boundary_split_undo $split $registers $net
+        puts [format "boundary leaf %s (%d registers): %+.1f / %+.1f ps at SS / FF, no split gains %.0f ps (best %+.1f ps)" \
+            $leaf_net [llength $registers] [expr {[lindex $before 0] * 1e12}] [expr {[lindex $before 1] * 1e12}] \
+            [expr {$::boundary_split_gain * 1e12}] [expr {$after * 1e12}]]
+        continue
+    }
+    set feed_names {}
+    if {$level > 0} {
+        set source [lindex $sources $level]
+        set feed_names [lmap inst [::port_leaf_feed $split $source s$boundary_splits] {$inst getName}]
+        lappend boundary_added {*}$feed_names
+    }
+    lappend boundary_added $name
+    dict unset boundary_leaves $leaf_net
+    dict set boundary_leaves ${name}_net $registers
+    incr boundary_splits
+    estimate_parasitics -placement
+    set now [::boundary_leaf_offsets $registers $boundary_targets]
+    puts [format "boundary leaf %s (%d registers): %+.1f / %+.1f ps at SS / FF, split to %s fed from %s with %d buffers, now %+.1f / %+.1f ps" \
+        $leaf_net [llength $registers] [expr {[lindex $before 0] * 1e12}] [expr {[lindex $before 1] * 1e12}] \
+        $name [expr {$level ? [[lindex $sources $level] getName] : "the leaf's input"}] [llength $feed_names] \
+        [expr {[lindex $now 0] * 1e12}] [expr {[lindex $now 1] * 1e12}]]
+}
+estimate_parasitics -placement
+::boundary_report $boundary_leaves $boundary_targets "boundary leaves after $boundary_splits splits"
 global_connect
 # (by name, since a later feed can remove a feed chain of an earlier pass)
 foreach name $boundary_added {
