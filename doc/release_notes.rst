@@ -12,13 +12,9 @@ Derivative pea_array_compact, and its hand-off in :doc:`integration`, section
 pea_array_compact. The release is made by one ``make signoff-compact
 JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone, with
 the lock compared. That run has not been made, so release 1.1 has no commit
-and no verdict yet. Its latest build, run pea_array_compact-03
-(``runs/pea_array_compact-03.rst``), on the third floorplan attempt's
-placement with a new tree stage, is routed clean and passes sign-off's
-timing, electrical, power, IR-drop and LVS checks and the boundary-skew
-check, and misses two items listed below and in ``signoff/pending``: flat hold
-at FF by 0.025 ps on one endpoint, and the clock-pin slew of one staging
-register at TT.
+and no verdict yet. Its latest build, run pea_array_compact-04
+(``runs/pea_array_compact-04.rst``), is routed clean and misses the items
+listed under Weaknesses below and in ``signoff/pending``.
 
 Changes against 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -108,18 +104,21 @@ What stays
 The RTL outside the SRAM wrapper is release 1.0's with the row input ready
 mend of ``369c693``, which both tops take, and ``pea_array_tb`` runs on the
 derivative unchanged. The tile, its flow, its sign-off configuration and its
-committed views are those of release 1.0. Of release 1.0's files, the
-``func`` SDC gained the same acknowledge bound (``369c693``), and the shared
-ECO script names its path ends before the reads that free them
-(``0cf17b8``).
-
-The scripts that both tops share still build release 1.0 as run 14 did. Its
-top was placed again from its synthesis with the scripts of commit
-``11db5b5``, and every stage's checksum from ``2_1_floorplan`` to
-``3_5_place_dp`` equals run 14's. The ECO stage with the scripts of commit
-``81c4e20``, run again on run 14's routed top, gives run 14's database
-checksum and report. The tree stage and routing use no changed script, and the
-later stages were not run again (``runs/pea_array_compact-01-placement.rst``).
+committed views are those of release 1.0. Of release 1.0's files changed
+since its release commit, the ``func`` SDC gained the same acknowledge bound
+(``369c693``); the shared ECO script (``flow/pea_array/route_eco.tcl``) names
+its path ends before the reads that free them (``0cf17b8``) and has an
+optional last step, ``ECO_REROUTE``, off by default in
+``flow/pea_array/config.mk`` (``e0d4e6d``); the tree stage gives each SRAM
+clock pin a buffer of its own (``flow/pea_array/sram_leaves.tcl``, called
+from ``post_cts.tcl``) and lets port leaves take more chain buffers
+(``port_leaves.tcl``, both ``57f4bbb``), and moves the boundary registers of a
+late shared leaf to a buffer of their own (``boundary_leaves.tcl``) and
+repairs long nets and slew after the tree (``post_cts.tcl``, both
+``a5ace56``); and the floorplan, macro placement, power grid, context region,
+clock trim and tile offset scripts and ``flow/pea_array/rules.mk`` take the
+derivative's settings. A build of release 1.0 from this checkout is therefore
+not run 14's.
 
 Weaknesses
 ~~~~~~~~~~
@@ -167,9 +166,9 @@ Weaknesses
 - The last sign-off of the derivative (run pea_array_compact-04, with
   ``--record``) gives SIGNOFF FAIL with 29 checks passing, failing on the two
   items above.
-- Boundary skew on the derivative is 16.4 ps at SS and 19.3 ps at FF (run
-  pea_array_compact-03; release 1.0: 22.5 and 29.3 ps), after run 02 missed it
-  at FF (41.3 ps, row P6). The fix is the derivative's own port-leaf step,
+- Boundary skew on the derivative is 20.2 ps at SS and 19.9 ps at FF (run
+  pea_array_compact-04; release 1.0's run 14: 22.5 and 29.3 ps), after run 02
+  missed it at FF (41.3 ps, row P6). The fix is the derivative's own port-leaf step,
   which reaches deeper into the register tree; release 1.0's flow is
   unchanged.
 - The staging buffer departs from K1: its registers sit in the column strips,
