@@ -128,9 +128,13 @@ also tried with one and two more buffers in its chain. In run pea_array-15 the
 row 3 output FIFO's leaf (``clknet_leaf_42_clk_core_regs``) had the choice of
 +26.2 ps one level up and -29.3 ps two levels up, kept the first, and its
 ``near_full`` register was 35.0 ps after the tile that feeds it at FF once
-routed. On the same placement (run pea_array-16) that leaf came to +8.7 ps,
-and 14 leaves were refed, with the worst port register 26.2 ps from the mean
-at SS and 23.9 ps at FF (placement estimate).
+routed. On the same placement (run pea_array-16) that leaf's port registers,
+three of row 2's output FIFO, came to +8.7 ps, and 14 leaves were refed, with
+the worst port register 26.2 ps from the mean at SS and 23.9 ps at FF
+(placement estimate). The leaf's one boundary register, row 3's
+``near_full``, was left +49.7 ps (SS) and +41.8 ps (FF) later than its tile
+target on the same estimate, and the boundary-leaf step could not move it,
+since the chain buffers above its leaf are held (section Boundary splits).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -164,10 +168,9 @@ Column 3               -99.6 / -17.0 ps            +5.2 / -6.7 ps
 
 Routed and extracted, run pea_array-16's worst hold at FF before any swap was
 -8.5 ps (run 15: -30.6 ps), one round of RVT swaps brought it to +1.1 ps, and
-flat timing passes at +1.09 ps. The feeds do not cure the leaf of row 3's
-``near_full``: refed through three BUFx16f to +8.7 ps on the estimate, it came
-out routed about 30 ps later, and that register stays 38.5 ps from the tile
-that feeds it at FF (run 15: 35.0 ps).
+flat timing passes at +1.09 ps. The feeds do not cure row 3's ``near_full``,
+which shares a port leaf (above), and that register stays 38.5 ps from the
+tile that feeds it at FF (run 15: 35.0 ps).
 
 A last, optional step of the ECO stage (``ECO_REROUTE``) enlarges buffers that
 still drive a pin over the slew aim and moves a top register whose boundary
@@ -176,6 +179,54 @@ nets again. Tried on run 16's routed top (run pea_array-16e), the detailed
 router worked over the whole die as in run pea_array-12u (1,757 violations
 after its first pass, 1,743 after the next, about 20 minutes each) and was
 stopped as not converging. The step is off.
+
+Boundary splits
+~~~~~~~~~~~~~~~
+
+A leaf that clocks boundary registers and port registers together hangs below
+the port-leaf chain built for the port registers, whose buffers are held, so
+the boundary-leaf passes find no buffer further up to feed it from. From run
+pea_array-17 the tree stage ends the boundary-leaf step with a split
+(``flow/pea_array/boundary_leaves.tcl``): the boundary registers of an
+ungated leaf that is still more than 20 ps from its tiles at the worse corner,
+and that clocks other sinks too, move to a BUFx16f of their own at their
+centroid. It is fed from the leaf's input or from one of up to eight buffers
+above it, held ones included, through a chain laid as ``port_leaves.tcl`` lays
+it, and the feed that brings the registers nearest their tiles is kept if it
+gains at least 5 ps. From run pea_array-18 a feed that comes out early is also
+tried with up to three more buffers in its chain.
+
+==============================  ===============  =======================  =======================
+Leaf (registers)                Before (SS / FF) Run 17 split (SS / FF)   Run 18 split (SS / FF)
+==============================  ===============  =======================  =======================
+``clknet_leaf_29`` (4)          +32.5 / +27.3    -14.5 / -4.0 ps          +1.8 / +5.1 ps
+``clknet_leaf_43`` (9, row 3)   +26.9 / +27.8    none gained 5 ps         +6.7 / +7.5 ps
+``clknet_leaf_42`` (1, row 3)   +57.3 / +47.4    +18.5 / +22.3 ps         +4.3 / +6.2 ps
+==============================  ===============  =======================  =======================
+
+(placement estimate; leaf names end in ``_clk_core_regs``). In run 17 the
+nine row 3 output FIFO registers of ``clknet_leaf_43`` came out +25.8 ps late
+fed from ``clkbuf_2_1_0_clk_core_regs`` and -26.3 ps early fed from
+``clkbuf_1_0_1_clk_core_regs`` one level up, so no split was made, and routed
+they stayed 35.7 ps after tile r3_c3's ``res_out_valid`` at FF (9 pairs over
+30 ps; 23.8 ps at SS).
+In run pea_array-18 both took ``clkbuf_1_0_1_clk_core_regs`` with two more
+buffers (five in all) and came within 8 ps of their tiles on the estimate.
+
+Slew after the tree
+~~~~~~~~~~~~~~~~~~~
+
+Run pea_array-16 missed the kit's 320 ps transition at SS on one context net
+(``wire4953/A``, 334.8 ps after the ECO stage's swaps), 156 um from its driver.
+Read on that run's extracted database at SS, 18 buffer-driven nets reached
+250 ps or more, each spanning at least 130 um, and the repair at global
+routing (slew margin 25%) had found 15 violations only. From run pea_array-17
+the tree stage, once the tree is written, repairs long wires over 110 um and
+slew with 40% in hand (``repair_design -max_wire_length 110 -slew_margin 40``
+in ``flow/pea_array/post_cts.tcl``), before its timing repair. In run 17 it
+found 242 slew violations and 303 long wires and inserted 782 buffers on 537
+nets; the ECO stage's slew round then found no input pin over 304 ps at SS.
+Sign-off's worst transition was 243.7 ps at SS (run 16: 334.8 ps).
 
 Trunk across corners
 ~~~~~~~~~~~~~~~~~~~~

@@ -485,3 +485,12 @@ Records of the runs that decided something are beside this file.
      - incremental detailed route over the whole die: 1,757 violations, then 1,743; stopped in its third pass
      - not read
      - not converging, stopped after 45 minutes of routing; the step stays off; record ``pea_array-16-sram-clocks.rst``
+   * - pea_array-17
+     - tree stage onward at ``a5ace56`` (boundary splits of shared late leaves, slew repair over 110 um with 40% in hand after the tree) on run 15's placement, in a clean clone; views committed, own checks and sign-off with ``--record``
+     - +19.9 (ECO stage, flat and sign-off)
+     - 0
+     - +1.2 (ECO stage), +1.23 flat and sign-off
+     - 0
+     - complete, 424,580 um
+     - 4116.5 (sign-off's cell area)
+     - sign-off SIGNOFF PASS with 30 checks (worst transition 243.7 ps at SS); boundary skew at FF 35.7 ps missed (nine row 3 output FIFO registers on ``clknet_leaf_43``, no split gained); record ``pea_array-17-boundary-splits.rst``

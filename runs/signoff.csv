@@ -19,19 +19,19 @@ pea_array,bench_cycles,2783
 pea_array,bench_tile_latency_cycles,9
 pea_array,bench_workload_end_ns,2714.5
 pea_array,bench_workload_start_ns,1737.5
-pea_array,cell_area_um2,4032.24
+pea_array,cell_area_um2,4116.5
 pea_array,core_area_um2,187581
 pea_array,die_area_um2,191357
-pea_array,excepted_endpoints,2704
-pea_array,exceptions,16
-pea_array,hold_slack_ns,0.001385
-pea_array,max_delays_ns,1
+pea_array,excepted_endpoints,2705
+pea_array,exceptions,17
+pea_array,hold_slack_ns,0.00123
+pea_array,max_delays_ns,1.5
 pea_array,period_ns,1
-pea_array,power_mw,217.019
-pea_array,setup_slack_ns,0.036873
-pea_array,synth_cells,16965
+pea_array,power_mw,217.221
+pea_array,setup_slack_ns,0.019921
+pea_array,synth_cells,16874
 pea_array,timed_endpoints,26870
-pea_array,wire_length_um,421251
+pea_array,wire_length_um,424581
 pea_array_compact,bench_cmac_per_tile_cycle,1
 pea_array_compact,bench_context_latency_cycles,4
 pea_array_compact,bench_cycles,2783
