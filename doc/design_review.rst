@@ -405,11 +405,16 @@ the rebuild of release 1.0 (run pea_array-15).
      - Open in part. The SRAM side is closed by run pea_array-16: each SRAM
        clock pin has a buffer of its own, fed from where it lands nearest the
        register mean (``flow/pea_array/sram_leaves.tcl``), and hold at FF is
-       met (+1.09 ps flat). Boundary skew at FF is still missed on the same
-       pair (38.5 ps): the refeed of ``near_full``'s leaf comes out about
-       30 ps later routed than on the placement estimate. Run 16 also misses
-       the kit's 320 ps transition at SS on one context net
-       (``wire4953/A``, 334.8 ps).
-     - ``make flat-timing`` on run pea_array-15 (fails) and on run
-       pea_array-16 (passes); ``make boundary-skew`` on runs pea_array-15 and
-       16 (both fail)
+       met (+1.09 ps flat). Run 16 missed boundary skew at FF on the same
+       pair (38.5 ps), since ``near_full`` shared a leaf with port registers
+       whose held chain the boundary-leaf step could not pass, and the kit's
+       320 ps transition at SS on one context net (``wire4953/A``,
+       334.8 ps). Run pea_array-17 moves the boundary registers of such a leaf
+       to a buffer of their own and repairs slew after the tree: its
+       transition passes (243.7 ps) and ``near_full`` comes to 27.6 ps, but
+       nine row 3 output FIFO registers of another shared leaf, which no
+       split gained on, stay 35.7 ps from their tile at FF.
+     - ``make flat-timing`` on run pea_array-15 (fails) and on runs
+       pea_array-16 and 17 (pass); ``make boundary-skew`` on runs
+       pea_array-15, 16 and 17 (all fail); sign-off ``electrical`` on runs
+       16 (fails) and 17 (passes)

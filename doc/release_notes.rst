@@ -204,8 +204,12 @@ feeds each SRAM clock pin from a buffer of its own and meets hold at FF
 (+1.09 ps flat), but misses boundary skew at FF (38.5 ps, row 3's
 ``near_full`` against the tile that feeds it) and the kit's 320 ps transition
 at SS on one context net (``wire4953/A``, 334.8 ps after the ECO stage's
-swaps). So the mended release is not yet signed off and has no release
-commit.
+swaps). Run pea_array-17 moves the boundary registers of shared late clock
+leaves to buffers of their own and repairs slew after the tree; its sign-off
+with ``--record`` gives SIGNOFF PASS with 30 checks (worst transition
+243.7 ps at SS, hold +1.23 ps at FF), but boundary skew at FF misses at
+35.7 ps on nine row 3 output FIFO registers. So the mended release is not yet
+signed off under ``--release`` and has no release commit.
 
 Release 1.0 of Bridle-PEA is commit ``8076c05``. It was built by run 14, one
 ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean

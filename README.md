@@ -35,17 +35,21 @@ while a row's input FIFO holds seven words and none is offered, and its `func`
 SDC bounds the command acknowledge only by the general 1000 ps crossing bound
 (design review row P8). Commit `369c693` mends both, so the RTL and SDC in this
 checkout are not those of the signed-off layout. Release 1.0 with the mend has
-been built twice. Run 15 (`runs/pea_array-15-rebuild.rst`) missed hold at FF
-by 15.8 ps at column 0's SRAM address and boundary skew at FF (35.0 ps).
-Run 16 (`runs/pea_array-16-sram-clocks.rst`, tree stage onward at `57f4bbb`
-on run 15's placement) gives each SRAM clock pin a buffer of its own and meets
-hold (flat timing passes: +1.09 ps at FF, setup +12.3 ps at SS), but still
-misses boundary skew at FF (38.5 ps, row 3's `near_full`) and the kit's 320 ps
-transition at SS on one context net (334.8 ps), both in design review row
-P9. Its sign-off run (`runs/pea_array-signoff-16.txt`) fails `electrical` on
-that net, and passes slack, clocks, DRC, LVS, routing and IR drop. Neither is signed off, the committed views stay release
-1.0's, and `8076c05` stays the last signed-off layout until a rebuild passes
-under `--release`.
+been built three times: run 15 from an empty build, runs 16 and 17 from the
+tree stage on with run 15's placement. Run 15 (`runs/pea_array-15-rebuild.rst`) missed hold at FF by
+15.8 ps at column 0's SRAM address and boundary skew at FF (35.0 ps). Run 16
+(`runs/pea_array-16-sram-clocks.rst`) gives each SRAM clock pin a buffer of
+its own and met hold, but missed boundary skew at FF (38.5 ps) and the kit's
+320 ps transition at SS on one context net (334.8 ps). Run 17
+(`runs/pea_array-17-boundary-splits.rst`, tree stage onward at `a5ace56`)
+moves the boundary registers of shared late clock leaves to buffers of their
+own and repairs slew after the tree. Its sign-off with `--record`
+(`runs/pea_array-signoff-17.txt`, not a `--release` run) gives SIGNOFF PASS
+with 30 checks: setup +19.9 ps at SS, hold +1.23 ps at FF, worst transition
+243.7 ps at SS. Its own checks pass except boundary skew at FF: 35.7 ps on
+nine row 3 output FIFO registers (design review row P9). The views under
+`views/pea_array` are run 17's. No build with the mend has been signed off
+under `--release`, so `8076c05` stays the last signed-off layout.
 
 The release notes (`doc/release_notes.rst`) list the known weaknesses. The
 history of the runs is in `runs/README.rst`.
