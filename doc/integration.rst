@@ -8,6 +8,9 @@ gives what is needed to place and connect the block. Unless a table names
 another source, figures come from run 14, the release run: one ``make
 signoff`` from an empty build at the release commit, whose two levels give
 SIGNOFF PASS under ``--release``, and ``make views`` on the same build.
+Release 1.0's views are those committed at its release commit; the
+``views/pea_array`` of this checkout belong to the latest rebuild of the
+mended release, which is not signed off (README, Status).
 
 Views
 -----

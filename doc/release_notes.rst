@@ -247,8 +247,10 @@ What the chip receives
 ``make views`` writes, for both levels, the GDS, the abstract LEF, late and
 ``_min`` Liberty views at SS, TT and FF, the final netlist, the SPEF, the SDC of
 both modes and a summary of clock insertion and power. The LEF and Liberty views
-are committed under ``views/pe_tile`` and ``views/pea_array``, and sign-off's
-``rebuilt`` check confirmed both sets against run 14's build. ``make views`` on run 14's build wrote every view and its comparison of the
+are committed under ``views/pe_tile`` and ``views/pea_array`` at the release
+commit, and sign-off's ``rebuilt`` check confirmed both sets against run 14's
+build. The ``views/pea_array`` of this checkout belong to the latest rebuild
+of the mended release, which is not signed off (README, Status). ``make views`` on run 14's build wrote every view and its comparison of the
 array's port arcs with flat timing passed at SS, TT and FF (worst view excess
 +0.2 ps, against 1 ps). The
 integration notes are in :doc:`integration`.
