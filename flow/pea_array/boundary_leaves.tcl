@@ -447,35 +447,26 @@ foreach leaf_net [dict keys $boundary_leaves] {
         $iterm disconnect
         $iterm connect $split_net
     }
-    # {worse offset, level, extra}: level 0 is the leaf's own input, level n the output of the nth buffer above
-    # the leaf; extra is the number of chain buffers beyond those that the distance asks for. A feed that comes
-    # out early takes up to three extra buffers, as port_leaves.tcl does: in run pea_array-17 row 3's output
-    # FIFO registers on clknet_leaf_43_clk_core_regs came out +25.8 ps late from one buffer and -26.3 ps early
-    # from the next one up, and without the extra buffers stayed where they were (35.7 ps at FF once routed).
+    # {worse offset, level}: level 0 is the leaf's own input, level n the output of the nth buffer above the leaf
     set sources [::boundary_split_sources $leaf]
     estimate_parasitics -placement
-    set best [list [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]] 0 0]
+    set best [list [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]] 0]
     set level 0
     foreach source [lrange $sources 1 end] {
         incr level
-        set early 0
-        foreach extra {0 1 2 3} {
-            set added [::port_leaf_feed $split $source s${boundary_splits}_$level $extra]
-            estimate_parasitics -placement
-            set trial [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]]
-            ::port_leaf_undo $split $leaf_input $added
-            puts [format "  %s: split fed from %s (%d buffers) %+.1f ps" $leaf_net [$source getName] [llength $added] \
-                [expr {$trial * 1e12}]]
-            if {abs($trial) < abs([lindex $best 0])} {
-                set best [list $trial $level $extra]
-            }
-            if {$trial >= 0} break
-            set early 1
+        set added [::port_leaf_feed $split $source s${boundary_splits}_$level]
+        estimate_parasitics -placement
+        set trial [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]]
+        ::port_leaf_undo $split $leaf_input $added
+        puts [format "  %s: split fed from %s (%d buffers) %+.1f ps" $leaf_net [$source getName] [llength $added] \
+            [expr {$trial * 1e12}]]
+        if {abs($trial) < abs([lindex $best 0])} {
+            set best [list $trial $level]
         }
         # each level further up is earlier still
-        if {$early} break
+        if {$trial < 0} break
     }
-    lassign $best after level extra
+    lassign $best after level
     if {abs($after) > abs($worse) - $::boundary_split_gain} {
         ::boundary_split_undo $split $registers $net
         puts [format "boundary leaf %s (%d registers): %+.1f / %+.1f ps at SS / FF, no split gains %.0f ps (best %+.1f ps)" \
@@ -486,7 +477,7 @@ foreach leaf_net [dict keys $boundary_leaves] {
     set feed_names {}
     if {$level > 0} {
         set source [lindex $sources $level]
-        set feed_names [lmap inst [::port_leaf_feed $split $source s$boundary_splits $extra] {$inst getName}]
+        set feed_names [lmap inst [::port_leaf_feed $split $source s$boundary_splits] {$inst getName}]
         lappend boundary_added {*}$feed_names
     }
     lappend boundary_added $name

@@ -1,8 +1,10 @@
 # pea_array_compact: the tree stage's hook
-# flow/pea_array/post_cts.tcl with two differences for the derivative: the
-# leaves' distant sinks go to the nearest leaf first (leaf_outliers.tcl), and
-# the port leaves are the derivative's (port_leaves.tcl here: deeper sources,
-# chains around the macros), whose procedures boundary_leaves.tcl then uses.
+# It differs from flow/pea_array/post_cts.tcl in these ways: the leaves'
+# distant sinks go to the nearest leaf first (leaf_outliers.tcl); the port
+# leaves are the derivative's (port_leaves.tcl here: deeper sources, chains
+# around the macros), whose procedures boundary_leaves.tcl then uses; it does
+# not give the SRAMs' clock pins leaves of their own (sram_leaves.tcl); and it
+# does not split long nets or repair slew again after the tree.
 source $::env(TOP_COMPACT_FLOW)/leaf_outliers.tcl
 source $::env(TOP_FLOW)/clock_trunk.tcl
 source $::env(TOP_COMPACT_FLOW)/port_leaves.tcl
