@@ -447,26 +447,36 @@ foreach leaf_net [dict keys $boundary_leaves] {
         $iterm disconnect
         $iterm connect $split_net
     }
-    # {worse offset, level}: level 0 is the leaf's own input, level n the output of the nth buffer above the leaf
+    # {worse offset, level, extra}: level 0 is the leaf's own input, level n the output of the nth buffer above
+    # the leaf; extra is the number of chain buffers beyond those that the distance asks for. A feed that comes
+    # out early takes up to three extra buffers, as port_leaves.tcl does, since the buffers above a leaf lie
+    # about 25 ps apart at SS and a leaf's boundary registers can want a time between two of them. A feed
+    # from higher up also loads the buffers above it and so moves the port registers below them; the ECO
+    # stage holds those within the port aim on the extraction (clock_trim.tcl, port registers).
     set sources [::boundary_split_sources $leaf]
     estimate_parasitics -placement
-    set best [list [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]] 0]
+    set best [list [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]] 0 0]
     set level 0
     foreach source [lrange $sources 1 end] {
         incr level
-        set added [::port_leaf_feed $split $source s${boundary_splits}_$level]
-        estimate_parasitics -placement
-        set trial [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]]
-        ::port_leaf_undo $split $leaf_input $added
-        puts [format "  %s: split fed from %s (%d buffers) %+.1f ps" $leaf_net [$source getName] [llength $added] \
-            [expr {$trial * 1e12}]]
-        if {abs($trial) < abs([lindex $best 0])} {
-            set best [list $trial $level]
+        set early 0
+        foreach extra {0 1 2 3} {
+            set added [::port_leaf_feed $split $source s${boundary_splits}_$level $extra]
+            estimate_parasitics -placement
+            set trial [::boundary_worse [::boundary_leaf_offsets $registers $boundary_targets]]
+            ::port_leaf_undo $split $leaf_input $added
+            puts [format "  %s: split fed from %s (%d buffers) %+.1f ps" $leaf_net [$source getName] [llength $added] \
+                [expr {$trial * 1e12}]]
+            if {abs($trial) < abs([lindex $best 0])} {
+                set best [list $trial $level $extra]
+            }
+            if {$trial >= 0} break
+            set early 1
         }
         # each level further up is earlier still
-        if {$trial < 0} break
+        if {$early} break
     }
-    lassign $best after level
+    lassign $best after level extra
     if {abs($after) > abs($worse) - $::boundary_split_gain} {
         ::boundary_split_undo $split $registers $net
         puts [format "boundary leaf %s (%d registers): %+.1f / %+.1f ps at SS / FF, no split gains %.0f ps (best %+.1f ps)" \
@@ -477,7 +487,7 @@ foreach leaf_net [dict keys $boundary_leaves] {
     set feed_names {}
     if {$level > 0} {
         set source [lindex $sources $level]
-        set feed_names [lmap inst [::port_leaf_feed $split $source s$boundary_splits] {$inst getName}]
+        set feed_names [lmap inst [::port_leaf_feed $split $source s$boundary_splits $extra] {$inst getName}]
         lappend boundary_added {*}$feed_names
     }
     lappend boundary_added $name

@@ -7,7 +7,7 @@
 # limit at SS: column 3's distribution registers 56 ps early, the row FIFOs'
 # control registers up to 62 ps late. Here the leaves are judged by the same
 # flat timing that the check runs, on this database's extraction, and moved in
-# two steps:
+# two steps, after which the port registers are held:
 # 1. structure: a late leaf loses buffers from the chain that feeds it alone
 #    (delay buffers and port-leaf buffers that the tree stage added); an early
 #    leaf gets BUFx2 delay buffers at its input. The nets that change are
@@ -15,6 +15,12 @@
 # 2. threshold voltage: the buffers that clock one leaf alone are swapped to
 #    their SLVT or RVT twins, judged exactly on the new extraction, since a
 #    swap keeps footprint and pins.
+#    A leaf still outside the aim then takes a swap further up, at a buffer
+#    that clocks other leaves too (step 3), unless it takes another boundary
+#    leaf near the limit or a port register outside the port aim.
+# 3. port registers (step 4): the buffers that clock a port leaf alone are
+#    swapped alike where its port registers lie outside the port aim of the
+#    mean register arrival, which sign-off's clocks check holds within 50 ps.
 # Sourced by route_eco.tcl, which provides the extraction, the routing and
 # the corner-limited port budgets.
 
@@ -27,6 +33,9 @@ set ::trim_setup_keep 5e-12
 # how close to the limit a shared swap (step 3) may take the other boundary leaves below it
 set ::trim_shared_margin 3e-12
 set ::trim_python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+# Port registers, held within this of the mean register arrival at SS and FF on this extraction
+# (sign-off's clocks check holds them within 50 ps at every corner, on its own extraction)
+set ::trim_port_aim [expr {[info exists ::env(CLOCK_TRIM_PORT_AIM_PS)] ? $::env(CLOCK_TRIM_PORT_AIM_PS) * 1e-12 : 35e-12}]
 
 # {corner seconds} at a pin of the clock network, midway between early and late
 proc ::trim_arrival {pin_name} {
@@ -638,6 +647,133 @@ proc ::trim_swap_node {candidates probe window registers} {
     return [list $shift $best_score $changes]
 }
 
+# The port registers: those in the fan-in of the row stream outputs and the
+# fan-out of the row stream inputs, as port_leaves.tcl finds them. Their clock
+# arrival counts from the mean over every register (signoff's sdc.tcl).
+proc ::trim_port_registers {} {
+    set outputs [get_ports -quiet {row_out_data* row_out_valid* row_in_ready*}]
+    set inputs [get_ports -quiet {row_in_data* row_in_valid* row_out_ready* array_stall}]
+    set found {}
+    foreach inst [concat [get_fanin -to $outputs -startpoints_only -only_cells] \
+                      [get_fanout -from $inputs -endpoints_only -only_cells]] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential]} continue
+        dict set found [$db_inst getName] $db_inst
+    }
+    if {![dict size $found]} {
+        error "clock_trim: no port registers found"
+    }
+    return $found
+}
+set ::trim_port_set [::trim_port_registers]
+
+# {register {slow seconds fast seconds}}: each register's clock arrival less the mean register arrival
+proc ::trim_port_offsets {registers} {
+    sta::find_timing_cmd 0
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set result {}
+    foreach inst $registers {
+        set arrival [::trim_arrival [$inst getName]/CLK]
+        foreach corner {slow fast} {
+            dict set result [$inst getName] $corner [expr {[dict get $arrival $corner] - [dict get $means $corner]}]
+        }
+    }
+    return $result
+}
+
+# {register slow fast} of the first register that ends outside the port aim and further out than it began, or {}
+proc ::trim_port_worsened {before after} {
+    dict for {name corners} $after {
+        foreach corner {slow fast} {
+            set was [expr {abs([dict get $before $name $corner])}]
+            set is [expr {abs([dict get $corners $corner])}]
+            if {$is > $::trim_port_aim && $is > $was + 0.5e-12} {
+                return [list $name [dict get $corners slow] [dict get $corners fast]]
+            }
+        }
+    }
+    return {}
+}
+
+# the port registers' worst offsets from the mean, as a report line
+proc ::trim_port_text {label} {
+    set offsets [::trim_port_offsets [dict values $::trim_port_set]]
+    set parts {}
+    foreach corner {slow fast} {
+        set worst {0.0 ""}
+        set over 0
+        dict for {name corners} $offsets {
+            set x [dict get $corners $corner]
+            if {abs($x) > abs([lindex $worst 0])} {
+                set worst [list $x $name]
+            }
+            if {abs($x) > $::trim_port_aim} {
+                incr over
+            }
+        }
+        lappend parts [format "%s %+.1f ps at %s, %d over %.0f ps" [dict get {slow SS fast FF} $corner] \
+            [expr {[lindex $worst 0] * 1e12}] [lindex $worst 1] $over [expr {$::trim_port_aim * 1e12}]]
+    }
+    return "  port registers from the mean register arrival ($label, [dict size $offsets] registers): [join $parts {; }]"
+}
+
+# step 4: a leaf whose port registers lie outside the port aim at SS or FF
+# takes threshold-voltage swaps of the buffers that clock it alone, judged
+# exactly, within a window that brings every port register of the leaf inside
+# the aim and keeps any boundary register on it within the limit less
+# ::trim_shared_margin (the loose windows of steps 2 and 3). The tree stage
+# judges the port leaves on the placement estimate, which the routed
+# extraction can miss by more than the tree stage's 20 ps threshold leaves in
+# hand, and steps 2 and 3 judge boundary pairs, not port registers.
+proc ::trim_ports {loose} {
+    set block [ord::get_db_block]
+    puts $::eco_report [::trim_port_text "before step 4"]
+    set offsets [::trim_port_offsets [dict values $::trim_port_set]]
+    set by_leaf {}
+    dict for {name corners} $offsets {
+        set net [[[dict get $::trim_port_set $name] findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        dict lappend by_leaf [$net getName] $name
+    }
+    set judged 0
+    set swapped 0
+    dict for {leaf_net names} $by_leaf {
+        set window {}
+        set outside 0.0
+        foreach corner {slow fast} {
+            set values [lmap name $names {dict get $offsets $name $corner}]
+            set low [expr {-$::trim_port_aim - [tcl::mathfunc::min {*}$values]}]
+            set high [expr {$::trim_port_aim - [tcl::mathfunc::max {*}$values]}]
+            set outside [expr {max($outside, $low, -$high)}]
+            if {$low > $high} {
+                set low [expr {($low + $high) / 2}]
+                set high $low
+            }
+            dict set window $corner [list $low $high]
+        }
+        if {$outside <= 0.0} continue
+        incr judged
+        if {[dict exists $loose $leaf_net]} {
+            set window [::trim_intersect [list $window [dict get $loose $leaf_net window]]]
+        }
+        set leaf [::trim_leaf_buffer [$block findNet $leaf_net]]
+        if {$leaf eq "" || [::trim_empty $window]} {
+            puts $::eco_report [format "  port leaf %s (%d port registers): %.1f ps outside the port aim, %s" $leaf_net \
+                [llength $names] [expr {$outside * 1e12}] [expr {$leaf eq "" ? "not driven by a buffer" : "no window that keeps its boundary registers"}]]
+            continue
+        }
+        set registers [::trim_registers_below [$block findNet $leaf_net]]
+        set probe "[lindex $names 0]/CLK"
+        lassign [::trim_swap_node [concat [list $leaf] [::trim_chain $leaf]] $probe $window $registers] shift score changes
+        incr swapped [llength $changes]
+        puts $::eco_report [format "  port leaf %s (%d port registers): %.1f ps outside the port aim; %s; shift %+.1f / %+.1f ps, %.1f ps outside its window" \
+            $leaf_net [llength $names] [expr {$outside * 1e12}] [expr {[llength $changes] ? [join $changes {, }] : "no swap helps"}] \
+            [expr {[dict get $shift slow] * 1e12}] [expr {[dict get $shift fast] * 1e12}] [expr {[lindex $score 0] * 1e12}]]
+    }
+    puts $::eco_report "  step 4: $judged port leaves outside the port aim of [format %.0f [expr {$::trim_port_aim * 1e12}]] ps, $swapped cells swapped"
+    puts $::eco_report [::trim_port_text "after step 4"]
+}
+
 # step 2: threshold-voltage swaps of the buffers that clock one clock gate's
 # leaves or one leaf alone, judged exactly: a gate's boundary leaves first
 # (the gate, the buffer after it and the chain that feeds it alone), then each leaf
@@ -701,7 +837,8 @@ proc ::trim_swaps {flat} {
             [expr {[dict get $shift slow] * 1e12}] [expr {[dict get $shift fast] * 1e12}] [expr {[lindex $score 0] * 1e12}]]
     }
     puts $::eco_report "  step 2: $judged clock gates and leaves outside the aim, $swapped cells swapped"
-    ::trim_shared $leaves $loose
+    lassign [::trim_shared $leaves $loose] leaves loose
+    ::trim_ports $loose
 }
 
 # the leaf nets below a clock cell, through buffers and clock gates
@@ -765,6 +902,9 @@ proc ::trim_shared {leaves loose} {
             foreach net $below {
                 dict set starts $net [::trim_arrival "[[lindex [dict get $leaves $net registers] 0] getName]/CLK"]
             }
+            # every port register is read, since a swap also moves the mean that they count from
+            set ports_all [dict values $::trim_port_set]
+            set ports_before [::trim_port_offsets $ports_all]
             set original [[$above getMaster] getName]
             lassign [::trim_swap_node [list $above] $probe $window $registers] shift score change
             if {![llength $change]} continue
@@ -788,6 +928,16 @@ proc ::trim_shared {leaves loose} {
                     [expr {$::trim_shared_margin * 1e12}]]
                 continue
             }
+            # nor may it take a port register further outside the port aim
+            set ports_after [::trim_port_offsets $ports_all]
+            set port_blocked [::trim_port_worsened $ports_before $ports_after]
+            if {[llength $port_blocked]} {
+                ::replace_held $above [lindex [get_lib_cells */$original] 0]
+                lappend changes [format "%s put back, it took port register %s %+.1f / %+.1f ps from the mean, outside %.0f ps" \
+                    [$above getName] [lindex $port_blocked 0] {*}[lmap x [lrange $port_blocked 1 2] {expr {$x * 1e12}}] \
+                    [expr {$::trim_port_aim * 1e12}]]
+                continue
+            }
             incr swapped
             lappend changes [format "%s (%d boundary leaves below, window %s, shift %+.1f / %+.1f ps)" [join $change] \
                 [llength $below] [::trim_window_text $window] [expr {[dict get $shift slow] * 1e12}] [expr {[dict get $shift fast] * 1e12}]]
@@ -802,4 +952,5 @@ proc ::trim_shared {leaves loose} {
             [expr {[llength $changes] ? [join $changes {, }] : "no swap helps"}] [expr {$left * 1e12}]]
     }
     puts $::eco_report "  step 3: $judged leaves outside the aim, $swapped shared buffers swapped"
+    return [list $leaves $loose]
 }

@@ -805,6 +805,10 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
     }
 }
 
+if {$::env(CLOCK_TRIM)} {
+    puts $eco_report [::trim_port_text "at the end of the stage"]
+}
+
 # the later stages keep the SDC as the flow reads it, with both corners
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
