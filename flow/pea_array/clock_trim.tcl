@@ -647,17 +647,27 @@ proc ::trim_swap_node {candidates probe window registers} {
     return [list $shift $best_score $changes]
 }
 
-# The port registers: those in the fan-in of the row stream outputs and the
-# fan-out of the row stream inputs, as port_leaves.tcl finds them. Their clock
-# arrival counts from the mean over every register (signoff's sdc.tcl).
+# The port registers of clk_core: those in the fan-in of the row stream and
+# scan outputs and the fan-out of the row stream and scan inputs. port_leaves.tcl
+# takes the row streams only, but sign-off's clocks check also counts each
+# scan chain's first and last register: in run pea_array-19 its worst port
+# register at SS was column 3's SRAM capture register captured[73], first on
+# chain 16, 43.6 ps early. Their clock arrival counts from the mean over every
+# register (signoff's sdc.tcl); a register without a clk_core arrival is left out.
 proc ::trim_port_registers {} {
-    set outputs [get_ports -quiet {row_out_data* row_out_valid* row_in_ready*}]
-    set inputs [get_ports -quiet {row_in_data* row_in_valid* row_out_ready* array_stall}]
+    set outputs [get_ports -quiet {row_out_data* row_out_valid* row_in_ready* scan_out*}]
+    set inputs [get_ports -quiet {row_in_data* row_in_valid* row_out_ready* array_stall scan_in*}]
+    sta::find_timing_cmd 0
     set found {}
     foreach inst [concat [get_fanin -to $outputs -startpoints_only -only_cells] \
                       [get_fanout -from $inputs -endpoints_only -only_cells]] {
         set db_inst [sta::sta_to_db_inst $inst]
         if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential]} continue
+        set pin [sta::find_pin [$db_inst getName]/CLK]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq "" || ![dict exists [::clock_arrival::at_vertex $vertex $edge] clk_core]} continue
         dict set found [$db_inst getName] $db_inst
     }
     if {![dict size $found]} {
