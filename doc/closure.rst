@@ -185,33 +185,93 @@ Boundary splits
 
 A leaf that clocks boundary registers and port registers together hangs below
 the port-leaf chain built for the port registers, whose buffers are held, so
-the boundary-leaf passes find no buffer further up to feed it from. From run
-pea_array-17 the tree stage ends the boundary-leaf step with a split
+the boundary-leaf passes find no buffer further up to feed it from. The tree
+stage therefore ends the boundary-leaf step with a split
 (``flow/pea_array/boundary_leaves.tcl``): the boundary registers of an
 ungated leaf that is still more than 20 ps from its tiles at the worse corner,
 and that clocks other sinks too, move to a BUFx16f of their own at their
 centroid. It is fed from the leaf's input or from one of up to eight buffers
 above it, held ones included, through a chain laid as ``port_leaves.tcl`` lays
 it, and the feed that brings the registers nearest their tiles is kept if it
-gains at least 5 ps. From run pea_array-18 a feed that comes out early is also
-tried with up to three more buffers in its chain.
+gains at least 5 ps. A feed that comes out early is also tried with up to
+three more buffers in its chain, since the buffers above a leaf lie about
+25 ps apart at SS and a leaf's boundary registers can want a time between two
+of them. Run pea_array-17 (``a5ace56``) made its splits without those extra
+buffers; run pea_array-20 (``0277819``) made them with them.
 
-==============================  ===============  =======================  =======================
-Leaf (registers)                Before (SS / FF) Run 17 split (SS / FF)   Run 18 split (SS / FF)
-==============================  ===============  =======================  =======================
-``clknet_leaf_29`` (4)          +32.5 / +27.3    -14.5 / -4.0 ps          +1.8 / +5.1 ps
-``clknet_leaf_43`` (9, row 3)   +26.9 / +27.8    none gained 5 ps         +6.7 / +7.5 ps
-``clknet_leaf_42`` (1, row 3)   +57.3 / +47.4    +18.5 / +22.3 ps         +4.3 / +6.2 ps
-==============================  ===============  =======================  =======================
+==============================  =======================  =======================
+Leaf (registers)                Run 17: before, split    Run 20: before, split
+                                (SS / FF)                (SS / FF)
+==============================  =======================  =======================
+``clknet_leaf_29`` (4)          +32.5 / +27.3,           +32.5 / +27.3,
+                                -14.5 / -4.0 ps          +1.8 / +5.1 ps
+``clknet_leaf_43`` (9, row 3)   +26.9 / +27.8,           +26.9 / +27.8,
+                                none gained 5 ps         +6.7 / +7.5 ps
+``clknet_leaf_42`` (1, row 3)   +57.3 / +47.4,           +54.9 / +45.9,
+                                +18.5 / +22.3 ps         +4.3 / +6.2 ps
+==============================  =======================  =======================
 
 (placement estimate; leaf names end in ``_clk_core_regs``). In run 17 the
 nine row 3 output FIFO registers of ``clknet_leaf_43`` came out +25.8 ps late
 fed from ``clkbuf_2_1_0_clk_core_regs`` and -26.3 ps early fed from
 ``clkbuf_1_0_1_clk_core_regs`` one level up, so no split was made, and routed
 they stayed 35.7 ps after tile r3_c3's ``res_out_valid`` at FF (9 pairs over
-30 ps; 23.8 ps at SS).
-In run pea_array-18 both took ``clkbuf_1_0_1_clk_core_regs`` with two more
-buffers (five in all) and came within 8 ps of their tiles on the estimate.
+30 ps; 23.8 ps at SS). Run pea_array-19, a clean build of the same tree stage,
+gave the same figures. In run 20 both row 3 leaves took
+``clkbuf_1_0_1_clk_core_regs`` with two more buffers (five in all).
+
+A feed from higher up also loads the buffers above it and so moves the port
+registers below them, which the split does not judge; the ECO stage holds
+those (next section).
+
+Port registers after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``clocks`` check holds every port register within 50 ps of the
+mean register arrival at every corner. It counts the registers on the row
+stream ports and each scan chain's first and last register (277 of clk_core
+in ``func``). The tree stage's port-leaf step takes the row stream registers
+only, judges them on the placement estimate, and leaves a leaf within its
+20 ps threshold (worst 26.2 ps at SS and 23.9 ps at FF in runs 17 to 20).
+
+In run 19 (``signoff run --only clocks``) the worst port register was
+column 3's SRAM capture register ``captured[73]``, first on scan chain 16,
+43.6 ps early at SS; at TT and FF the worst were row 2's and row 3's output
+FIFO registers, +29.8 and +32.7 ps late. Read alone at SS in the same way,
+row 2's output FIFO registers (``clknet_leaf_40`` and ``clknet_leaf_42``,
+below ``clkbuf_2_1_0_clk_core_regs``) were +33.2 ps late. That rested on the
+boundary clock trim's third step, which had swapped ``clkbuf_2_1_0``,
+``clkbuf_1_0_1`` and ``clkbuf_1_0_0_clk_core_regs`` to SLVT for leaf 43's
+boundary registers, and so moved those port registers about 12 ps earlier
+against the mean. Where leaf 43 needs no such swap, as with the split above,
+the port registers keep that lateness: a clean build at ``c690dec``, whose
+tree stage was ``74e7b28``'s, gave ``row_out_data[28]`` 50.97 ps late at SS in
+sign-off (6 of 277 port registers over 50 ps).
+
+From ``0277819`` the boundary clock trim (``flow/pea_array/clock_trim.tcl``)
+ends with a fourth step. It measures the port registers (from ``ae283ed`` the
+same 277 that sign-off counts) against the mean register arrival at SS and FF
+on the stage's extraction, and where a leaf's port registers lie outside the
+port aim (35 ps, ``CLOCK_TRIM_PORT_AIM_PS``) it swaps the buffers that clock
+that leaf alone to their SLVT or RVT twins, judged exactly, within a window
+that keeps any boundary register on the leaf within 27 ps of its tiles and
+setup at SS 5 ps in hand. The third step puts a shared swap back if it takes
+a port register outside the aim. The stage's report (``5_2_eco.txt``) gives
+the port registers before and after the step and at its end. The stage has
+both corners loaded, and its measure differs from sign-off's one corner a
+session: on run 19's routed database it read ``row_out_data[28]`` at
++42.6 ps at SS where the one-corner reading was +33.2 ps. That difference
+was not traced; it makes the step move late registers further than sign-off
+needs, and the aim leaves 15 ps to the limit.
+
+On run 19's routed database, with the aim at 25 ps as a trial (run
+pea_array-19p, the ECO stage alone, before ``ae283ed``), the step swapped 44
+cells on 10 port leaves and brought the worst row stream port register from
++42.6 to +29.0 ps at SS and from +34.7 to +28.4 ps at FF on the stage's
+measure. The guard of the third step (which in that trial read only the port
+registers below the swapped buffer) put back the swaps of
+``clkbuf_0_clk_core_regs`` and ``clkbuf_regs_0_clk_core``, and row 3's
+``clknet_leaf_43`` registers then came to 38.4 ps at FF (run 19: 35.7 ps).
 
 Slew after the tree
 ~~~~~~~~~~~~~~~~~~~

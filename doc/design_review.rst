@@ -413,8 +413,12 @@ the rebuild of release 1.0 (run pea_array-15).
        to a buffer of their own and repairs slew after the tree: its
        transition passes (243.7 ps) and ``near_full`` comes to 27.6 ps, but
        nine row 3 output FIFO registers of another shared leaf, which no
-       split gained on, stay 35.7 ps from their tile at FF.
+       split gained on, stay 35.7 ps from their tile at FF, in run 17 and in
+       run pea_array-19 (an empty build at ``ebb691b``). From ``0277819`` a
+       split may take extra chain buffers, and the ECO stage holds the port
+       registers that such a feed moves (``ae283ed``); no complete build of
+       those commits has been made.
      - ``make flat-timing`` on run pea_array-15 (fails) and on runs
-       pea_array-16 and 17 (pass); ``make boundary-skew`` on runs
-       pea_array-15, 16 and 17 (all fail); sign-off ``electrical`` on runs
+       pea_array-16, 17 and 19 (pass); ``make boundary-skew`` on runs
+       pea_array-15, 16, 17 and 19 (all fail); sign-off ``electrical`` on runs
        16 (fails) and 17 (passes)

@@ -169,8 +169,8 @@ Weaknesses
 - Boundary skew on the derivative is 20.2 ps at SS and 19.9 ps at FF (run
   pea_array_compact-04; release 1.0's run 14: 22.5 and 29.3 ps), after run 02
   missed it at FF (41.3 ps, row P6). The fix is the derivative's own port-leaf step,
-  which reaches deeper into the register tree; release 1.0's flow is
-  unchanged.
+  which reaches deeper into the register tree; release 1.0's scripts do not
+  take it.
 - The staging buffer departs from K1: its registers sit in the column strips,
   not in the fabric region, since with the buffer in the fabric region global
   routing needed 21 and 26 rounds and setup failed by 217.8 and 136.4 ps (run
@@ -197,7 +197,7 @@ FIFO holds seven words and none is offered, so a source loses cycles while an
 entry is free; no word is lost or doubled. The command acknowledge is bounded
 only by the 1000 ps crossing bound, so its order ahead of the core reset
 status rests on placement. Commit ``369c693`` mends both, with the test
-``pea_array_tb:ready_free``. The mended release was built twice. Run
+``pea_array_tb:ready_free``. The mended release was built four times. Run
 pea_array-15 missed hold at FF by 15.8 ps at column 0's SRAM address and
 boundary skew at FF (35.0 ps) from its clock tree (row P9). Run pea_array-16
 feeds each SRAM clock pin from a buffer of its own and meets hold at FF
@@ -208,8 +208,13 @@ swaps). Run pea_array-17 moves the boundary registers of shared late clock
 leaves to buffers of their own and repairs slew after the tree; its sign-off
 with ``--record`` gives SIGNOFF PASS with 30 checks (worst transition
 243.7 ps at SS, hold +1.23 ps at FF), but boundary skew at FF misses at
-35.7 ps on nine row 3 output FIFO registers. So the mended release is not yet
-signed off under ``--release`` and has no release commit.
+35.7 ps on nine row 3 output FIFO registers. Run pea_array-19, ``make
+signoff JOBS=14`` from an empty build at ``ebb691b`` (run 17's tree stage),
+repeats those figures; that miss stands in ``signoff/pending``. Commits
+``0277819`` and ``ae283ed`` let the boundary split take extra chain buffers
+again and make the ECO stage hold the port registers within 35 ps of the
+mean; no complete build of them has been made yet. So the mended release is
+not yet signed off under ``--release`` and has no release commit.
 
 Release 1.0 of Bridle-PEA is commit ``8076c05``. It was built by run 14, one
 ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean

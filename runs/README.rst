@@ -494,3 +494,30 @@ Records of the runs that decided something are beside this file.
      - complete, 424,580 um
      - 4116.5 (sign-off's cell area)
      - sign-off SIGNOFF PASS with 30 checks (worst transition 243.7 ps at SS); boundary skew at FF 35.7 ps missed (nine row 3 output FIFO registers on ``clknet_leaf_43``, no split gained); record ``pea_array-17-boundary-splits.rst``
+   * - pea_array-18
+     - tree stage onward at ``74e7b28`` (boundary splits with up to three extra chain buffers on an early feed) on run 15's placement; stopped after global route
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not routed
+     - not read
+     - row 3's two shared leaves split from ``clkbuf_1_0_1_clk_core_regs`` with five buffers, within 8 ps of their tiles on the estimate; no record kept beyond ``doc/closure.rst``; run 20 repeats its tree stage
+   * - pea_array-19
+     - ``make signoff JOBS=14`` from an empty build in a clean clone at ``ebb691b``; stopped in the top's final report, then ``make top-final top-gds``, ``make views-top`` and the top's checks on the same build
+     - +19.9 (ECO stage and flat)
+     - 0
+     - +1.2 (ECO stage), +1.23 flat
+     - 0
+     - 0 router violations, 424,580 um
+     - not read
+     - tile SIGNOFF PASS, 30 checks, record compared; top's figures equal to run 17's; boundary skew at FF 35.7 ps missed (9 pairs); top sign-off ended by the kernel for memory after 15 checks passed, no verdict; its ``clocks`` check alone passes (port registers 43.6 ps at SS); record ``pea_array-19-clean-build.rst``
+   * - pea_array-19p
+     - ECO stage alone (``make top-fill``) on run 19's routed database, with the clock trim of ``0277819`` (less its last edit: step 3's guard then read only the port registers below the swapped buffer) and ``CLOCK_TRIM_PORT_AIM_PS=25``, as a trial
+     - +27.4 (ECO stage)
+     - 0
+     - +1.1 (ECO stage)
+     - 0
+     - not routed again
+     - not read
+     - port registers +42.6 to +29.0 ps at SS, +34.7 to +28.4 ps at FF (ECO stage's measure); boundary skew at FF 38.4 ps after the step 3 guard put back two shared swaps; not carried on; described in ``doc/closure.rst``

@@ -118,8 +118,7 @@ registers of ``clknet_leaf_43_clk_core_regs`` (``count``,
 from ``clkbuf_2_1_0_clk_core_regs`` they came out +25.8 ps late, fed from
 ``clkbuf_1_0_1_clk_core_regs`` one level up -26.3 ps early, and neither gains
 5 ps. Row 3's ``near_full``, split to a buffer of its own, came to 27.6 ps
-at FF (run 16: 38.5 ps). The next run (pea_array-18) lets an early feed take
-up to three more buffers in its chain.
+at FF (run 16: 38.5 ps).
 
 .. image:: pictures/pea_array-17-routed.png
    :width: 320

@@ -35,8 +35,8 @@ while a row's input FIFO holds seven words and none is offered, and its `func`
 SDC bounds the command acknowledge only by the general 1000 ps crossing bound
 (design review row P8). Commit `369c693` mends both, so the RTL and SDC in this
 checkout are not those of the signed-off layout. Release 1.0 with the mend has
-been built three times: run 15 from an empty build, runs 16 and 17 from the
-tree stage on with run 15's placement. Run 15 (`runs/pea_array-15-rebuild.rst`) missed hold at FF by
+been built four times: runs 15 and 19 from an empty build, runs 16 and 17
+from the tree stage on with run 15's placement. Run 15 (`runs/pea_array-15-rebuild.rst`) missed hold at FF by
 15.8 ps at column 0's SRAM address and boundary skew at FF (35.0 ps). Run 16
 (`runs/pea_array-16-sram-clocks.rst`) gives each SRAM clock pin a buffer of
 its own and met hold, but missed boundary skew at FF (38.5 ps) and the kit's
@@ -47,9 +47,20 @@ own and repairs slew after the tree. Its sign-off with `--record`
 (`runs/pea_array-signoff-17.txt`, not a `--release` run) gives SIGNOFF PASS
 with 30 checks: setup +19.9 ps at SS, hold +1.23 ps at FF, worst transition
 243.7 ps at SS. Its own checks pass except boundary skew at FF: 35.7 ps on
-nine row 3 output FIFO registers (design review row P9). The views under
-`views/pea_array` are run 17's. No build with the mend has been signed off
-under `--release`, so `8076c05` stays the last signed-off layout.
+nine row 3 output FIFO registers (design review row P9). Run 19
+(`runs/pea_array-19-clean-build.rst`) is `make signoff JOBS=14` from an empty
+build at `ebb691b`, whose tree stage is run 17's: the tile gives SIGNOFF PASS,
+and the top repeats run 17's figures, boundary skew at FF (35.7 ps) failing
+among its own checks; its top sign-off was ended for memory after 15 checks,
+and its `clocks` check, run alone, passes (port registers within 43.6 ps at
+SS). That miss stands in `signoff/pending` with run 19's figure.
+Commits `0277819` and `ae283ed` change the tree and ECO stages so that one
+build can meet both boundary skew and port skew (`doc/closure.rst`, sections
+Boundary splits and Port registers after routing). Run 20, from the tree stage on at those commits with run 15's
+placement, is not complete and has no record; no build of them from an empty
+build has been made.
+The views under `views/pea_array` are run 17's. No build with the mend has
+been signed off under `--release`, so `8076c05` stays the last signed-off layout.
 
 The release notes (`doc/release_notes.rst`) list the known weaknesses. The
 history of the runs is in `runs/README.rst`.
