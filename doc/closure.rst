@@ -218,7 +218,9 @@ fed from ``clkbuf_2_1_0_clk_core_regs`` and -26.3 ps early fed from
 they stayed 35.7 ps after tile r3_c3's ``res_out_valid`` at FF (9 pairs over
 30 ps; 23.8 ps at SS). Run pea_array-19, a clean build of the same tree stage,
 gave the same figures. In run 20 both row 3 leaves took
-``clkbuf_1_0_1_clk_core_regs`` with two more buffers (five in all).
+``clkbuf_1_0_1_clk_core_regs`` with two more buffers (five in all), and after
+the ECO stage boundary skew was 20.6 ps at SS and 25.1 ps at FF on its flat
+check (``runs/pea_array-20-port-trim.rst``).
 
 A feed from higher up also loads the buffers above it and so moves the port
 registers below them, which the split does not judge; the ECO stage holds
@@ -272,6 +274,13 @@ measure. The guard of the third step (which in that trial read only the port
 registers below the swapped buffer) put back the swaps of
 ``clkbuf_0_clk_core_regs`` and ``clkbuf_regs_0_clk_core``, and row 3's
 ``clknet_leaf_43`` registers then came to 38.4 ps at FF (run 19: 35.7 ps).
+
+In run pea_array-20 (tree stage with the extra chain buffers, ECO stage at
+``ae283ed``) the step found the worst port register at +51.0 ps at SS and
++38.5 ps at FF on its measure, both ``row_out_data[28]``, swapped 30 cells on
+nine port leaves (seven to SLVT, two SRAM capture leaves of column 3 to RVT),
+and left +37.2 ps at SS and +34.5 ps at FF on the same measure, with boundary
+skew at 20.6 ps (SS) and 25.1 ps (FF) and setup at SS +11.4 ps.
 
 Slew after the tree
 ~~~~~~~~~~~~~~~~~~~

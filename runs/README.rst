@@ -521,3 +521,12 @@ Records of the runs that decided something are beside this file.
      - not routed again
      - not read
      - port registers +42.6 to +29.0 ps at SS, +34.7 to +28.4 ps at FF (ECO stage's measure); boundary skew at FF 38.4 ps after the step 3 guard put back two shared swaps; not carried on; described in ``doc/closure.rst``
+   * - pea_array-20
+     - tree stage onward at ``0277819`` (boundary splits with extra chain buffers) on run 15's placement, ECO stage at ``ae283ed`` (port registers held within 35 ps), in a clean clone
+     - +11.4 (ECO stage)
+     - 0
+     - +1.1 (ECO stage)
+     - 0
+     - 0 router violations, 424,949 um
+     - not read
+     - boundary skew after the ECO stage 20.6 ps SS, 25.1 ps FF (stage's flat check); port registers within 37.2 ps at SS on the stage's measure; final report, views, own checks and sign-off not yet run; record ``pea_array-20-port-trim.rst``

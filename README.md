@@ -56,9 +56,12 @@ and its `clocks` check, run alone, passes (port registers within 43.6 ps at
 SS). That miss stands in `signoff/pending` with run 19's figure.
 Commits `0277819` and `ae283ed` change the tree and ECO stages so that one
 build can meet both boundary skew and port skew (`doc/closure.rst`, sections
-Boundary splits and Port registers after routing). Run 20, from the tree stage on at those commits with run 15's
-placement, is not complete and has no record; no build of them from an empty
-build has been made.
+Boundary splits and Port registers after routing). Run 20 (`runs/pea_array-20-port-trim.rst`), from the tree stage on at
+those commits with run 15's placement, has reached the ECO stage: there its
+flat check gives boundary skew of 20.6 ps at SS and 25.1 ps at FF, and its
+port registers lie within 37.2 ps of the mean at SS on the stage's own
+measure. Its final report, views, own checks and sign-off have not run yet,
+and no build of those commits from an empty build has been made.
 The views under `views/pea_array` are run 17's. No build with the mend has
 been signed off under `--release`, so `8076c05` stays the last signed-off layout.
 
