@@ -416,9 +416,11 @@ the rebuild of release 1.0 (run pea_array-15).
        split gained on, stay 35.7 ps from their tile at FF, in run 17 and in
        run pea_array-19 (an empty build at ``ebb691b``). From ``0277819`` a
        split may take extra chain buffers, and the ECO stage holds the port
-       registers that such a feed moves (``ae283ed``); no complete build of
-       those commits has been made.
+       registers that such a feed moves (``ae283ed``): run pea_array-20 at
+       those commits, from the tree stage on, passes boundary skew (20.6 ps
+       at SS, 25.1 ps at FF) and flat timing; no build of them from an
+       empty build has been made.
      - ``make flat-timing`` on run pea_array-15 (fails) and on runs
-       pea_array-16, 17 and 19 (pass); ``make boundary-skew`` on runs
-       pea_array-15, 16, 17 and 19 (all fail); sign-off ``electrical`` on runs
+       pea_array-16, 17, 19 and 20 (pass); ``make boundary-skew`` on runs
+       pea_array-15, 16, 17 and 19 (fail) and 20 (passes); sign-off ``electrical`` on runs
        16 (fails) and 17 (passes)

@@ -197,7 +197,7 @@ FIFO holds seven words and none is offered, so a source loses cycles while an
 entry is free; no word is lost or doubled. The command acknowledge is bounded
 only by the 1000 ps crossing bound, so its order ahead of the core reset
 status rests on placement. Commit ``369c693`` mends both, with the test
-``pea_array_tb:ready_free``. The mended release was built four times. Run
+``pea_array_tb:ready_free``. The mended release was built five times. Run
 pea_array-15 missed hold at FF by 15.8 ps at column 0's SRAM address and
 boundary skew at FF (35.0 ps) from its clock tree (row P9). Run pea_array-16
 feeds each SRAM clock pin from a buffer of its own and meets hold at FF
@@ -210,11 +210,14 @@ with ``--record`` gives SIGNOFF PASS with 30 checks (worst transition
 243.7 ps at SS, hold +1.23 ps at FF), but boundary skew at FF misses at
 35.7 ps on nine row 3 output FIFO registers. Run pea_array-19, ``make
 signoff JOBS=14`` from an empty build at ``ebb691b`` (run 17's tree stage),
-repeats those figures; that miss stands in ``signoff/pending``. Commits
+repeats those figures. Commits
 ``0277819`` and ``ae283ed`` let the boundary split take extra chain buffers
 again and make the ECO stage hold the port registers within 35 ps of the
-mean; no complete build of them has been made yet. So the mended release is
-not yet signed off under ``--release`` and has no release commit.
+mean. Run pea_array-20, from the tree stage on at those commits with run 15's
+placement, passes every own check (boundary skew 20.6 ps at SS and 25.1 ps
+at FF); its sign-off is not in its record. No build of them from an empty
+build has been made. So the mended release is not yet signed off under
+``--release`` and has no release commit.
 
 Release 1.0 of Bridle-PEA is commit ``8076c05``. It was built by run 14, one
 ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean

@@ -523,10 +523,10 @@ Records of the runs that decided something are beside this file.
      - port registers +42.6 to +29.0 ps at SS, +34.7 to +28.4 ps at FF (ECO stage's measure); boundary skew at FF 38.4 ps after the step 3 guard put back two shared swaps; not carried on; described in ``doc/closure.rst``
    * - pea_array-20
      - tree stage onward at ``0277819`` (boundary splits with extra chain buffers) on run 15's placement, ECO stage at ``ae283ed`` (port registers held within 35 ps), in a clean clone
-     - +11.4 (ECO stage)
+     - +11.4 (ECO stage and flat)
      - 0
-     - +1.1 (ECO stage)
+     - +1.1 (ECO stage), +1.12 flat
      - 0
      - 0 router violations, 424,949 um
      - not read
-     - boundary skew after the ECO stage 20.6 ps SS, 25.1 ps FF (stage's flat check); port registers within 37.2 ps at SS on the stage's measure; final report, views, own checks and sign-off not yet run; record ``pea_array-20-port-trim.rst``
+     - own checks all pass: boundary skew 20.6 ps SS, 25.1 ps FF, flat setup +11.4 ps, hold +1.12 ps; port registers within 37.2 ps at SS on the ECO stage's measure; views committed; sign-off with ``--record`` not finished in this record; record ``pea_array-20-port-trim.rst``

@@ -85,9 +85,40 @@ figure. Boundary skew after the stage is 20.6 ps at SS and 25.1 ps at FF on
 the stage's flat check (run 19: 23.8 and 35.7 ps). Setup at SS fell from
 +19.9 ps (run 19) to +11.4 ps.
 
-Still to come
--------------
+Checks
+------
 
-This record has no figures yet from the final report, the views, the own
-checks or sign-off; until those have run, the figures above are the flow's
-and the ECO stage's own, not sign-off's.
+``make views-top`` on this build wrote the top's views, committed with this
+record. Own checks (``make top-own-checks``, ``OWN_LEVEL=pea_array``, beside
+sign-off)::
+
+    PASS scan shift: 19 chains, 43916 flops, each out after exactly its length
+    PASS reset check: 18 control outputs at their reset values from the settle edge to the end of 7 resets of 10.0 ns, 3 outputs moved away by driven inputs before a reset
+    FIGURE slvt_share_pct 2.29
+    PASS cell mix
+    FIGURE flat_setup_ns_func_SS 0.011382
+    FIGURE flat_setup_ns_shift_SS 0.461412
+    FIGURE flat_hold_ns_func_FF 0.001124
+    FIGURE flat_hold_ns_shift_FF 0.001240
+    PASS flat timing: reports in build/own_checks/pea_array/flat_timing
+    FIGURE boundary_skew_ps_SS 20.6
+    boundary top_to_tile: 1320 register pairs, 0 over 30 ps, worst skew -20.6 ps (517.8 to 538.4), u_flow.tile_stall$_SDFF_PN1_/CLK to u_tile_r1_c0/stall_q$_DFF_P_/CLK
+    boundary tile_to_top: 2088 register pairs, 0 over 30 ps, worst skew 16.8 ps (511.8 to 495.0), g_column3.u_tile_r0_c3/res_out_valid$_SDFF_PP0_/CLK to g_row[0].u_out.write_pointer[3]$_SDFF_PN0_/CLK
+    FIGURE boundary_skew_ps_FF 25.1
+    boundary top_to_tile: 1320 register pairs, 0 over 30 ps, worst skew 25.1 ps (363.8 to 338.7), u_core_reset.rst_n$_DFF_P_/CLK to g_column3.u_tile_r3_c3/reset_q$_DFF_P_/CLK
+    boundary tile_to_top: 2088 register pairs, 0 over 30 ps, worst skew -20.5 ps (323.6 to 344.1), g_column3.u_tile_r2_c3/res_out_data[23]$_SDFF_PP0_/CLK to g_row[2].u_out.g_entry[14].entry[23]$_DFF_P_/CLK
+    PASS boundary skew: reports in build/own_checks/pea_array/boundary_skew
+
+Every own check passes: boundary skew is 20.6 ps at SS and 25.1 ps at FF
+(run 19: 23.8 and 35.7 ps), flat timing keeps setup +11.4 ps at SS and hold
++1.12 ps at FF.
+
+Sign-off (``signoff run signoff/pea_array.toml -j 10 --record`` in the same
+clone with this run's views committed) was still running when this record
+was written; its output is not part of it.
+
+.. image:: pictures/pea_array-20-routed.png
+   :width: 320
+
+The routed top of this run (``flow/common/gds_picture.py`` as ``make
+top-routed-picture`` runs it, M2 to M7).
