@@ -215,8 +215,9 @@ repeats those figures. Commits
 again and make the ECO stage hold the port registers within 35 ps of the
 mean. Run pea_array-20, from the tree stage on at those commits with run 15's
 placement, passes every own check (boundary skew 20.6 ps at SS and 25.1 ps
-at FF); its sign-off passed the 20 checks that reported, but ended without a
-verdict (``clocks``, ``drc`` and ``lvs`` among those not reported). No build of them from an empty
+at FF); its sign-off passed the 24 checks that reported, port skew
+(``clocks``) among them, but ended without a verdict (``drc``, ``lvs`` and
+others not reported). No build of them from an empty
 build has been made. So the mended release is not yet signed off under
 ``--release`` and has no release commit.
 

@@ -529,4 +529,4 @@ Records of the runs that decided something are beside this file.
      - 0
      - 0 router violations, 424,949 um
      - not read
-     - own checks all pass: boundary skew 20.6 ps SS, 25.1 ps FF, flat setup +11.4 ps, hold +1.12 ps; port registers within 37.2 ps at SS on the ECO stage's measure; views committed; sign-off with ``--record``: 20 checks passed, ``clocks``, ``drc``, ``lvs`` and others not reported when the session ended, no verdict; record ``pea_array-20-port-trim.rst``
+     - own checks all pass: boundary skew 20.6 ps SS, 25.1 ps FF, flat setup +11.4 ps, hold +1.12 ps; port registers within 37.2 ps at SS on the ECO stage's measure; views committed; sign-off with ``--record``: 24 checks passed, ``clocks`` among them; ``routing``, ``ir``, ``drc``, ``lvs`` and others not reported when the session ended, no verdict; record ``pea_array-20-port-trim.rst``

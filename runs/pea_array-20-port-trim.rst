@@ -114,16 +114,14 @@ Every own check passes: boundary skew is 20.6 ps at SS and 25.1 ps at FF
 +1.12 ps at FF.
 
 Sign-off (``signoff run signoff/pea_array.toml -j 10 --record`` in the same
-clone with this run's views committed) had passed 20 checks when the session
-ended, ``frozen`` and ``antenna`` not applicable: ``rebuilt``, ``lock``,
-``size``, ``design``, ``equiv``, ``structure``, ``bench``, ``coverage``,
-``rtl``, ``gatesim``, ``mutants``, ``crossings``, ``placement``, ``grid``,
-``power``, ``macros``, ``parasitics``, ``electrical``, ``slack`` and
-``corners`` (``runs/pea_array-signoff-20-partial.txt``). ``clocks``, which
-judges port skew, and ``constrained``, ``exceptions``, ``sdc``, ``routing``,
-``ir``, ``drc``, ``lvs``, ``levels``, ``goals``, ``faults`` and ``record`` had
-not reported, so this run has no sign-off verdict and no sign-off port-skew
-figure, and ``runs/signoff.csv`` is not renewed.
+clone with this run's views committed) had passed 24 checks when the session
+ended, ``frozen`` and ``antenna`` not applicable, ``clocks`` among them, so
+every port register lies within 50 ps of the mean at every corner, together
+with ``slack``, ``electrical``, ``constrained``, ``exceptions`` and ``sdc``
+(``runs/pea_array-signoff-20-partial.txt``). ``routing``, ``ir``, ``drc``,
+``lvs``, ``levels``, ``goals``, ``faults`` and ``record`` had not reported,
+so this run has no sign-off verdict and ``runs/signoff.csv`` is not renewed;
+the clocks check's per-corner port-skew figures were not printed (no ``-v``).
 
 .. image:: pictures/pea_array-20-routed.png
    :width: 320

@@ -61,9 +61,9 @@ those commits with run 15's placement, meets both: its own checks all pass,
 boundary skew 20.6 ps at SS and 25.1 ps at FF, flat timing setup +11.4 ps at
 SS and hold +1.12 ps at FF, and the ECO stage holds its port registers within
 37.2 ps of the mean at SS on the stage's own measure. Its sign-off passed the
-20 checks that had reported when the session ended, `slack` and `electrical`
-among them, but `clocks` (port skew), `drc`, `lvs` and the rest had not, so
-it has no verdict (`runs/pea_array-signoff-20-partial.txt`); and no build of those commits from an empty
+24 checks that had reported when the session ended, `clocks` (port skew),
+`slack` and `electrical` among them, but `routing`, `ir`, `drc`, `lvs` and the
+rest had not, so it has no verdict (`runs/pea_array-signoff-20-partial.txt`); and no build of those commits from an empty
 build has been made. So `signoff/pending` lists no boundary-skew item: run 19's
 miss belongs to `ebb691b`'s flow, and run 20 is the evidence for this
 checkout's.
