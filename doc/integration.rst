@@ -8,9 +8,10 @@ gives what is needed to place and connect the block. Unless a table names
 another source, figures come from run 14, the release run: one ``make
 signoff`` from an empty build at the release commit, whose two levels give
 SIGNOFF PASS under ``--release``, and ``make views`` on the same build.
-Release 1.0's views are those committed at its release commit; the
-``views/pea_array`` of this checkout belong to the latest rebuild of the
-mended release, which is not signed off (README, Status).
+Release 1.0's views are those committed at its release commit. The
+``views/pea_array`` of this checkout are those of run 20, a build of the
+mended RTL and flow that has no sign-off verdict (README, Status), and the
+figures of run 14 on this page are not those of that build.
 
 Views
 -----

@@ -197,38 +197,20 @@ FIFO holds seven words and none is offered, so a source loses cycles while an
 entry is free; no word is lost or doubled. The command acknowledge is bounded
 only by the 1000 ps crossing bound, so its order ahead of the core reset
 status rests on placement. Commit ``369c693`` mends both, with the test
-``pea_array_tb:ready_free``. The mended release was built five times. Run
-pea_array-15 missed hold at FF by 15.8 ps at column 0's SRAM address and
-boundary skew at FF (35.0 ps) from its clock tree (row P9). Run pea_array-16
-feeds each SRAM clock pin from a buffer of its own and meets hold at FF
-(+1.09 ps flat), but misses boundary skew at FF (38.5 ps, row 3's
-``near_full`` against the tile that feeds it) and the kit's 320 ps transition
-at SS on one context net (``wire4953/A``, 334.8 ps after the ECO stage's
-swaps). Run pea_array-17 moves the boundary registers of shared late clock
-leaves to buffers of their own and repairs slew after the tree; its sign-off
-with ``--record`` gives SIGNOFF PASS with 30 checks (worst transition
-243.7 ps at SS, hold +1.23 ps at FF), but boundary skew at FF misses at
-35.7 ps on nine row 3 output FIFO registers. Run pea_array-19, ``make
-signoff JOBS=14`` from an empty build at ``ebb691b`` (run 17's tree stage),
-repeats those figures. Commits
-``0277819`` and ``ae283ed`` let the boundary split take extra chain buffers
-again and make the ECO stage hold the port registers within 35 ps of the
-mean. Run pea_array-20, from the tree stage on at those commits with run 15's
-placement, passes every own check (boundary skew 20.6 ps at SS and 25.1 ps
-at FF); its sign-off passed the 24 checks that reported, port skew
-(``clocks``) among them, but ended without a verdict (``drc``, ``lvs`` and
-others not reported). No build of them from an empty
-build has been made. So the mended release is not yet signed off under
-``--release`` and has no release commit.
+``pea_array_tb:ready_free``, and the tree and ECO stages of ``0277819`` and
+``ae283ed`` close the mended top (design review row P9). The mended release
+has no top verdict yet: run 21, ``make signoff JOBS=14
+SIGNOFF_FLAGS=--release`` from an empty build at ``aef3bba``, gives SIGNOFF
+PASS for the tile and routes the top to run 20's database, but has no top verdict yet; run 20, the same flow from the tree stage
+on, passes every own check, and its sign-off passed the 24 checks that
+reported before it ended without a verdict. So ``8076c05`` stays the release
+commit, and the figures below are its own.
 
 Release 1.0 of Bridle-PEA is commit ``8076c05``. It was built by run 14, one
 ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean
 clone beside the project's checkout at that commit, with the lock compared
-(``runs/pea_array-14-release-run.rst``). The commits after it add the run's
-records, the figures of these notes, the README, the closure and integration
-notes, and ``flow/pea_array/risk_paths.tcl`` (``make top-risk-paths``), which
-prints the known-risk paths of a finished build. None of them changes an input
-of either level's flow or sign-off run.
+(``runs/pea_array-14-release-run.rst``). Its views are those committed at
+that commit.
 
 Verdicts
 ~~~~~~~~
@@ -259,8 +241,8 @@ What the chip receives
 both modes and a summary of clock insertion and power. The LEF and Liberty views
 are committed under ``views/pe_tile`` and ``views/pea_array`` at the release
 commit, and sign-off's ``rebuilt`` check confirmed both sets against run 14's
-build. The ``views/pea_array`` of this checkout belong to the latest rebuild
-of the mended release, which is not signed off (README, Status). ``make views`` on run 14's build wrote every view and its comparison of the
+build. The ``views/pea_array`` of this checkout are those of run 20, a build of
+the mended release that has no verdict (README, Status). ``make views`` on run 14's build wrote every view and its comparison of the
 array's port arcs with flat timing passed at SS, TT and FF (worst view excess
 +0.2 ps, against 1 ps). The
 integration notes are in :doc:`integration`.
@@ -300,3 +282,12 @@ Known weaknesses
   fragment of a cell name (``BUFx6f_ASAP``) between the old and the new cell.
   Its cause was not traced. Sign-off reads the swapped driver's load pin at
   315.6 ps.
+- In this checkout's flow, the ECO stage measures the port registers with
+  both corners loaded. On run 19's routed database that measure read
+  ``row_out_data[28]`` 9.4 ps later at SS than a one-corner session, as
+  sign-off uses, so the stage's 35 ps aim is not sign-off's figure. The cause
+  was not traced.
+- A build from an empty folder gives a global-route database whose sha1
+  differs from that of an earlier build of the same inputs, with equal
+  repair figures (runs 17 and 19, runs 20 and 21). The cause was not
+  traced.

@@ -530,3 +530,21 @@ Records of the runs that decided something are beside this file.
      - 0 router violations, 424,949 um
      - not read
      - own checks all pass: boundary skew 20.6 ps SS, 25.1 ps FF, flat setup +11.4 ps, hold +1.12 ps; port registers within 37.2 ps at SS on the ECO stage's measure; views committed; sign-off with ``--record``: 24 checks passed, ``clocks`` among them; ``routing``, ``ir``, ``drc``, ``lvs`` and others not reported when the session ended, no verdict; record ``pea_array-20-port-trim.rst``
+   * - pe_tile-21
+     - GDS, in the release run of ``aef3bba``
+     - +90.0 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - sign-off DRC deck, routing check and LVS pass
+     - 2408.6
+     - identical to runs 14 and 19; SIGNOFF PASS under ``--release`` (30 checks); own checks pass (``pe_tile-signoff-21-release.txt``)
+   * - pea_array-21
+     - ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone beside the lock at ``aef3bba``; the top routed, its ECO stage running when this row was written
+     - not read yet
+     - 0
+     - not read yet
+     - 0
+     - 0 router violations, 424,949 um (196.6 min, 24.5 GB)
+     - not read
+     - tile SIGNOFF PASS under ``--release``; the top's placement, tree-stage and routed databases equal run 20's; no top verdict yet; record ``pea_array-21-release-run.rst``

@@ -14,61 +14,34 @@ It is implemented on ASAP7 with OpenROAD-flow-scripts.
 
 ## Status
 
-Release 1.0 is commit `8076c05`. One `make signoff JOBS=14
-SIGNOFF_FLAGS=--release` from an empty build, in a clean clone beside the
-checkout at that commit (run 14, `runs/pea_array-14-release-run.rst`), gives:
+The last layout that finished sign-off is release 1.0, commit `8076c05`. One
+`make signoff JOBS=14 SIGNOFF_FLAGS=--release` from an empty build, in a clean
+clone beside the specification's lock at that commit (run 14,
+`runs/pea_array-14-release-run.rst`), gives:
 
 | Level | Sign-off | Own checks |
 |---|---|---|
 | `pe_tile` | SIGNOFF PASS, 30 checks (`runs/pe_tile-signoff-14-release.txt`) | scan shift, reset check, stage slack and cell mix pass |
 | `pea_array` | SIGNOFF PASS, 32 checks (`runs/pea_array-signoff-14-release.txt`) | scan shift, reset check, cell mix, flat timing and boundary skew pass |
 
-Every target of the specification is met, so no item stands in
-`signoff/pending`. `make views` on the same build wrote every hand-off view,
-and its comparison of the array's port arcs with flat timing passed at SS,
-TT and FF. `make ci` passed on a clean clone at the release commit with an
-empty HOME (`.ci/run`, 15 minutes). The closest margins are hold at FF at the
-top (+1.39 ps in sign-off) and boundary skew at FF (29.3 ps against 30 ps).
+That layout's RTL has one fault and its SDC one gap (design review row P8):
+`row_in_ready` falls on every other edge while a row's input FIFO holds seven
+words and none is offered, and the command acknowledge is bounded only by the
+general 1000 ps crossing bound. This checkout mends both (`369c693`, test
+`pea_array_tb:ready_free`) and carries the tree and ECO stages that close the
+mended top (`0277819`, `ae283ed`; `doc/closure.rst`, sections Boundary splits
+and Port registers after routing). No layout of this checkout has a sign-off
+verdict for the top yet:
 
-Release 1.0's RTL has one fault: `row_in_ready` falls on every other edge
-while a row's input FIFO holds seven words and none is offered, and its `func`
-SDC bounds the command acknowledge only by the general 1000 ps crossing bound
-(design review row P8). Commit `369c693` mends both, so the RTL and SDC in this
-checkout are not those of the signed-off layout. Release 1.0 with the mend has
-been built five times: runs 15 and 19 from an empty build, runs 16, 17 and 20
-from the tree stage on with run 15's placement. Run 15 (`runs/pea_array-15-rebuild.rst`) missed hold at FF by
-15.8 ps at column 0's SRAM address and boundary skew at FF (35.0 ps). Run 16
-(`runs/pea_array-16-sram-clocks.rst`) gives each SRAM clock pin a buffer of
-its own and met hold, but missed boundary skew at FF (38.5 ps) and the kit's
-320 ps transition at SS on one context net (334.8 ps). Run 17
-(`runs/pea_array-17-boundary-splits.rst`, tree stage onward at `a5ace56`)
-moves the boundary registers of shared late clock leaves to buffers of their
-own and repairs slew after the tree. Its sign-off with `--record`
-(`runs/pea_array-signoff-17.txt`, not a `--release` run) gives SIGNOFF PASS
-with 30 checks: setup +19.9 ps at SS, hold +1.23 ps at FF, worst transition
-243.7 ps at SS. Its own checks pass except boundary skew at FF: 35.7 ps on
-nine row 3 output FIFO registers (design review row P9). Run 19
-(`runs/pea_array-19-clean-build.rst`) is `make signoff JOBS=14` from an empty
-build at `ebb691b`, whose tree stage is run 17's: the tile gives SIGNOFF PASS,
-and the top repeats run 17's figures, boundary skew at FF (35.7 ps) failing
-among its own checks; its top sign-off was ended for memory after 15 checks,
-and its `clocks` check, run alone, passes (port registers within 43.6 ps at
-SS).
-Commits `0277819` and `ae283ed` change the tree and ECO stages so that one
-build can meet both boundary skew and port skew (`doc/closure.rst`, sections
-Boundary splits and Port registers after routing). Run 20 (`runs/pea_array-20-port-trim.rst`), from the tree stage on at
-those commits with run 15's placement, meets both: its own checks all pass,
-boundary skew 20.6 ps at SS and 25.1 ps at FF, flat timing setup +11.4 ps at
-SS and hold +1.12 ps at FF, and the ECO stage holds its port registers within
-37.2 ps of the mean at SS on the stage's own measure. Its sign-off passed the
-24 checks that had reported when the session ended, `clocks` (port skew),
-`slack` and `electrical` among them, but `routing`, `ir`, `drc`, `lvs` and the
-rest had not, so it has no verdict (`runs/pea_array-signoff-20-partial.txt`); and no build of those commits from an empty
-build has been made. So `signoff/pending` lists no boundary-skew item: run 19's
-miss belongs to `ebb691b`'s flow, and run 20 is the evidence for this
-checkout's.
-The views under `views/pea_array` are run 20's. No build with the mend has
-been signed off under `--release`, so `8076c05` stays the last signed-off layout.
+| Build of this checkout's flow | `pe_tile` | `pea_array` |
+|---|---|---|
+| Run 21: `make signoff JOBS=14 SIGNOFF_FLAGS=--release` from an empty build in a clean clone beside the lock at `aef3bba` (`runs/pea_array-21-release-run.rst`) | SIGNOFF PASS under `--release`, 30 checks (`runs/pe_tile-signoff-21-release.txt`); own checks pass | routed with 0 violations and 424,949 um of wire, its database equal to run 20's (sha1 `0226d1b880b7`); its ECO stage, final report, views and checks had not finished when this table was written, so it has no verdict |
+| Run 20: tree stage onward on run 15's placement, ECO stage at `ae283ed` (`runs/pea_array-20-port-trim.rst`) | the same tile | own checks pass: boundary skew 20.6 ps at SS and 25.1 ps at FF, flat setup +11.4 ps at SS, flat hold +1.12 ps at FF; sign-off (`--record`) passed the 24 checks that reported, `clocks` (port skew) and `slack` among them; `routing`, `ir`, `drc`, `lvs`, `levels`, `goals`, `faults` and `record` did not report, so no verdict (`runs/pea_array-signoff-20-partial.txt`) |
+
+No check has failed on a build of this flow, so `signoff/pending` lists no
+item of either level; its rows are the derivative's. The committed
+`views/pe_tile` are the tile's of runs 14, 19 and 21, which are identical;
+the committed `views/pea_array` are run 20's.
 
 The release notes (`doc/release_notes.rst`) list the known weaknesses. The
 history of the runs is in `runs/README.rst`.
