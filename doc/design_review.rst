@@ -420,8 +420,9 @@ the rebuild of release 1.0 (run pea_array-15).
        those commits, from the tree stage on, passes boundary skew (20.6 ps
        at SS, 25.1 ps at FF) and flat timing. Run pea_array-21, ``make
        signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build at
-       ``aef3bba``, routes the top to run 20's
-       database; its top checks have not reported.
+       ``aef3bba``, builds run 20's top layout
+       again: its own checks pass, and sign-off's ``lvs`` passes; the top
+       has no sign-off verdict yet.
      - ``make flat-timing`` on run pea_array-15 (fails) and on runs
        pea_array-16, 17, 19 and 20 (pass); ``make boundary-skew`` on runs
        pea_array-15, 16, 17 and 19 (fail) and 20 (passes); sign-off ``electrical`` on runs

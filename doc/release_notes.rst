@@ -201,7 +201,8 @@ status rests on placement. Commit ``369c693`` mends both, with the test
 ``ae283ed`` close the mended top (design review row P9). The mended release
 has no top verdict yet: run 21, ``make signoff JOBS=14
 SIGNOFF_FLAGS=--release`` from an empty build at ``aef3bba``, gives SIGNOFF
-PASS for the tile and routes the top to run 20's database, but has no top verdict yet; run 20, the same flow from the tree stage
+PASS for the tile and builds run 20's top layout again, whose own checks all pass and whose
+``lvs`` passes, but has no top verdict yet; run 20, the same flow from the tree stage
 on, passes every own check, and its sign-off passed the 24 checks that
 reported before it ended without a verdict. So ``8076c05`` stays the release
 commit, and the figures below are its own.

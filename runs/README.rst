@@ -540,11 +540,11 @@ Records of the runs that decided something are beside this file.
      - 2408.6
      - identical to runs 14 and 19; SIGNOFF PASS under ``--release`` (30 checks); own checks pass (``pe_tile-signoff-21-release.txt``)
    * - pea_array-21
-     - ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone beside the lock at ``aef3bba``; the top routed, its ECO stage running when this row was written
-     - not read yet
+     - ``make signoff JOBS=14 SIGNOFF_FLAGS=--release`` from an empty build in a clean clone beside the lock at ``aef3bba``; GDS, views and own checks; the top sign-off run stopped after ``rebuilt`` and ``lock``, and the checks that run 20 never reported run alone
+     - +11.4 (ECO stage and flat)
      - 0
-     - not read yet
+     - +1.1 (ECO stage), +1.12 flat
      - 0
      - 0 router violations, 424,949 um (196.6 min, 24.5 GB)
      - not read
-     - tile SIGNOFF PASS under ``--release``; the top's placement, tree-stage and routed databases equal run 20's; no top verdict yet; record ``pea_array-21-release-run.rst``
+     - tile SIGNOFF PASS under ``--release``; the top's databases and views equal run 20's; own checks all pass (boundary skew 20.6 ps SS, 25.1 ps FF); sign-off ``lvs`` passes, ``routing``, ``ir``, ``drc``, ``levels``, ``goals`` and ``faults`` not reported when the session ended, no top verdict (``pea_array-signoff-21-partial.txt``); record ``pea_array-21-release-run.rst``

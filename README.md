@@ -35,7 +35,7 @@ verdict for the top yet:
 
 | Build of this checkout's flow | `pe_tile` | `pea_array` |
 |---|---|---|
-| Run 21: `make signoff JOBS=14 SIGNOFF_FLAGS=--release` from an empty build in a clean clone beside the lock at `aef3bba` (`runs/pea_array-21-release-run.rst`) | SIGNOFF PASS under `--release`, 30 checks (`runs/pe_tile-signoff-21-release.txt`); own checks pass | routed with 0 violations and 424,949 um of wire, its database equal to run 20's (sha1 `0226d1b880b7`); its ECO stage, final report, views and checks had not finished when this table was written, so it has no verdict |
+| Run 21: `make signoff JOBS=14 SIGNOFF_FLAGS=--release` from an empty build in a clean clone beside the lock at `aef3bba` (`runs/pea_array-21-release-run.rst`) | SIGNOFF PASS under `--release`, 30 checks (`runs/pe_tile-signoff-21-release.txt`); own checks pass | layout equal to run 20's (routed and ECO-stage databases of the same sha1, views byte-identical); own checks all pass: scan shift, reset check, cell mix, flat timing (setup +11.4 ps at SS, hold +1.12 ps at FF) and boundary skew (20.6 ps at SS, 25.1 ps at FF); sign-off: `rebuilt`, `lock` and `lvs` pass, the make's whole run was stopped since it could not end within the session, and `routing`, `ir`, `drc`, `levels`, `goals` and `faults` had not reported, so no verdict (`runs/pea_array-signoff-21-partial.txt`) |
 | Run 20: tree stage onward on run 15's placement, ECO stage at `ae283ed` (`runs/pea_array-20-port-trim.rst`) | the same tile | own checks pass: boundary skew 20.6 ps at SS and 25.1 ps at FF, flat setup +11.4 ps at SS, flat hold +1.12 ps at FF; sign-off (`--record`) passed the 24 checks that reported, `clocks` (port skew) and `slack` among them; `routing`, `ir`, `drc`, `lvs`, `levels`, `goals`, `faults` and `record` did not report, so no verdict (`runs/pea_array-signoff-20-partial.txt`) |
 
 No check has failed on a build of this flow, so `signoff/pending` lists no
@@ -181,9 +181,12 @@ checks on it, then builds the top on the tile's views and does the same.
 `SIGNOFF_FLAGS=--record` instead renews `runs/signoff.csv`; `signoff` refuses
 the two together. The top's synthesis, floorplan and placement run beside the
 tile's sign-off run (they read only the tile's views), and its tree stage waits
-for the tile's sign-off report. Run 14 took 4 h 27 min on 15 cores. It needs
-about 25 GB of memory at the top's detailed route and 16 GB in the top's
-sign-off run. A release run needs the clone to sit beside the specification's
+for the tile's sign-off report. Run 14 took 4 h 27 min on 15 cores; in run
+21 the top's detailed route alone took 197 minutes, so the whole make took
+about 6 h 50 min to the top's views, before its top sign-off run of about
+100 minutes. It needs about 25 GB of memory at the top's detailed route, and
+one process of the top's sign-off run reached 26 GB in run 19, so neither can
+run beside another large job on a 48 GB machine. A release run needs the clone to sit beside the specification's
 lock folder, so that `signoff` can compare the locked limits.
 
 `make views` then writes the hand-off views of a finished build into
